@@ -60,9 +60,10 @@ Units
 ========= ===================================================================================
 Level     Units
 ========= ===================================================================================
-top       event intake register, reset distribution, request hub (bank decode and request
-          station), response hub (four-way merge and response station), burst output
-          buffer, register port with configuration and counters
+top       event intake register, reset distribution, request hub (bank decode and one
+          request station for each bank pair), response hub (one response station for
+          each bank pair and their merge), burst output buffer, register port with
+          configuration and counters
 builder   design time, context pipeline with bypass, window compare, age and epoch close,
           lookup outcomes and replacement decision, request former, filter lookup,
           sampling and victim check, epoch issue queue
@@ -85,10 +86,10 @@ Edge  Register or array                                             Level
 a     intake register                                               top
 a+1   context and filter read, address from the builder's input     builder
 a+2   request register after the epoch decision                     builder
-a+3   request station                                               top
+a+3   request station of the addressed bank's pair                  top
 a+4   record read, address from the bank's input                    bank
 a+5   response register after tag compare, forwarding and trim      bank
-a+6   response station after the merge                              top
+a+6   response station of the answering bank's pair                 top
 a+7   builder output register (issue queue bypassed when empty)     builder
 a+8   burst output buffer                                           top
 ===== ============================================================= ========
@@ -208,10 +209,15 @@ ev_upd_stale     out   1
 A bank can drop an arriving update and a decay in the same cycle, so it
 has two drop pulses and the top adds both.
 
+The banks form two pairs, banks 0 and 1 (west) and banks 2 and 3 (east).
 The top's request hub registers the builder's three request channels and
-raises the valid of the addressed bank only. Its response hub ORs the four
-banks' responses, of which at most one is valid in a cycle, and adds the
-bank number.
+raises the valid of the addressed bank only. It keeps one copy of the
+request fields for each pair, which loads only for a request to that pair,
+so that no request wire reaches both pairs. Its response hub has one
+response station for each pair, which merges the pair's two responses by
+AND-OR and adds the bank number. The two stations' outputs are ORed,
+gated by their valids, on the way to the builder. At most one bank answers
+in a cycle, so at most one station is valid.
 
 Memories
 --------

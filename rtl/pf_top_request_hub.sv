@@ -29,30 +29,29 @@ module pf_top_request_hub
   input  logic [1:0]               upd_gen,
 
   output logic [NUM_BANKS-1:0]     bank_lkp_valid,
-  output logic [INDEX_W-1:0]       bank_lkp_index,
-  output logic [TAG_W-1:0]         bank_lkp_tag,
-  output logic [CORE_W-1:0]        bank_lkp_core,
-  output logic [SEQ_W-1:0]         bank_lkp_seq,
+  output logic [INDEX_W-1:0]       bank_lkp_index [NUM_BANKS/2],
+  output logic [TAG_W-1:0]         bank_lkp_tag [NUM_BANKS/2],
+  output logic [CORE_W-1:0]        bank_lkp_core [NUM_BANKS/2],
+  output logic [SEQ_W-1:0]         bank_lkp_seq [NUM_BANKS/2],
 
   output logic [NUM_BANKS-1:0]     bank_wr_valid,
-  output logic [INDEX_W-1:0]       bank_wr_index,
-  output logic [TAG_W-1:0]         bank_wr_tag,
-  output logic [SLOTS*SLOT_W-1:0]  bank_wr_slots,
+  output logic [INDEX_W-1:0]       bank_wr_index [NUM_BANKS/2],
+  output logic [TAG_W-1:0]         bank_wr_tag [NUM_BANKS/2],
+  output logic [SLOTS*SLOT_W-1:0]  bank_wr_slots [NUM_BANKS/2],
 
   output logic [NUM_BANKS-1:0]     bank_upd_valid,
-  output logic                     bank_upd_lower,
-  output logic [INDEX_W-1:0]       bank_upd_index,
-  output logic [2:0]               bank_upd_slot,
-  output logic [TAG_W-1:0]         bank_upd_tag,
-  output logic [1:0]               bank_upd_gen
+  output logic                     bank_upd_lower [NUM_BANKS/2],
+  output logic [INDEX_W-1:0]       bank_upd_index [NUM_BANKS/2],
+  output logic [2:0]               bank_upd_slot [NUM_BANKS/2],
+  output logic [TAG_W-1:0]         bank_upd_tag [NUM_BANKS/2],
+  output logic [1:0]               bank_upd_gen [NUM_BANKS/2]
 );
+
+  localparam int PAIRS = NUM_BANKS / 2;
 
   logic [NUM_BANKS-1:0] lkp_select;
   logic [NUM_BANKS-1:0] wr_select;
   logic [NUM_BANKS-1:0] upd_select;
-  logic                 lkp_clk;
-  logic                 wr_clk;
-  logic                 upd_clk;
 
   // decode the bank of each channel
   always_comb begin
@@ -76,49 +75,83 @@ module pf_top_request_hub
     end
   end
 
-  // register lookup fields for every bank
-  pf_clock_gate u_lkp_gate (
-    .clk     (clk),
-    .enable  (lkp_valid || !rst_stage2),
-    .scan_en (scan_en),
-    .gclk    (lkp_clk)
-  );
+  // One copy of the fields for each bank pair (banks 2p and 2p+1), placed
+  // over that pair, so that no request wire has to reach both pairs. A copy
+  // loads only for a request to its own pair.
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+    logic                    lkp_clk;
+    logic                    wr_clk;
+    logic                    upd_clk;
+    logic [INDEX_W-1:0]      lkp_index_q;
+    logic [TAG_W-1:0]        lkp_tag_q;
+    logic [CORE_W-1:0]       lkp_core_q;
+    logic [SEQ_W-1:0]        lkp_seq_q;
+    logic [INDEX_W-1:0]      wr_index_q;
+    logic [TAG_W-1:0]        wr_tag_q;
+    logic [SLOTS*SLOT_W-1:0] wr_slots_q;
+    logic                    upd_lower_q;
+    logic [INDEX_W-1:0]      upd_index_q;
+    logic [2:0]              upd_slot_q;
+    logic [TAG_W-1:0]        upd_tag_q;
+    logic [1:0]              upd_gen_q;
 
-  always_ff @(posedge lkp_clk) begin
-    bank_lkp_index <= lkp_index;
-    bank_lkp_tag <= lkp_tag;
-    bank_lkp_core <= lkp_core;
-    bank_lkp_seq <= lkp_seq;
-  end
+    // register lookup fields
+    pf_clock_gate u_lkp_gate (
+      .clk     (clk),
+      .enable  ((lkp_select[2*p] || lkp_select[2*p+1]) || !rst_stage2),
+      .scan_en (scan_en),
+      .gclk    (lkp_clk)
+    );
 
-  // register record write fields
-  pf_clock_gate u_wr_gate (
-    .clk     (clk),
-    .enable  (wr_valid || !rst_stage2),
-    .scan_en (scan_en),
-    .gclk    (wr_clk)
-  );
+    always_ff @(posedge lkp_clk) begin
+      lkp_index_q <= lkp_index;
+      lkp_tag_q <= lkp_tag;
+      lkp_core_q <= lkp_core;
+      lkp_seq_q <= lkp_seq;
+    end
 
-  always_ff @(posedge wr_clk) begin
-    bank_wr_index <= wr_index;
-    bank_wr_tag <= wr_tag;
-    bank_wr_slots <= wr_slots;
-  end
+    // register record write fields
+    pf_clock_gate u_wr_gate (
+      .clk     (clk),
+      .enable  ((wr_select[2*p] || wr_select[2*p+1]) || !rst_stage2),
+      .scan_en (scan_en),
+      .gclk    (wr_clk)
+    );
 
-  // register tag update fields
-  pf_clock_gate u_upd_gate (
-    .clk     (clk),
-    .enable  (upd_valid || !rst_stage2),
-    .scan_en (scan_en),
-    .gclk    (upd_clk)
-  );
+    always_ff @(posedge wr_clk) begin
+      wr_index_q <= wr_index;
+      wr_tag_q <= wr_tag;
+      wr_slots_q <= wr_slots;
+    end
 
-  always_ff @(posedge upd_clk) begin
-    bank_upd_lower <= upd_lower;
-    bank_upd_index <= upd_index;
-    bank_upd_slot <= upd_slot;
-    bank_upd_tag <= upd_tag;
-    bank_upd_gen <= upd_gen;
+    // register tag update fields
+    pf_clock_gate u_upd_gate (
+      .clk     (clk),
+      .enable  ((upd_select[2*p] || upd_select[2*p+1]) || !rst_stage2),
+      .scan_en (scan_en),
+      .gclk    (upd_clk)
+    );
+
+    always_ff @(posedge upd_clk) begin
+      upd_lower_q <= upd_lower;
+      upd_index_q <= upd_index;
+      upd_slot_q <= upd_slot;
+      upd_tag_q <= upd_tag;
+      upd_gen_q <= upd_gen;
+    end
+
+    assign bank_lkp_index[p] = lkp_index_q;
+    assign bank_lkp_tag[p] = lkp_tag_q;
+    assign bank_lkp_core[p] = lkp_core_q;
+    assign bank_lkp_seq[p] = lkp_seq_q;
+    assign bank_wr_index[p] = wr_index_q;
+    assign bank_wr_tag[p] = wr_tag_q;
+    assign bank_wr_slots[p] = wr_slots_q;
+    assign bank_upd_lower[p] = upd_lower_q;
+    assign bank_upd_index[p] = upd_index_q;
+    assign bank_upd_slot[p] = upd_slot_q;
+    assign bank_upd_tag[p] = upd_tag_q;
+    assign bank_upd_gen[p] = upd_gen_q;
   end
 
 endmodule

@@ -34,54 +34,82 @@ module pf_top_response_hub
 );
 
   localparam int RSP_W = BANK_W + INDEX_W + TAG_W + 2 + CORE_W + SEQ_W + 5 + SLOTS * SLOT_W;
+  localparam int PAIRS = NUM_BANKS / 2;
 
+  logic [RSP_W-1:0] station [PAIRS];
+  logic [PAIRS-1:0] station_valid;
   logic [RSP_W-1:0] merged;
-  logic [RSP_W-1:0] station;
-  logic             station_clk;
 
-  // Merge by AND-OR and tag with the bank number. At most one bank answers
-  // in a cycle, and a bank's output register holds stale fields while its
-  // valid is low.
+  // Each bank pair (banks 2p and 2p+1) has its own station beside its pins,
+  // which merges the pair by AND-OR and tags the response with the bank
+  // number. Only the two station outputs then travel to the builder. At
+  // most one bank answers in a cycle, and a bank's output register holds
+  // stale fields while its valid is low.
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+    logic             pair_valid;
+    logic [RSP_W-1:0] pair_merged;
+    logic             station_clk;
+    logic             valid_q;
+    logic [RSP_W-1:0] station_q;
+
+    // merge the pair
+    always_comb begin
+      pair_valid = bank_rsp_valid[2*p] || bank_rsp_valid[2*p+1];
+      pair_merged = '0;
+      for (int b = 2 * p; b < 2 * p + 2; b++) begin
+        if (bank_rsp_valid[b]) begin
+          pair_merged = pair_merged | {
+            BANK_W'(b),
+            bank_rsp_index[b],
+            bank_rsp_tag[b],
+            bank_rsp_gen[b],
+            bank_rsp_core[b],
+            bank_rsp_seq[b],
+            bank_rsp_occupied[b],
+            bank_rsp_same[b],
+            bank_rsp_conf[b],
+            bank_rsp_burst[b],
+            bank_rsp_slots[b]
+          };
+        end
+      end
+    end
+
+    // register the pair's response
+    always_ff @(posedge clk) begin
+      if (!rst_stage2) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= pair_valid;
+      end
+    end
+
+    pf_clock_gate u_station_gate (
+      .clk     (clk),
+      .enable  (pair_valid || !rst_stage2),
+      .scan_en (scan_en),
+      .gclk    (station_clk)
+    );
+
+    always_ff @(posedge station_clk) begin
+      station_q <= pair_merged;
+    end
+
+    assign station_valid[p] = valid_q;
+    assign station[p] = station_q;
+  end
+
+  // merge the two stations
   always_comb begin
     merged = '0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      if (bank_rsp_valid[b]) begin
-        merged = merged | {
-          BANK_W'(b),
-          bank_rsp_index[b],
-          bank_rsp_tag[b],
-          bank_rsp_gen[b],
-          bank_rsp_core[b],
-          bank_rsp_seq[b],
-          bank_rsp_occupied[b],
-          bank_rsp_same[b],
-          bank_rsp_conf[b],
-          bank_rsp_burst[b],
-          bank_rsp_slots[b]
-        };
+    for (int p = 0; p < PAIRS; p++) begin
+      if (station_valid[p]) begin
+        merged = merged | station[p];
       end
     end
   end
 
-  // register the merged response
-  always_ff @(posedge clk) begin
-    if (!rst_stage2) begin
-      rsp_valid <= 1'b0;
-    end else begin
-      rsp_valid <= |bank_rsp_valid;
-    end
-  end
-
-  pf_clock_gate u_station_gate (
-    .clk     (clk),
-    .enable  ((|bank_rsp_valid) || !rst_stage2),
-    .scan_en (scan_en),
-    .gclk    (station_clk)
-  );
-
-  always_ff @(posedge station_clk) begin
-    station <= merged;
-  end
+  assign rsp_valid = |station_valid;
 
   assign {
     rsp_bank,
@@ -95,6 +123,6 @@ module pf_top_response_hub
     rsp_conf,
     rsp_burst,
     rsp_slots
-  } = station;
+  } = merged;
 
 endmodule

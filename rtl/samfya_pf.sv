@@ -66,20 +66,20 @@ module samfya_pf
 
   // request station to banks
   logic [NUM_BANKS-1:0]   bank_lkp_valid;
-  logic [INDEX_W-1:0]     bank_lkp_index;
-  logic [TAG_W-1:0]       bank_lkp_tag;
-  logic [CORE_W-1:0]      bank_lkp_core;
-  logic [SEQ_W-1:0]       bank_lkp_seq;
+  logic [INDEX_W-1:0]     bank_lkp_index [NUM_BANKS/2];
+  logic [TAG_W-1:0]       bank_lkp_tag [NUM_BANKS/2];
+  logic [CORE_W-1:0]      bank_lkp_core [NUM_BANKS/2];
+  logic [SEQ_W-1:0]       bank_lkp_seq [NUM_BANKS/2];
   logic [NUM_BANKS-1:0]   bank_wr_valid;
-  logic [INDEX_W-1:0]     bank_wr_index;
-  logic [TAG_W-1:0]       bank_wr_tag;
-  logic [SLOTS_W-1:0]     bank_wr_slots;
+  logic [INDEX_W-1:0]     bank_wr_index [NUM_BANKS/2];
+  logic [TAG_W-1:0]       bank_wr_tag [NUM_BANKS/2];
+  logic [SLOTS_W-1:0]     bank_wr_slots [NUM_BANKS/2];
   logic [NUM_BANKS-1:0]   bank_upd_valid;
-  logic                   bank_upd_lower;
-  logic [INDEX_W-1:0]     bank_upd_index;
-  logic [2:0]             bank_upd_slot;
-  logic [TAG_W-1:0]       bank_upd_tag;
-  logic [1:0]             bank_upd_gen;
+  logic                   bank_upd_lower [NUM_BANKS/2];
+  logic [INDEX_W-1:0]     bank_upd_index [NUM_BANKS/2];
+  logic [2:0]             bank_upd_slot [NUM_BANKS/2];
+  logic [TAG_W-1:0]       bank_upd_tag [NUM_BANKS/2];
+  logic [1:0]             bank_upd_gen [NUM_BANKS/2];
 
   // bank responses
   logic [NUM_BANKS-1:0]   bank_rsp_valid;
@@ -267,20 +267,20 @@ module samfya_pf
     .scan_out       (scan_out[BANK_SCAN_BASE + 0 * BANK_CHAINS +: BANK_CHAINS]),
     .cfg_threshold  (cfg_threshold),
     .lkp_valid      (bank_lkp_valid[0]),
-    .lkp_index      (bank_lkp_index),
-    .lkp_tag        (bank_lkp_tag),
-    .lkp_core       (bank_lkp_core),
-    .lkp_seq        (bank_lkp_seq),
+    .lkp_index      (bank_lkp_index[0]),
+    .lkp_tag        (bank_lkp_tag[0]),
+    .lkp_core       (bank_lkp_core[0]),
+    .lkp_seq        (bank_lkp_seq[0]),
     .wr_valid       (bank_wr_valid[0]),
-    .wr_index       (bank_wr_index),
-    .wr_tag         (bank_wr_tag),
-    .wr_slots       (bank_wr_slots),
+    .wr_index       (bank_wr_index[0]),
+    .wr_tag         (bank_wr_tag[0]),
+    .wr_slots       (bank_wr_slots[0]),
     .upd_valid      (bank_upd_valid[0]),
-    .upd_lower      (bank_upd_lower),
-    .upd_index      (bank_upd_index),
-    .upd_slot       (bank_upd_slot),
-    .upd_tag        (bank_upd_tag),
-    .upd_gen        (bank_upd_gen),
+    .upd_lower      (bank_upd_lower[0]),
+    .upd_index      (bank_upd_index[0]),
+    .upd_slot       (bank_upd_slot[0]),
+    .upd_tag        (bank_upd_tag[0]),
+    .upd_gen        (bank_upd_gen[0]),
     .rsp_valid      (bank_rsp_valid[0]),
     .rsp_index      (bank_rsp_index[0]),
     .rsp_tag        (bank_rsp_tag[0]),
@@ -308,20 +308,20 @@ module samfya_pf
     .scan_out       (scan_out[BANK_SCAN_BASE + 1 * BANK_CHAINS +: BANK_CHAINS]),
     .cfg_threshold  (cfg_threshold),
     .lkp_valid      (bank_lkp_valid[1]),
-    .lkp_index      (bank_lkp_index),
-    .lkp_tag        (bank_lkp_tag),
-    .lkp_core       (bank_lkp_core),
-    .lkp_seq        (bank_lkp_seq),
+    .lkp_index      (bank_lkp_index[0]),
+    .lkp_tag        (bank_lkp_tag[0]),
+    .lkp_core       (bank_lkp_core[0]),
+    .lkp_seq        (bank_lkp_seq[0]),
     .wr_valid       (bank_wr_valid[1]),
-    .wr_index       (bank_wr_index),
-    .wr_tag         (bank_wr_tag),
-    .wr_slots       (bank_wr_slots),
+    .wr_index       (bank_wr_index[0]),
+    .wr_tag         (bank_wr_tag[0]),
+    .wr_slots       (bank_wr_slots[0]),
     .upd_valid      (bank_upd_valid[1]),
-    .upd_lower      (bank_upd_lower),
-    .upd_index      (bank_upd_index),
-    .upd_slot       (bank_upd_slot),
-    .upd_tag        (bank_upd_tag),
-    .upd_gen        (bank_upd_gen),
+    .upd_lower      (bank_upd_lower[0]),
+    .upd_index      (bank_upd_index[0]),
+    .upd_slot       (bank_upd_slot[0]),
+    .upd_tag        (bank_upd_tag[0]),
+    .upd_gen        (bank_upd_gen[0]),
     .rsp_valid      (bank_rsp_valid[1]),
     .rsp_index      (bank_rsp_index[1]),
     .rsp_tag        (bank_rsp_tag[1]),
@@ -349,20 +349,20 @@ module samfya_pf
     .scan_out       (scan_out[BANK_SCAN_BASE + 2 * BANK_CHAINS +: BANK_CHAINS]),
     .cfg_threshold  (cfg_threshold),
     .lkp_valid      (bank_lkp_valid[2]),
-    .lkp_index      (bank_lkp_index),
-    .lkp_tag        (bank_lkp_tag),
-    .lkp_core       (bank_lkp_core),
-    .lkp_seq        (bank_lkp_seq),
+    .lkp_index      (bank_lkp_index[1]),
+    .lkp_tag        (bank_lkp_tag[1]),
+    .lkp_core       (bank_lkp_core[1]),
+    .lkp_seq        (bank_lkp_seq[1]),
     .wr_valid       (bank_wr_valid[2]),
-    .wr_index       (bank_wr_index),
-    .wr_tag         (bank_wr_tag),
-    .wr_slots       (bank_wr_slots),
+    .wr_index       (bank_wr_index[1]),
+    .wr_tag         (bank_wr_tag[1]),
+    .wr_slots       (bank_wr_slots[1]),
     .upd_valid      (bank_upd_valid[2]),
-    .upd_lower      (bank_upd_lower),
-    .upd_index      (bank_upd_index),
-    .upd_slot       (bank_upd_slot),
-    .upd_tag        (bank_upd_tag),
-    .upd_gen        (bank_upd_gen),
+    .upd_lower      (bank_upd_lower[1]),
+    .upd_index      (bank_upd_index[1]),
+    .upd_slot       (bank_upd_slot[1]),
+    .upd_tag        (bank_upd_tag[1]),
+    .upd_gen        (bank_upd_gen[1]),
     .rsp_valid      (bank_rsp_valid[2]),
     .rsp_index      (bank_rsp_index[2]),
     .rsp_tag        (bank_rsp_tag[2]),
@@ -390,20 +390,20 @@ module samfya_pf
     .scan_out       (scan_out[BANK_SCAN_BASE + 3 * BANK_CHAINS +: BANK_CHAINS]),
     .cfg_threshold  (cfg_threshold),
     .lkp_valid      (bank_lkp_valid[3]),
-    .lkp_index      (bank_lkp_index),
-    .lkp_tag        (bank_lkp_tag),
-    .lkp_core       (bank_lkp_core),
-    .lkp_seq        (bank_lkp_seq),
+    .lkp_index      (bank_lkp_index[1]),
+    .lkp_tag        (bank_lkp_tag[1]),
+    .lkp_core       (bank_lkp_core[1]),
+    .lkp_seq        (bank_lkp_seq[1]),
     .wr_valid       (bank_wr_valid[3]),
-    .wr_index       (bank_wr_index),
-    .wr_tag         (bank_wr_tag),
-    .wr_slots       (bank_wr_slots),
+    .wr_index       (bank_wr_index[1]),
+    .wr_tag         (bank_wr_tag[1]),
+    .wr_slots       (bank_wr_slots[1]),
     .upd_valid      (bank_upd_valid[3]),
-    .upd_lower      (bank_upd_lower),
-    .upd_index      (bank_upd_index),
-    .upd_slot       (bank_upd_slot),
-    .upd_tag        (bank_upd_tag),
-    .upd_gen        (bank_upd_gen),
+    .upd_lower      (bank_upd_lower[1]),
+    .upd_index      (bank_upd_index[1]),
+    .upd_slot       (bank_upd_slot[1]),
+    .upd_tag        (bank_upd_tag[1]),
+    .upd_gen        (bank_upd_gen[1]),
     .rsp_valid      (bank_rsp_valid[3]),
     .rsp_index      (bank_rsp_index[3]),
     .rsp_tag        (bank_rsp_tag[3]),
