@@ -52,3 +52,13 @@ set_input_delay {*}$outside -max 500 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# SRAM reads
+if {![info exists scan_enable]} {
+  # Hold logic and wire after an SRAM read to 650 ps past its derated clock to
+  # output (about 240 ps), so that the skew between an SRAM and its capture
+  # flops keeps its room. The flow alone tightens these paths; sign-off
+  # times them at the full period.
+  set reads [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "direction == output"]
+  set_max_delay 890 -through $reads
+}

@@ -203,6 +203,27 @@ foreach bterm [$block getBTerms] {
 judge [expr {[llength $misplaced] == 0}] pin_edge \
   "[llength $misplaced] signal pins off their edge [lrange $misplaced 0 4]"
 
+# pins on the stated layers only
+if {[dict exists $targets pin_layers]} {
+  set wrong_layer {}
+  foreach bterm [$block getBTerms] {
+    set type [$bterm getSigType]
+    if {$type eq "POWER" || $type eq "GROUND"} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        if {$layer ni [dict get $targets pin_layers]} {
+          lappend wrong_layer "[$bterm getName] ($layer)"
+        }
+      }
+    }
+  }
+  judge [expr {[llength $wrong_layer] == 0}] pin_layers \
+    "[llength $wrong_layer] signal pins off [dict get $targets pin_layers] [lrange $wrong_layer 0 4]"
+}
+
 # pins within the stated share of the edge, measured from its start
 if {[dict exists $targets pin_span]} {
   lassign [dict get $targets pin_span] from to

@@ -1,12 +1,16 @@
 # Pin placement helpers
 
-# Pins stand two tracks apart: M4 and M6 (0.096 and 0.128 um) on the east and
-# west edges, M5 (0.096 um) on the north and south edges.
+# Pins stand PIN_TRACKS tracks apart (two unless the level sets it): M4 and
+# M6 on the east and west edges, M5 on the north and south edges.
 proc pins_per_um {edge} {
-  if {$edge in {left right}} {
-    return [expr {1 / 0.096 + 1 / 0.128}]
+  set tracks 2
+  if {[info exists ::env(PIN_TRACKS)]} {
+    set tracks $::env(PIN_TRACKS)
   }
-  return [expr {1 / 0.096}]
+  if {$edge in {left right}} {
+    return [expr {1 / (0.048 * $tracks) + 1 / (0.064 * $tracks)}]
+  }
+  return [expr {1 / (0.048 * $tracks)}]
 }
 
 # Return the ports that match any of the patterns, in bit order.

@@ -14,3 +14,8 @@ export VERILOG_FILES = $(RTL_DIR)/pf_pkg.sv \
 # outline: die height from the macro row, width from 52% utilization
 export OUTLINE_HEIGHT = 58.32
 export OUTLINE_UTILIZATION = 52
+
+# pins: M5 only, on the north edge, one track apart
+export IO_PLACER_V = M5
+export PIN_TRACKS = 1
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks

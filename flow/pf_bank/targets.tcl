@@ -6,8 +6,9 @@ set targets [dict create \
   macros 5 \
   macro_orients {R0 MY} \
   keepout {1.0 1.0} \
-  pin_edges {* right} \
-  pin_span {0.25 1.0} \
+  pin_edges {* top} \
+  pin_layers {M5} \
+  pin_span {0.75 1.0} \
   chains 4 \
   chain_limit 1000 \
   top_layer M6]
