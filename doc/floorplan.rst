@@ -123,14 +123,24 @@ row on the north side. The east region, 40.75 um wide and as tall as the core,
 holds the request decode, the write buffer and the response register next
 to the pins. Rows stop 3 um beside and 2 um above a macro.
 
-Every bank signal pin is on the east edge, packed against the north end,
-so that all four copies present their pins at the hub once placed as
-``u_bank0`` (MX), ``u_bank1`` (R0), ``u_bank2`` (R180) and ``u_bank3`` (MY).
-The 669 pins stand two tracks apart on M4 and M6, about 18.2 pins per um,
-and take 40.4 um with 10% to spare, from 15.8 um to 56.2 um. Each group
-gets a stretch sized by its pin count, from south to north: record writes
-(281), clock, reset, scan, threshold and counter pulses (18), the response
-(297), tag updates (35) and the lookup (38), nearest the corner.
+Every bank signal pin is on the north edge, packed against the east end,
+and on M5 alone. Placed as ``u_bank0`` (MX), ``u_bank1`` (R0), ``u_bank2``
+(R180) and ``u_bank3`` (MY), the four copies line the top's middle channel
+beside the column with their pins, and the two copies of a pair have each
+pin at the same x. A pin on one vertical layer lands on the top's tracks in
+every orientation: in a copy mirrored about y, a pin at x in the bank lands
+at X + W - x, so the M5 track offset of 0.012 um holds once X + W is
+0.024 um more than a multiple of 0.048 um. With the bank's width of
+188.784 um (a multiple of 0.048 um) and the column of 11.880 um, the east
+copies' origin of 202.824 um meets that. Pins on M4 and M6 together could
+not all be on track in the mirrored copies (Design review, finding SR-5).
+
+The 669 pins stand one M5 track apart (0.048 um) and take 35.3 um with 10%
+to spare, from 151.3 um to 186.6 um, over the east region. Each group gets
+a stretch sized by its pin count, from west to east: record writes (281),
+nearest the record arrays, then clock, reset, scan, threshold and counter
+pulses (18), the response (297), tag updates (35) and the lookup (38),
+nearest the corner.
 
 Epoch builder
 -------------
@@ -199,20 +209,23 @@ counted from the mean clock arrival at the partition's registers
 (``at_mean_arrival``). Each port is driven by ``BUFx2_ASAP7_75t_R`` and
 loaded with 5 fF. The budgets come from the top floorplan: a pin strip
 about 10 um deep, the builder under it, an upper channel, and the banks
-two by two with a middle channel between the rows. The request and
-response hubs sit where the middle channel crosses the central column.
+two by two with a middle channel between the rows. The request stations
+stand in the upper channel and the response stations in the middle
+channel, one of each for every bank pair.
 
 ======================================================== ===== ========== ==============================================
 Ports                                                    Dir   Delay (ps) Reason
 ======================================================== ===== ========== ==============================================
-bank ``lkp_*``, ``wr_*``, ``upd_*``, ``cfg_threshold``   in    250        request station at the hub, 14 to 54 um away
-bank ``rsp_*``, ``ev_*``                                 out   300        wire to the hub, the four-way merge and the
-                                                                          response station's setup
+bank ``lkp_*``, ``wr_*``, ``upd_*``, ``cfg_threshold``   in    250        the pair's request station in the upper
+                                                                          channel, about 70 um away
+bank ``rsp_*``, ``ev_*``                                 out   300        wire to the pair's response station, its
+                                                                          merge and setup
 builder ``evt_*``, ``cfg_*``, ``bst_ready``              in    250        intake and output registers in the pin strip
                                                                           just above the north edge
-builder ``rsp_*``                                        in    400        response station at the hub, about 80 um away
-builder ``lkp_*``, ``wr_*``, ``upd_*``                   out   450        the same 80 um, then the bank decode and the
-                                                                          request station's setup
+builder ``rsp_*``                                        in    400        response stations in the middle channel,
+                                                                          about 80 um away, and their merge
+builder ``lkp_*``, ``wr_*``, ``upd_*``                   out   450        both request stations in the upper channel,
+                                                                          up to 60 um along it, and the bank decode
 builder ``bst_valid``, ``bst_data``                      out   250        output buffer in the pin strip
 builder ``ev_*``                                         out   450        counters in the register port beside the
                                                                           builder
@@ -223,13 +236,15 @@ builder ``ev_*``                                         out   450        counte
 ======================================================== ===== ========== ==============================================
 
 Every minimum delay is 0 ps, so no credit is taken for the clock-to-output
-of the register outside. The distances come from the top: the bank's pins
-lie 2 to 42 um below the middle channel and up to 12 um across the column
-from the hub, and the builder's south pins are about 76 um above the middle
-channel. A clock-to-output of about 85 ps at the slow corner and an allowance of
-about 1 ps per um of buffered wire leave each budget at least 100 ps for the top's
-own logic and margin. The bank's inputs may drive an SRAM address through
-a short decode, which is why their budget is the tightest.
+of the register outside. The distances come from the top. Each bank pair's
+request station stands in the upper channel above the pair's pins, about
+70 um away on M7 over the north bank. Its response station stands in the
+middle channel within about 45 um of the pins, and the builder's south pins
+are about 76 um above it. A clock-to-output of about 85 ps at the slow
+corner and an allowance of about 1 ps per um of buffered wire leave each
+budget at least 80 ps for the top's own logic and margin. The bank's inputs
+may drive an SRAM address through a short decode, which is why their budget
+is the tightest.
 
 The flow's constraints (``constraints/NAME.sdc``) leave ``scan_en`` free,
 so that shift paths are timed and get hold repair. The sign-off modes

@@ -4,11 +4,11 @@ Top floorplan
 The top is a rectangle of two to one, built around its five partitions.
 The builder lies against the pin strip on the north edge, which abuts the
 LLC slice, and the four banks lie behind it, two by two, with a crossbar
-column between them and a middle channel between their rows. The request
-and response hubs sit where the column crosses the middle channel, so the
-builder's buses run straight down the column and every bank presents its
-pins at the same crossing. All signal pins are on the north edge in the
-slice's bit order.
+column between them and a middle channel between their rows. Every bank
+has its pins on the middle channel next to the column, and each bank pair
+(west and east) has its own request station in the upper channel above
+its pins and its own response station in the middle channel beside them.
+All signal pins are on the north edge in the slice's bit order.
 
 Outline
 -------
@@ -53,19 +53,37 @@ pin strip      y 184.68 to 194.67, full width         port buffers, intake regis
 builder        x 97.63 to 296.35, y 142.56 to 184.68  ``u_builder``
 west region    x 2.16 to 97.63, beside the builder    reset distribution, intake side
 east region    x 296.35 to 391.61, beside the builder register port, configuration and counters
-upper channel  y 130.68 to 142.56                     builder buses turning into the column (no placed logic)
-column         x 190.94 to 202.82                     builder buses (north half, no placed logic), hub (south half)
-middle channel y 60.48 to 72.36                       request and response hubs at the crossing
+upper channel  y 130.68 to 142.56                     request stations (x 117.63 to 276.35, fenced), request wires
+column         x 190.94 to 202.82                     response wires (north half, no placed logic), hub logic (south half)
+middle channel y 60.48 to 72.36                       bank pins, response stations and their merge
 ============== ====================================== =============================================================
 
-Every channel is 11.880 um as built, against the limit of 12 um. The upper
-channel and the north half of the column carry a soft placement blockage,
-so that the global placer leaves them to the wires. Repair buffers can
-still be legalized there. The hub's registers then settle in the middle
-channel around the crossing and in the south half of the column, and the
-other units land in their regions by connectivity.
+Every channel is 11.880 um as built, against the limit of 12 um.
 
-Placement regions for the units were tried and dropped. The detailed
+The crossbar is laid out so that no bundle crosses the die's centre line
+twice. Every request bit must reach both bank pairs and every response bit
+comes from both, so about 650 nets cross that line, and only the upper
+and middle channels carry horizontal wires there, about 500 tracks each.
+The requests cross in the upper channel: the builder's request pins face
+it, and each pair's copy of the request station stands in it above that
+pair's pins, so that its outputs drop on M7 over the inner end of the
+north bank to the pins. The responses cross in the middle channel, where
+each pair's station merges its two banks beside their pins, and the
+merged responses rise to the builder through the column.
+
+The global placer does not converge with a fence in place (GPL-0305), so
+the request stations are placed freely first and then moved into their
+fence in the upper channel, each cell above the bank pins that it drives
+(``flow/samfya_pf/station.tcl``). Buffers that timing-driven placement put
+on their nets are taken off at that point and the nets are buffered again
+by the repair after placement. The rest of the upper channel and the north
+half of the column carry a soft placement blockage, which the global placer
+honours and the detailed placer does not, so repair buffers can still be
+legalized there. Detailed placement may move a cell up to 2,000 sites and
+400 rows, since a repair buffer over a bank can lie 29 um from the nearest
+row and the free rows of the upper channel up to 80 um along it.
+
+Placement regions for whole units were tried and dropped. The detailed
 placer keeps every cell that is not a member out of a region, even one of
 type INCLUSIVE, and 2,132 port and repair buffers could then not be
 legalized.
@@ -73,34 +91,31 @@ legalized.
 Partitions
 ----------
 
-Each bank has its signal pins on its short east edge, packed towards its
-north end, in its own frame. The orientations turn every copy's pin corner
-towards the crossing, so all four banks see the same wires to the hub and
-one set of bank budgets holds for all of them.
+Each bank has its signal pins on its north edge, packed towards its east
+end, in its own frame, all on M5. The orientations turn every copy's pin
+edge to the middle channel and its pin end to the column, so the two
+copies of a pair have each pin at the same x, and the east pair mirrors
+the west pair about the column. All four see the same wires to their
+stations, and one set of bank budgets holds for all of them.
 
 ========= ========== =========== ====================== ==========================================
-Instance  Master     Orientation Lower-left corner (um) Pin corner faces
+Instance  Master     Orientation Lower-left corner (um) Pins
 ========= ========== =========== ====================== ==========================================
-u_bank0   pf_bank    MX          2.160, 72.360          south-east
-u_bank1   pf_bank    R0          2.160, 2.160           north-east
-u_bank2   pf_bank    R180        202.824, 72.360        south-west
-u_bank3   pf_bank    MY          202.824, 2.160         north-west
+u_bank0   pf_bank    MX          2.160, 72.360          south edge, x 151.3 to 186.6
+u_bank1   pf_bank    R0          2.160, 2.160           north edge, x 151.3 to 186.6
+u_bank2   pf_bank    R180        202.824, 72.360        south edge, x 205.0 to 240.3
+u_bank3   pf_bank    MY          202.824, 2.160         north edge, x 205.0 to 240.3
 u_builder pf_builder R0          97.632, 142.560        south edge centre (requests and responses)
 ========= ========== =========== ====================== ==========================================
 
 The partitions are placed on the rows and sites with ``place_macro
--exact`` and locked. Note that the banks' pins cannot all lie on the top's
-routing tracks. A bank's east edge holds pins on M4 (pitch 0.048 um,
-offset 0.012 um) and on M6 (pitch 0.064 um, offset 0.016 um). In a copy
-mirrored about x (MX, R180) a pin at height y in the bank lands at
-Y + H - y, so M4 needs Y + H to be 0.024 um more than a multiple of
-0.048 um and M6 needs it to be a multiple of 0.032 um, which no origin
-satisfies. The macro placer refuses such a macro without ``-exact``
-(MPL-0005), and every layer from M2 to M7 is right-way on-grid only, so
-the router needs those pins on track too. As placed, all M4 pins are on
-track and 308 M6 pins of each bank are not. The bank's pins must move to
-one horizontal layer, or to tracks that are symmetric about the bank's
-centre line, before the top can be routed.
+-exact`` and locked. Every bank pin is on M5, so it lies on the top's M5
+tracks in every orientation once the east copies' origin X meets the
+condition in the partition floorplans (X + W is 0.024 um more than a
+multiple of 0.048 um). ``flow/samfya_pf/floorplan.tcl`` counts the pins
+that are off the top's tracks for each partition and prints any it finds.
+None are left, where the first floorplan, with bank pins on M4 and M6 of
+the east edge, had 308 off track in each mirrored copy.
 
 Pins
 ----

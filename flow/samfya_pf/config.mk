@@ -55,6 +55,13 @@ export COLUMN_SITES = 220
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/station.tcl
+
+# Repair buffers on the station's wires to the banks can land over a bank,
+# up to 29 um from the nearest row, and the upper channel's free rows lie
+# up to 80 um away along it, so legalization may move a cell further than
+# the placer's default of 500 sites and 100 rows.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 
 # routing
 export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl

@@ -19,3 +19,6 @@ save_image -resolution 0.15 \
   -display_option {Nets/Ground false} \
   $picture
 puts "congestion: $picture"
+
+# Keep the route guides for a look at the demand by layer.
+write_guides $::env(REPORTS_DIR)/congestion.guide

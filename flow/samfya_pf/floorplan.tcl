@@ -93,15 +93,32 @@ proc soft_blockage {x0 y0 x1 y1} {
   return $blockage
 }
 
-# Keep the bus corridor free of placed logic: the whole upper channel and
-# the column between the north banks. About 610 wires leave the builder's
-# south edge there, turn into the column and onto M7. With the corridor
-# closed, the hub's registers settle at the crossing of the column and the
-# middle channel, between the builder's buses and the banks' pins. Repair
-# buffers may still be legalized into it.
+# Lay the crossbar out so that no wire bundle crosses the die's centre line
+# twice in one channel. Every request bit reaches both bank pairs and every
+# response bit comes from both, so about 650 nets cross that line, and only
+# the upper and middle channels carry horizontal wires there. The request
+# station is therefore fenced into the upper channel (flow/samfya_pf/station.tcl), right under the
+# builder's request pins. Its outputs run out along the upper channel and
+# down on M7 over the inner ends of the north banks to the bank pins, which
+# line the middle channel. The response merge and station stay at the
+# crossing, so the responses use the middle channel and the column.
 set column_left [expr {$left + $bank_width}]
 set column_right [expr {$column_left + $column}]
-soft_blockage $left [expr {$north + $bank_height}] $right $builder_y
+set upper_bottom [expr {$north + $bank_height}]
+set fence_left [expr {$builder_x + 20.0}]
+set fence_right [expr {$builder_x + $builder_width - 20.0}]
+set stream [open $::env(RESULTS_DIR)/station_fence.txt w]
+puts $stream [list $fence_left $upper_bottom $fence_right $builder_y]
+close $stream
+puts [format "floorplan: request station fence %.3f %.3f to %.3f %.3f" \
+  $fence_left $upper_bottom $fence_right $builder_y]
+
+# Keep the upper channel and the column between the north banks free of
+# placed logic, for the request and response wires. The global placer
+# honours these blockages and the detailed placer does not, so the station
+# can still be moved into its fence after global placement, and repair
+# buffers may still be legalized there.
+soft_blockage $left $upper_bottom $right $builder_y
 soft_blockage $column_left $north $column_right [expr {$north + $bank_height}]
 
 puts [format "floorplan: column %.3f um, middle channel %.3f um, upper channel %.3f um" \
