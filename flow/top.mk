@@ -31,7 +31,7 @@ top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 partition_odb = $(abspath $(BUILD))/$(1)/results/3_place.odb
 
-.PHONY: top-views top-synth top-floorplan top-place top-report top-picture top-congestion top-clean
+.PHONY: top-views top-synth top-floorplan top-place top-report top-picture top-congestion top-check top-clean
 
 # partition views
 # Each corner is written in a session of its own, from the partition's
@@ -90,6 +90,10 @@ top-picture:
 # global route of the placed top, for its congestion alone
 top-congestion:
 	$(call top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/samfya_pf/congestion.tcl RUN_LOG_NAME_STEM=congestion
+
+# the placed top held to its floorplan and scan targets
+top-check:
+	$(call top_orfs) run RUN_SCRIPT=$(CURDIR)/scripts/check_targets.tcl RUN_LOG_NAME_STEM=check_targets LEVEL=samfya_pf
 
 top-clean:
 	rm -rf $(TOP_WORK)

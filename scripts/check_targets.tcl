@@ -1,9 +1,9 @@
 # Floorplan and scan target check
 
-# Reads a level's synthesized, floorplanned and placed databases and holds
-# them to the level's targets in flow/LEVEL/targets.tcl. Every failed item
-# is printed, and the script exits with status 1 if any item failed or
-# could not be judged.
+# Reads a level's synthesized and placed databases (or the one that
+# CHECK_DB names, such as 6_final.odb) and holds them to the level's targets
+# in flow/LEVEL/targets.tcl. Every failed item is printed, and the script
+# exits with status 1 if any item failed or could not be judged.
 set level $::env(LEVEL)
 set results $::env(RESULTS_DIR)
 source $::env(PROJECT_ROOT)/flow/$level/targets.tcl
@@ -36,7 +36,12 @@ proc is_tap {name} {
 puts "check_targets: $level, results in $results"
 
 # read the placed design, then the synthesized one in a database of its own
-read_db $results/3_place.odb
+set checked_db 3_place.odb
+if {[info exists ::env(CHECK_DB)] && $::env(CHECK_DB) ne ""} {
+  set checked_db $::env(CHECK_DB)
+}
+puts "check_targets: judging $results/$checked_db"
+read_db $results/$checked_db
 set synth_db [odb::read_db [odb::dbDatabase_create] $results/1_synth.odb]
 set cell_area 0.0
 set macro_area 0.0
@@ -53,10 +58,12 @@ foreach inst [[[$synth_db getChip] getBlock] getInsts] {
 set core [[ord::get_db_block] getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set low [expr {[dict get $targets utilization] - [dict get $targets utilization_tolerance]}]
-set high [expr {[dict get $targets utilization] + [dict get $targets utilization_tolerance]}]
-judge [expr {$utilization >= $low && $utilization <= $high}] utilization \
-  [format "%.1f%% of a %.1f um2 core from the synthesized netlist, target %.1f%% to %.1f%%" $utilization $core_area $low $high]
+if {[dict exists $targets utilization]} {
+  set low [expr {[dict get $targets utilization] - [dict get $targets utilization_tolerance]}]
+  set high [expr {[dict get $targets utilization] + [dict get $targets utilization_tolerance]}]
+  judge [expr {$utilization >= $low && $utilization <= $high}] utilization \
+    [format "%.1f%% of a %.1f um2 core from the synthesized netlist, target %.1f%% to %.1f%%" $utilization $core_area $low $high]
+}
 
 # the rest is judged on the placed design
 set block [ord::get_db_block]
@@ -95,6 +102,76 @@ foreach first $macros {
   }
 }
 judge [expr {$overlaps == 0}] macro_overlap "$overlaps pairs of overlapping macros"
+
+# channels: every gap between two macros that face each other
+if {[dict exists $targets channel_max]} {
+  set limit [dict get $targets channel_max]
+  set widest 0.0
+  set channels 0
+  foreach first $macros {
+    foreach second $macros {
+      if {[$first getName] eq [$second getName]} {
+        continue
+      }
+      set a [$first getBBox]
+      set b [$second getBBox]
+      set overlap_y [expr {min([$a yMax], [$b yMax]) - max([$a yMin], [$b yMin])}]
+      set overlap_x [expr {min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin])}]
+      set gap ""
+      if {$overlap_y > 0 && [$b xMin] >= [$a xMax]} {
+        set gap [um [expr {[$b xMin] - [$a xMax]}]]
+      } elseif {$overlap_x > 0 && [$b yMin] >= [$a yMax]} {
+        set gap [um [expr {[$b yMin] - [$a yMax]}]]
+      }
+      if {$gap eq ""} {
+        continue
+      }
+
+      # a gap with another macro inside it is no channel
+      set gap_box [list [expr {min([$a xMax], [$b xMin])}] [expr {min([$a yMax], [$b yMin])}] \
+        [expr {max([$a xMax], [$b xMin])}] [expr {max([$a yMax], [$b yMin])}]]
+      set blocked 0
+      foreach third $macros {
+        set c [$third getBBox]
+        if {[$c xMax] > max([$a xMin], [$b xMin]) && [$c xMin] < min([$a xMax], [$b xMax]) \
+            && [$c yMin] >= [lindex $gap_box 1] && [$c yMax] <= [lindex $gap_box 3] && $overlap_x > 0} {
+          set blocked 1
+        }
+        if {[$c yMax] > max([$a yMin], [$b yMin]) && [$c yMin] < min([$a yMax], [$b yMax]) \
+            && [$c xMin] >= [lindex $gap_box 0] && [$c xMax] <= [lindex $gap_box 2] && $overlap_y > 0} {
+          set blocked 1
+        }
+      }
+      if {$blocked} {
+        continue
+      }
+      incr channels
+      set widest [expr {max($widest, $gap)}]
+      puts [format "check_targets: channel %s to %s %.3f um" [$first getName] [$second getName] $gap]
+    }
+  }
+  judge [expr {$channels > 0 && $widest <= $limit}] channel_width \
+    [format "%d channels, widest %.3f um, limit %.1f um" $channels $widest $limit]
+}
+
+# threshold voltage mix of the standard cells
+if {[dict exists $targets slvt_share]} {
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [is_tap [$master getName]] || [$master getType] eq "CORE_SPACER"} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set share [expr {$cells > 0 ? 100.0 * $slvt / $cells : 100.0}]
+  judge [expr {$cells > 0 && $share <= [dict get $targets slvt_share]}] slvt_share \
+    [format "%d of %d cells SLVT (%.1f%%), limit %.1f%%" $slvt $cells $share [dict get $targets slvt_share]]
+}
 
 # every supply pin of every instance on a supply net
 set loose 0
@@ -319,8 +396,36 @@ proc chain_successor {net port_name} {
 set chain 0
 set longest 0
 set broken {}
+set own_chains {}
 while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
   set net [$port getNet]
+
+  # A port that feeds a partition's chain, through buffers or not, is the
+  # partition's to check.
+  set partition ""
+  set queue [expr {$net eq "NULL" ? {} : [list $net]}]
+  while {[llength $queue] > 0 && $partition eq ""} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$inst getMaster] isBlock]} {
+        set partition [$inst getName]
+      } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend queue $out
+        }
+      }
+    }
+  }
+  if {$partition ne ""} {
+    puts "check_targets: scan_in\[$chain\] feeds a chain of $partition"
+    incr chain
+    continue
+  }
   set length 0
   set ended 0
   while {$net ne "NULL" && $length <= [dict size $flops]} {
@@ -344,9 +449,11 @@ while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
   }
   set longest [expr {max($longest, $length)}]
   puts "check_targets: chain $chain has $length flops"
+  lappend own_chains $chain
   incr chain
 }
-judge [expr {$chain == [dict get $targets chains]}] chain_count "$chain chains, target [dict get $targets chains]"
+set own [llength $own_chains]
+judge [expr {$own == [dict get $targets chains]}] chain_count "$own chains of this level's flops, target [dict get $targets chains]"
 judge [expr {[llength $broken] == 0}] chain_ends "chains not ending on their scan_out port: $broken"
 judge [expr {$longest <= [dict get $targets chain_limit]}] chain_length "longest chain $longest flops, limit [dict get $targets chain_limit]"
 set unchained 0

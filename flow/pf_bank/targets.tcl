@@ -11,4 +11,5 @@ set targets [dict create \
   pin_span {0.75 1.0} \
   chains 4 \
   chain_limit 1000 \
+  slvt_share 25.0 \
   top_layer M6]

@@ -9,4 +9,5 @@ set targets [dict create \
   pin_edges {lkp_* bottom wr_* bottom upd_* bottom rsp_* bottom * top} \
   chains 5 \
   chain_limit 1000 \
+  slvt_share 25.0 \
   top_layer M6]
