@@ -135,12 +135,17 @@ at X + W - x, so the M5 track offset of 0.012 um holds once X + W is
 copies' origin of 202.824 um meets that. Pins on M4 and M6 together could
 not all be on track in the mirrored copies (Design review, finding SR-5).
 
-The 669 pins stand one M5 track apart (0.048 um) and take 35.3 um with 10%
-to spare, from 151.3 um to 186.6 um, over the east region. Each group gets
-a stretch sized by its pin count, from west to east: record writes (281),
-nearest the record arrays, then clock, reset, scan, threshold and counter
-pulses (18), the response (297), tag updates (35) and the lookup (38),
-nearest the corner.
+The 669 pins stand one M5 track apart (0.048 um). The top's M5 straps
+cross the middle channel every 5.4 um, and a pin on a track under one of
+them could not be reached on M5 from the channel. About an eighth of the
+tracks lie under a strap in one of the two mirror images, so those tracks
+are left free in both (``strap_stretches`` in ``flow/lib/pins.tcl``) and
+the stretch is an eighth longer than the 35.3 um that the pins with 10% to
+spare would need: 40.2 um, from 146.4 um to 186.6 um, over the east
+region. Each group gets a share of the free tracks sized by its pin count,
+from west to east: record writes (281), nearest the record arrays, then
+clock, reset, scan, threshold and counter pulses (18), the response (297),
+tag updates (35) and the lookup (38), nearest the corner.
 
 Epoch builder
 -------------
@@ -223,9 +228,10 @@ bank ``rsp_*``, ``ev_*``                                 out   300        wire t
 builder ``evt_*``, ``cfg_*``, ``bst_ready``              in    250        intake and output registers in the pin strip
                                                                           just above the north edge
 builder ``rsp_*``                                        in    400        response stations in the middle channel,
-                                                                          about 80 um away, and their merge
+                                                                          up to about 140 um away, and their merge
 builder ``lkp_*``, ``wr_*``, ``upd_*``                   out   450        both request stations in the upper channel,
-                                                                          up to 60 um along it, and the bank decode
+                                                                          up to about 75 um along it, and the bank
+                                                                          decode
 builder ``bst_valid``, ``bst_data``                      out   250        output buffer in the pin strip
 builder ``ev_*``                                         out   450        counters in the register port beside the
                                                                           builder

@@ -54,7 +54,7 @@ builder        x 97.63 to 296.35, y 142.56 to 184.68  ``u_builder``
 west region    x 2.16 to 97.63, beside the builder    reset distribution, intake side
 east region    x 296.35 to 391.61, beside the builder register port, configuration and counters
 upper channel  y 130.68 to 142.56                     request stations (x 117.63 to 276.35, fenced), request wires
-column         x 190.94 to 202.82                     response wires (north half, no placed logic), hub logic (south half)
+column         x 190.94 to 202.82                     merged responses (north half, no placed logic), clock and reset wires
 middle channel y 60.48 to 72.36                       bank pins, response stations and their merge
 ============== ====================================== =============================================================
 
@@ -101,10 +101,10 @@ stations, and one set of bank budgets holds for all of them.
 ========= ========== =========== ====================== ==========================================
 Instance  Master     Orientation Lower-left corner (um) Pins
 ========= ========== =========== ====================== ==========================================
-u_bank0   pf_bank    MX          2.160, 72.360          south edge, x 151.3 to 186.6
-u_bank1   pf_bank    R0          2.160, 2.160           north edge, x 151.3 to 186.6
-u_bank2   pf_bank    R180        202.824, 72.360        south edge, x 205.0 to 240.3
-u_bank3   pf_bank    MY          202.824, 2.160         north edge, x 205.0 to 240.3
+u_bank0   pf_bank    MX          2.160, 72.360          south edge, x 148.6 to 188.8
+u_bank1   pf_bank    R0          2.160, 2.160           north edge, x 148.6 to 188.8
+u_bank2   pf_bank    R180        202.824, 72.360        south edge, x 205.0 to 245.2
+u_bank3   pf_bank    MY          202.824, 2.160         north edge, x 205.0 to 245.2
 u_builder pf_builder R0          97.632, 142.560        south edge centre (requests and responses)
 ========= ========== =========== ====================== ==========================================
 

@@ -43,8 +43,8 @@ module pf_top_response_hub
   // Each bank pair (banks 2p and 2p+1) has its own station beside its pins,
   // which merges the pair by AND-OR and tags the response with the bank
   // number. Only the two station outputs then travel to the builder. At
-  // most one bank answers in a cycle, and a bank's output register holds
-  // stale fields while its valid is low.
+  // most one bank answers in a cycle. Each input is gated by its own valid,
+  // so the merge does not rely on an idle bank driving zeros.
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair
     logic             pair_valid;
     logic [RSP_W-1:0] pair_merged;

@@ -3,7 +3,8 @@
 source $::env(FLOW_LIB)/pins.tcl
 
 set die [[ord::get_db_block] getDieArea]
-set east [expr {[ord::dbu_to_microns [$die xMax]] - 2.16}]
+set width [ord::dbu_to_microns [$die xMax]]
+set east [expr {$width - 2.16}]
 
 # Every signal pin is on the north edge, packed against the east end, on M5
 # alone. Once the four copies are placed, the pins of all four line the
@@ -19,5 +20,12 @@ set groups {
   {clk rst_n scan_* cfg_* ev_*}
   {wr_*}
 }
-set west [expr {$east - [pin_span top $groups]}]
-pin_groups top $west $east [lreverse $groups]
+
+# About an eighth of the tracks lie under the top's M5 straps in one of the
+# two mirror images (west copies at x 2.16, east copies mirrored at
+# 202.824), so the stretch is made that much longer.
+set span [expr {[pin_span top $groups] * 1.14}]
+set west [expr {$east - $span}]
+set stretches [strap_stretches $west $east $width {2.16 0 202.824 1}]
+exclude_stretches top $stretches
+pin_groups_on_tracks top $west $east [lreverse $groups] $stretches

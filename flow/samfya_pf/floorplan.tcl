@@ -94,14 +94,14 @@ proc soft_blockage {x0 y0 x1 y1} {
 }
 
 # Lay the crossbar out so that no wire bundle crosses the die's centre line
-# twice in one channel. Every request bit reaches both bank pairs and every
-# response bit comes from both, so about 650 nets cross that line, and only
-# the upper and middle channels carry horizontal wires there. The request
-# station is therefore fenced into the upper channel (flow/samfya_pf/station.tcl), right under the
-# builder's request pins. Its outputs run out along the upper channel and
-# down on M7 over the inner ends of the north banks to the bank pins, which
-# line the middle channel. The response merge and station stay at the
-# crossing, so the responses use the middle channel and the column.
+# twice. Every request bit reaches both bank pairs and every response bit
+# comes from both, so about 650 nets cross that line, and only the upper
+# and middle channels carry horizontal wires there. Each pair's request
+# station is fenced into the upper channel above that pair's pins (the
+# fence is made by flow/samfya_pf/station.tcl after global placement) and
+# drives the pins on M7 over the north bank. The response stations stay
+# in the middle channel beside the pins, and the merged responses rise
+# through the column to the builder's response pins above it.
 set column_left [expr {$left + $bank_width}]
 set column_right [expr {$column_left + $column}]
 set upper_bottom [expr {$north + $bank_height}]
