@@ -193,11 +193,68 @@ Review of the first placement
        mirrored bank copy, 308 of the bank's M6 pins also fall off the
        top's tracks.
      - high
-     - Open. The crossbar plan needs revisiting before the top is routed:
-       the bank's pins on one layer placed symmetrically about its centre
-       line, fewer wires through the hub (request data sent only toward the
-       addressed bank row, a response merge spread along the column), or
-       power straps moved off the column. The change will be reviewed
-       again before it is made.
-     - ``runs/top_placed.rst``, the top's global route and its congestion
-       map.
+     - Bank pins moved to the bank's north edge at its east end, all on M5,
+       so every copy's pins are on the top's tracks and line the middle
+       channel. One request station for each bank pair, fenced in the upper
+       channel above the pair's pins, and one response station for each
+       pair in the middle channel, so that requests cross the die's centre
+       line only in the upper channel and responses only in the middle
+       channel. Reviewed again below.
+     - ``runs/crossbar.rst``, the top's global route by layer and its
+       congestion map.
+
+Review of the crossbar change
+-----------------------------
+
+The change for SR-5 was reviewed again from the requirements, the plan,
+these documents and the changed RTL, with the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-6
+     - The builder's response pins lay east of the column (x 200 to 232),
+       so the merged responses rising through the column turned east in
+       the upper channel, where the east request copy's 360 nets also
+       cross x = 203. About 633 nets met about 502 usable tracks.
+     - high
+     - The builder's response pins are centred over the column, one M5
+       track apart, and its request pins stand on either side of them,
+       with the write slots split between the two sides.
+     - ``runs/crossbar.rst``, the top's global route after the builder's
+       pins moved.
+   * - SR-7
+     - The duplicated stations brought the top to 2,925 flops, 975 on each
+       of its three chains against the limit of about 1,000, while the
+       specification and the scan record still gave 758 or 759.
+     - low
+     - The scan table and size table were brought up to date. Three
+       chains are kept, with 25 flops to spare on each, which the target
+       check and the scan shift simulation hold.
+     - ``make top-check`` (chain_length), ``runs/scan_shift.rst``.
+   * - SR-8
+     - The documents gave the west banks' pins in the bank's own frame,
+       still placed hub logic at the crossing, understated the distances
+       behind the builder's budgets (139 um rather than 80 um for the
+       responses) and kept SR-5 open after the change had been made. The
+       response hub's comment said that an idle bank holds stale fields,
+       where it drives zeros.
+     - low
+     - Documents and comment corrected. The budgets hold at the longer
+       distances (about 290 ps against 400 ps for the responses).
+     - This table, ``doc/floorplan_top.rst``, ``doc/floorplan.rst``.
+   * - SR-9
+     - The top's M5 straps in the middle channel cover about 50 of each
+       bank's M5 pin tracks in one mirror image or the other, and a pin
+       there can only be reached through the 0.54 um gap at the bank edge.
+     - low
+     - The bank leaves every track under a top strap free in both mirror
+       images, and its pin stretch grows from 35.3 to 40.2 um. The
+       builder's pins do the same for the straps above and below it.
+     - ``flow/lib/pins.tcl``, the bank's placement log.

@@ -53,6 +53,8 @@ The write buffer moves the bank's size most. A generic synthesis of the
 bank alone gave 13,495 cells at a depth of 6, 12,178 at 5 and 11,016 at 4.
 Even at 6, the top of the accepted range, the design stays 23% below the
 planned 113,000 cells, so ``WB_DEPTH`` is 6, which brings it nearest.
+Since then the top's stations have been split for each bank pair, and the
+top synthesizes to 10,888 cells (2,924 flops), so the design holds 88,590.
 
 Units
 -----
@@ -309,7 +311,7 @@ own scan ports in its RTL, with the scan outputs tied low until insertion.
 ======= ====== =================== ======================
 Level   Chains Top pins            Flops per chain
 ======= ====== =================== ======================
-top     3      scan_in[2:0]        758 to 759
+top     3      scan_in[2:0]        974 to 975
 builder 5      scan_in[7:3]        789 to 790
 bank b  4      scan_in[11+4b:8+4b] 729 to 730
 ======= ====== =================== ======================
