@@ -31,7 +31,7 @@ top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 partition_odb = $(abspath $(BUILD))/$(1)/results/3_place.odb
 
-.PHONY: top-views top-synth top-floorplan top-place top-report top-picture top-congestion top-check top-clean
+.PHONY: top-views top-synth top-floorplan top-place top-report top-picture top-congestion top-check top-bumps top-clean
 
 # partition views
 # Each corner is written in a session of its own, from the partition's
@@ -94,6 +94,12 @@ top-congestion:
 # the placed top held to its floorplan and scan targets
 top-check:
 	$(call top_orfs) run RUN_SCRIPT=$(CURDIR)/scripts/check_targets.tcl RUN_LOG_NAME_STEM=check_targets LEVEL=samfya_pf
+
+# bump feed points for sign-off's IR-drop analysis, written from the
+# floorplan's M9 straps into the committed signoff/samfya_pf.bumps.toml
+top-bumps: top-floorplan
+	BUMPS_DB=$(TOP_RESULTS)/2_floorplan.odb BUMPS_OUT=$(CURDIR)/signoff/samfya_pf.bumps.toml \
+		openroad -no_init -exit -no_splash $(CURDIR)/scripts/bumps.tcl
 
 top-clean:
 	rm -rf $(TOP_WORK)

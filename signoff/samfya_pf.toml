@@ -1,4 +1,4 @@
-include = "signoff/samfya_pf.limits.toml"
+include = ["signoff/samfya_pf.limits.toml", "signoff/samfya_pf.bumps.toml"]
 design = "design.json"
 
 [files]
