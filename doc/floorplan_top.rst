@@ -215,7 +215,8 @@ Results after placement
 -----------------------
 
 The run below used views of the partitions' placed databases, so its
-timing is an estimate.
+timing is an estimate. The run records ``runs/crossbar.rst`` and
+``runs/top_route_capacity.rst`` give the steps that led to it.
 
 ============================================== ===========================
 Item                                           Result
@@ -223,28 +224,26 @@ Item                                           Result
 die                                            393.768 x 196.830 um
 channels (column, middle, upper)               11.880 um each
 pins off the north edge or out of order        0 of 438
-top's own cells                                10,638, of them 2,275 flops
-utilization of the core outside the partitions 7.1% (7.5% with taps)
-setup at slow, functional paths                +97.2 ps
-setup at slow, every path of the flow's SDC    -153.7 ps, TNS -4,441 ps
-hold at fast, ideal clock                      +3.5 ps
-global-route overflow after ten rounds         92,395
+bank pins off the top's tracks                 0
+top's own cells after synthesis                10,888, of them 2,924 flops
+setup at slow, functional paths                +151.9 ps
+setup at slow, every path of the flow's SDC    -356.8 ps
+hold at fast, ideal clock                      +0.7 ps
+global-route overflow after ten rounds         632
 ============================================== ===========================
 
-All 60 failing endpoints are paths from ``scan_en``, which the flow's SDC
-leaves free, to scan enable pins, the worst at the request hub. Repair
-after placement has built a ten-stage buffer chain across the die for it.
-Timing repair after the clock tree has not been run yet.
+Every failing path starts at ``scan_en``, which the flow's SDC leaves free
+and times at the functional period. Sign-off times these paths in shift
+mode at 10 ns.
 
-Global routing shows that the crossbar is over capacity. Of the overflow
-in the congestion report, 90% lies on M7 over the banks, two thirds of it
-within 20 um of the column, and 7% lies in the column itself. Besides the
-builder's 610 wires, the column and the inner ends of the banks carry
-every bank pin's wire to the hub, about 650 for each north bank. The map
-is ``build/samfya_pf/samfya_pf_congestion.png``. The global router put
-about 32 mm of wire on M2 to M6 over the banks, where the abstracts block
-those layers, so ``flow/samfya_pf/fastroute.tcl`` takes all of their
-capacity there. Without it, overflow read 83,428.
+The partitions' abstracts stop at M5. The global router blocks the top
+routing layer over any macro that obstructs the layer below it, so with
+M6 in the abstracts it gave M7 no capacity over the partitions and the
+crossbar overflowed by 67,664. The floorplan blocks M6 over each
+partition's core with a routing blockage of the top, tied to the instance
+and sparing the supply nets, and ``flow/samfya_pf/fastroute.tcl`` keeps M2
+to M6 at no capacity over every partition. It also stops the run when a
+partition whose abstract leaves out M6 has no such blockage.
 
 Building the top
 ----------------

@@ -15,6 +15,9 @@ Record                       Level                 Stage        WNS (ps)   TNS (
 ``bank_route_trial.rst``     pf_bank, second       global route +10.2 (2)  0         +9.4 (2)     6            not run    not read
 ``bank_route_trial.rst``     pf_bank, third        global route +3.98 (4)  0         -48.5 (4)    0            not run    not read
 ``top_placed.rst``           samfya_pf             global route -153.7 (3) -4,441    +3.5         92,395       not run    1,602.9
+``crossbar.rst``             samfya_pf, bank pins  global route not read   not read  not read     66,556       not run    not read
+``crossbar.rst``             samfya_pf, pair hubs  global route -478.1 (3) -74,735   +0.4         67,664       not run    not read
+``top_route_capacity.rst``   samfya_pf, M6 abstr.  global route -356.8 (3) -98,336   +0.7         632          not run    not read
 ``bench_and_mutants.rst``    samfya_pf             RTL          n/a        n/a       n/a          n/a          n/a        n/a
 ``target_check_fails.rst``   pf_bank, spoiled      placement    n/a        n/a       n/a          n/a          n/a        n/a
 ============================ ===================== ============ ========== ========= ============ ============ ========== ===============

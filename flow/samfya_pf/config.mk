@@ -64,4 +64,8 @@ export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/station.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 
 # routing
+# The stock flow reads FASTROUTE_TCL once, at the floorplan, before the
+# partitions are placed, and the router keeps region adjustments in memory
+# only, so they are given again before the global route.
 export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl

@@ -2,12 +2,54 @@
 
 source $::env(PLATFORM_DIR)/fastroute.tcl
 
-# Over a partition the top owns only M7. The abstracts block M1 to M6
-# there, but the global router's layer assignment still put about 32 mm of
-# M2 to M6 over the banks, which no detailed route can follow, so those
-# layers get no capacity over the partitions at all.
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set top_layer [$tech findLayer $::env(MAX_ROUTING_LAYER)]
+set below_top [$tech findRoutingLayer [expr {[$top_layer getRoutingLevel] - 1}]]
+
+# Check the partition abstracts. The global router takes the top routing
+# layer over a macro as blocked whenever the macro obstructs the layer
+# below it, and halves it for the fat via besides, which left the crossbar
+# no M7 over the banks. The abstracts therefore stop at M5, and a routing
+# blockage of the top covers M6 over each partition.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set blocked_below_top 0
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] eq $below_top} {
+      set blocked_below_top 1
+    }
+  }
+  if {$blocked_below_top} {
+    puts "fastroute: WARNING [$master getName] obstructs [$below_top getName], so the global router takes [$top_layer getName] over [$inst getName] as blocked"
+    continue
+  }
+
+  # Without M6 in the abstract, only that blockage keeps the top's wires
+  # off the partition's own M6 routing.
+  if {![$inst isPlaced]} {
+    continue
+  }
+  set covered 0
+  foreach obstruction [$block getObstructions] {
+    if {[$obstruction getInstance] eq $inst && [[$obstruction getBBox] getTechLayer] eq $below_top} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    error "fastroute: [$inst getName] has no [$below_top getName] routing blockage over it"
+  }
+}
+
+# Over a partition the top owns only M7. The edge strips of a partition
+# lie outside its obstructions, and the global router would run the
+# crossbar there on M2 to M6, so these layers get no capacity over the
+# whole partition.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![$inst isPlaced]} {
     continue
   }
   set box [$inst getBBox]

@@ -75,6 +75,40 @@ place_partition [lindex [partition u_bank1] 0] $west $south R0
 place_partition [lindex [partition u_bank2] 0] $east $north R180
 place_partition [lindex [partition u_bank3] 0] $east $south MY
 
+# Return the extent (um) of a partition's own routing obstructions in the
+# top's frame, for the orientations that the floorplan uses.
+proc partition_core {inst} {
+  set master [$inst getMaster]
+  set boxes {}
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getType] eq "ROUTING"} {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {![llength $boxes]} {
+    error "floorplan: [$master getName] has no routing obstruction"
+  }
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX MY R180}} {
+    error "floorplan: [$inst getName] has orientation $orient"
+  }
+  if {$orient in {MY R180}} {
+    lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+  }
+  if {$orient in {MX R180}} {
+    lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+  }
+  set origin [$inst getBBox]
+  return [lmap value [list [expr {[$origin xMin] + $x0}] [expr {[$origin yMin] + $y0}] \
+    [expr {[$origin xMin] + $x1}] [expr {[$origin yMin] + $y1}]] {ord::dbu_to_microns $value}]
+}
+
 # builder
 # It is centred under the burst pins and against the pin strip, with its
 # request and response pins on its south edge facing the column. The x
@@ -83,6 +117,20 @@ lassign [partition u_builder] builder builder_width builder_height
 set builder_x [expr {round(($left + $right - $builder_width) / 2 / 0.432) * 0.432}]
 set builder_y [expr {$north + $bank_height + $channel}]
 place_partition $builder $builder_x $builder_y R0
+
+# The partitions' abstracts stop at M5, because the global router takes
+# the top routing layer over a macro as blocked wherever the macro
+# obstructs the layer below it. M6 over each partition's core is blocked
+# here instead, for the top's signal wires only, so that the top keeps M7
+# there and its M7 straps still reach the partitions' M6 supply straps.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set core [partition_core $inst]
+  create_obstruction -region $core -layer M6 -inst [$inst getName] -except_pg
+  puts [format "floorplan: %-9s M6 blocked over %.3f %.3f to %.3f %.3f" [$inst getName] {*}$core]
+}
 
 # Return a soft placement blockage over a box in um.
 proc soft_blockage {x0 y0 x1 y1} {

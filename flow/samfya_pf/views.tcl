@@ -67,7 +67,10 @@ if {$clock_loads > 32} {
 puts "views: $library"
 
 # The abstract is the same at every corner.
+
 if {$corner eq "slow"} {
+  source $::env(FLOW_LIB)/lef.tcl
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  drop_top_layer_obstruction $views/$design.lef $::env(MAX_ROUTING_LAYER)
   puts "views: $views/$design.lef"
 }
