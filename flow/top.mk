@@ -32,10 +32,18 @@ top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 partition_odb = $(abspath $(BUILD))/$(1)/results/3_place.odb
 
 .PHONY: top-views top-synth top-floorplan top-place top-report top-picture top-congestion top-check top-bumps top-clean
+.PHONY: top-cts top-grt top-route top-final top-signoff
 
 # partition views
-# Each corner is written in a session of its own, from the partition's
-# placed database and its flow constraints without a driver on the clock.
+# The top takes each routed partition's hand-off views (TOP_VIEW_SOURCE =
+# routed, the default), which the partition's own views target writes. For
+# an early floorplan before the partitions are routed, TOP_VIEW_SOURCE =
+# placed writes views from their placed databases instead, each corner in a
+# session of its own, from the flow constraints without a driver on the
+# clock.
+TOP_VIEW_SOURCE ?= routed
+
+ifeq ($(TOP_VIEW_SOURCE),placed)
 define partition_views
 $(VIEW_DIR)/$(1)_%.lib: $(call partition_odb,$(1)) $(CURDIR)/constraints/$(1).sdc $(CURDIR)/flow/samfya_pf/views.tcl
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -55,6 +63,17 @@ $(VIEW_DIR)/$(1)_%.lib: $(call partition_odb,$(1)) $(CURDIR)/constraints/$(1).sd
 $(VIEW_DIR)/$(1).lef: $(VIEW_DIR)/$(1)_slow.lib
 	test -f $$@
 endef
+else
+define partition_views
+$(VIEW_DIR)/$(1)_%.lib: $(abspath $(BUILD))/$(1)/views/$(1)_%.lib
+	mkdir -p $(VIEW_DIR)
+	cp $$< $$@
+
+$(VIEW_DIR)/$(1).lef: $(abspath $(BUILD))/$(1)/views/$(1).lef
+	mkdir -p $(VIEW_DIR)
+	cp $$< $$@
+endef
+endif
 $(foreach partition,$(TOP_PARTITIONS),$(eval $(call partition_views,$(partition))))
 
 TOP_VIEWS = $(foreach partition,$(TOP_PARTITIONS),$(VIEW_DIR)/$(partition).lef \
@@ -86,6 +105,22 @@ top-report:
 
 top-picture:
 	$(call top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/lib/picture.tcl RUN_LOG_NAME_STEM=picture
+
+# clock tree, routing and GDS, each stage restarting from the last database
+top-cts: top-place
+	$(call top_orfs) cts
+
+top-grt: top-cts
+	$(call top_orfs) grt
+
+top-route: top-grt
+	$(call top_orfs) route
+
+top-final: top-route
+	$(call top_orfs) finish
+
+top-signoff: top-final
+	signoff run signoff/samfya_pf.toml --out $(BUILD)/signoff/samfya_pf -j $(NUM_CORES)
 
 # global route of the placed top, for its congestion alone
 top-congestion:

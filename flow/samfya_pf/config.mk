@@ -69,3 +69,9 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 # only, so they are given again before the global route.
 export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
+
+# final report and GDS
+# The partitions' own layouts are merged into the top's GDS; their
+# register files ship no layout, so those cells stay empty.
+export ADDITIONAL_GDS = $(foreach partition,$(PARTITIONS),$(PROJECT_ROOT)/build/$(partition)/results/6_final.gds)
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_layers.tcl
