@@ -14,3 +14,8 @@ export VERILOG_FILES = $(RTL_DIR)/pf_pkg.sv \
 # outline: die height from the macro rows, width from 54% utilization
 export OUTLINE_HEIGHT = 42.12
 export OUTLINE_UTILIZATION = 54
+
+# pins: M5 only, on the north and south edges, one track apart
+export IO_PLACER_V = M5
+export PIN_TRACKS = 1
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
