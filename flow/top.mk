@@ -138,3 +138,30 @@ top-bumps: top-floorplan
 
 top-clean:
 	rm -rf $(TOP_WORK)
+
+# scan shift simulation through every chain, on each level's newest database
+.PHONY: scan-shift scan-shift-bank scan-shift-builder scan-shift-top scan-shift-bad
+scan-shift: scan-shift-bank scan-shift-builder scan-shift-top
+
+scan-shift-bank:
+	BUILD=$(BUILD) bash scripts/scan_shift.sh pf_bank
+
+scan-shift-builder:
+	BUILD=$(BUILD) bash scripts/scan_shift.sh pf_builder
+
+scan-shift-top:
+	BUILD=$(BUILD) bash scripts/scan_shift.sh samfya_pf
+
+# the same simulation must fail on a bank netlist with a cut chain or a
+# scan enable tied low
+scan-shift-bad: scan-shift-bank
+	python3 tests/cases/scan_break_chain.py --fault cut --chain 1 $(BUILD)/scan_shift/pf_bank $(BUILD)/scan_shift/cut_link
+	! SCAN_SHIFT_OUT=$(BUILD)/scan_shift/cut_link BUILD=$(BUILD) bash scripts/scan_shift.sh pf_bank $(BUILD)/scan_shift/cut_link/pf_bank.v
+	python3 tests/cases/scan_break_chain.py --fault enable --chain 2 $(BUILD)/scan_shift/pf_bank $(BUILD)/scan_shift/tied_enable
+	! SCAN_SHIFT_OUT=$(BUILD)/scan_shift/tied_enable BUILD=$(BUILD) bash scripts/scan_shift.sh pf_bank $(BUILD)/scan_shift/tied_enable/pf_bank.v
+
+# flat timing across the hierarchy, one sta session per mode and corner
+.PHONY: flat-timing
+flat-timing:
+	status=0; for mode in func shift; do for corner in slow fast; do \
+	  bash scripts/flat_timing.sh $$mode $$corner || status=1; done; done; exit $$status

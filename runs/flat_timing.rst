@@ -1,0 +1,211 @@
+Flat timing across the hierarchy
+================================
+
+The top and its five partitions are timed as one netlist in OpenSTA, one
+mode and one corner in each session. ``scripts/flat_timing.sh MODE
+CORNER`` (``func`` or ``shift``, ``slow`` or ``fast``) links the final
+netlists of ``samfya_pf``, ``pf_bank`` (as ``u_bank0`` to ``u_bank3``) and
+``pf_builder`` (as ``u_builder``), reads the top's SPEF and then each
+partition's SPEF with ``read_spef -path`` for every copy, and times the
+design with the mode's constraints and the corner's NLDM libraries, the
+SRAM views included. The clock then runs from the top's ``clk`` port
+through each partition's clock pin to every register, so paths inside a
+partition and across its edge are timed by the top's clock and tree.
+
+Inputs and outputs
+------------------
+
+============= ================================================================
+Input         Where the driver takes it
+============= ================================================================
+netlists      ``build/NAME/results/6_final.v`` of each level
+parasitics    ``build/NAME/views/NAME_CORNER.spef`` where it exists and is not
+              older than the netlist, else ``build/NAME/results/6_final.spef``
+libraries     the platform's ``WC_NLDM_LIB_FILES`` or ``BC_NLDM_LIB_FILES`` and
+              the top's memory views, as the flow's make files list them
+constraints   ``constraints/samfya_pf_func.sdc`` in ``func``,
+              ``constraints/samfya_pf_flat_shift.sdc`` in ``shift``
+============= ================================================================
+
+Every input is copied to ``build/flat_timing/MODE_CORNER/inputs`` before it
+is read, with its date and checksum in ``manifest.txt``, since other runs
+rebuild the originals. The reports in the same folder are the worst 20
+setup and hold paths, ``check_setup.rpt``, ``annotation.rpt``, every clock
+sink's arrival (``clock_arrivals.rpt``) and ``clock_skew.rpt``. The last
+line printed, also in ``summary.txt``, is the verdict with its figures.
+
+A run passes only when all of these hold:
+
+* every level's netlist and SPEF exists, every partition instance is
+  linked to its netlist, and every leaf cell has a library cell;
+* no SPEF gives a warning, and at every level at least 99% of the drivers
+  that have a load are annotated;
+* no register is unclocked, no endpoint is unconstrained and there is no
+  combinational loop;
+* setup and hold slack are at least 0;
+* over every register and SRAM clock pin of every level, on the gated and
+  ungated trees alike, the latest clock arrival (insertion delay) is at
+  most the specification's 595 ps and the latest minus the earliest
+  (skew) at most its 100 ps.
+
+Arrivals come from the late analysis with its 5% derate, rising edge, from
+the clock edge at ``clk``. They include the BUFx2 that the SDC puts on
+every input, ``clk`` among them. The script prints when ``clk`` reaches
+its first cells, which shows that driver's share. The worst skew between
+launching and capturing registers of real paths (``report_clock_skew``)
+is printed beside it, and each of the worst five setup and hold paths is
+listed with the clock arrival at both ends.
+
+Runs on the final netlists
+--------------------------
+
+The top is not routed, so no run on final netlists can pass. At the first
+run ``pf_bank`` was not routed either, and at the second ``pf_builder``
+was being rebuilt. Each run stopped before sta with the missing files:
+
+======= ====== ============================================================= =======
+Mode    Corner Missing                                                       Verdict
+======= ====== ============================================================= =======
+func    slow   samfya_pf netlist and SPEF, pf_bank netlist and SPEF          FAIL
+func    fast   the same                                                      FAIL
+shift   slow   the same                                                      FAIL
+shift   fast   the same                                                      FAIL
+all     both   samfya_pf netlist and SPEF, pf_builder netlist (second round) FAIL
+======= ====== ============================================================= =======
+
+Development runs
+----------------
+
+To exercise the script before the top is routed, ``--placed`` stands a
+level's placed database in for a missing final netlist. The driver copies
+``results/3_place.odb`` to ``build/flat_timing/placed/NAME``, writes its
+netlist without physical-only cells and estimates its parasitics from
+placement, all in OpenROAD. Such a run always fails with "incomplete: top
+parasitics missing".
+
+The placed top has no clock tree: ``clk`` drives 71 cells and the five
+partition clock pins from the port's BUFx2 unbuffered, so every clock
+figure below is several nanoseconds and says nothing about the design.
+The runs show that all levels link, that the parasitics of the routed
+partitions stitch to the top's across the partition edges, and that every
+register of every level is clocked and every endpoint timed in both
+modes.
+
+===== ===== ====== ========== ========== ================ ======== ======== ==========
+Round Mode  Corner Setup (ps) Hold (ps)  Failing          Ins (ps) Skew(ps) Unconstr.
+===== ===== ====== ========== ========== ================ ======== ======== ==========
+1     func  slow   -7,453.7   -7,843.1   24,884 / 27,052  10,510   8,981    0
+1     func  fast   -4,739.9   -5,430.3   22,493 / 28,773  6,636    5,901    0
+1     shift slow   +1,435.3   -7,809.7   0 / 27,049       10,510   8,981    0
+1     shift fast   +4,149.1   -5,425.8   0 / 28,787       6,636    5,901    0
+2     func  slow   -8,408.2   -6,284.3   21,073 / 21,348  9,719    7,691    0
+2     func  fast   -4,459.2   -4,334.3   8,639 / 22,960   5,948    5,164    0
+2     shift slow   +480.8     -6,272.0   0 / 21,343       9,719    7,691    0
+2     shift fast   +4,429.8   -4,334.3   0 / 22,978       5,948    5,164    0
+===== ===== ====== ========== ========== ================ ======== ======== ==========
+
+In round 1 the builder was routed (its database of 01:20) and the bank
+and top were placed, 97,198 leaf cells in all. In round 2 the bank was
+routed (02:57) and the builder and top were placed, 106,402 leaf cells.
+
+Failing counts are setup / hold endpoints. Every run failed. Each session
+took about a minute on four threads. In the second round the top's
+parasitics and the bank's were annotated at 100% of the drivers that have
+a load, for example::
+
+   flat_timing: parasitics of samfya_pf  100.00% of  11533 drivers
+   flat_timing: parasitics of u_bank0    100.00% of  19220 drivers
+   flat_timing: 0 unclocked register pins, 0 unconstrained endpoints, 0 loops
+
+Order of the SPEF files
+-----------------------
+
+The first trial read the partitions' SPEF files before the top's. The
+report then found 2,975 partially annotated drivers, every top net into a
+partition had no wire delay (the hold buffer at the builder's
+``evt_data[47]`` saw the top driver's slew unchanged) and the net's
+capacitance was the top's 0.84 fF alone. OpenSTA starts a new parasitic
+network for each net that a file read at the top names, which throws away
+the partition's part of a boundary net read before it. With the top's
+file read first, the same net carries 2.36 fF, the builder's 1.52 fF
+included, and no driver is partially annotated. The script reads the
+top's file first.
+
+Clock gates in shift mode
+-------------------------
+
+``constraints/samfya_pf_shift.sdc`` holds ``scan_en`` at 1 on the port.
+The constant then reaches the SE pin of every ``ICGx1_ASAP7_75t_R``, the
+condition of one of its conditional CLK to GCLK fall arcs becomes true,
+and OpenSTA disables the unconditional arc, the only one that passes a
+rising edge. Timed flat with that SDC (first round, fast corner), every
+register behind a clock gate lost its clock::
+
+   flat_timing: 0 unclocked register pins, 22743 unconstrained endpoints, 0 loops
+
+``constraints/samfya_pf_flat_shift.sdc`` sources the top's SDC at 10 ns,
+holds SE at 1 on the scan flops' pins instead, and leaves ``scan_en`` as
+a static signal at the clock gates with a false path to their SE pins,
+since it does not change while the chains shift. The same run then had no
+unconstrained endpoint. The check of unconstrained endpoints and the
+check for sinks without a clock arrival both fail a run that meets this
+again.
+
+Partitions' own clock spread
+----------------------------
+
+Because the top's tree is missing, the partitions' trees were measured
+alone, in the same way, from their own functional SDC (which also drives
+``clk`` from a BUFx2) and routed parasitics. The builder is the database
+of 01:20, before its current rebuild.
+
+========== ====== ================ ============ ===================
+Partition  Corner Sinks (ps)       Spread (ps)  First cells (ps)
+========== ====== ================ ============ ===================
+pf_builder slow   315.8 to 451.3   135.5        56.0 to 72.6
+pf_builder fast   188.0 to 284.8   96.8         22.2 to 38.3
+pf_bank    slow   271.1 to 399.3   128.2        54.7 to 68.8
+pf_bank    fast   162.7 to 249.5   86.8         22.2 to 36.0
+========== ====== ================ ============ ===================
+
+Each partition alone already spreads more than the specification's 100 ps
+at the slow corner. In the bank the five SRAM clock pins are the earliest
+sinks (271.1 to 297.1 ps against flops up to 399.3 ps). The builder's
+latest sink at 451 ps leaves about 144 ps of the 595 ps for the top's tree
+up to ``u_builder/clk``. Unless the partition trees are balanced, flat
+timing will fail on skew whatever the top's tree does.
+
+Failure on a bad input
+----------------------
+
+To show the annotation check, a scratch build folder
+(``BUILD=build/flat_timing/bad_input``) held the builder's final netlist
+with only the first 13,129 of the 26,259 nets of its SPEF, and the top and
+bank placed. ``BUILD=build/flat_timing/bad_input bash
+scripts/flat_timing.sh func slow --placed`` reported::
+
+   flat_timing: parasitics of samfya_pf   97.88% of  11441 drivers
+   flat_timing: failed: parasitics annotate only 97.88% of the drivers of samfya_pf
+   flat_timing: parasitics of u_builder   50.70% of  26142 drivers
+   flat_timing: failed: parasitics annotate only 50.70% of the drivers of u_builder
+
+and failed with both reasons besides the timing ones. The top's share
+fell too, because the top's nets into the builder lost their loads' side.
+An sta error also fails a run: an early version of the script stopped on
+``Error 100: ... unsupported object type Port`` and the driver printed
+``FAIL ... sta stopped (exit 1)`` with that line. When the top was
+rebuilt during the second round, a ``--placed`` run failed naming
+``build/samfya_pf/results/3_place.odb``.
+
+Not run
+-------
+
+* Flat timing of the final design: the top is not routed, and the
+  builder and the bank were not final at the same time.
+* Per-corner SPEF of the top and the bank: none exists yet. The builder's
+  views folder held the same extraction for each corner.
+* Gated and ungated sinks are judged together, as the limit asks, and
+  are not reported apart.
+* The port budgets are measured, as the top's SDC defines them, from the
+  register nearest the mean clock arrival, which flat is the mean over all
+  levels' registers rather than the top's own.
