@@ -339,3 +339,30 @@ The 650 ps after an SRAM read comes from 1,111 - 30 (uncertainty) - 240
 (clock to output) - 30 (setup of the capturing flop), which leaves 811 ps,
 less about 160 ps kept for skew between an SRAM and its capturing flops
 and for the 5% derate on the rest.
+
+RTL freeze
+----------
+
+The RTL is frozen. Every later change needs a reason from a report, a
+review finding or a failing test, named in its commit and its run record.
+The last changes before the freeze split the top's request and response
+stations for each bank pair, to answer review finding SR-5.
+
+The outline is frozen with it. Each partition's die height is set by its
+macro row and its width by its starting utilization (cells and macros
+over the core, from the first synthesis), rounded up to 0.432 um, with
+the core 2.16 um inside the die. The top's die is built from the
+partitions, three channels of 11.880 um, a pin strip of 9.990 um and the
+same 2.16 um inset. The derivation is given in the partition and top
+floorplans.
+
+========== ================ ================ ============== ========================================================
+Level      Width (um)       Height (um)      Area (um2)     Derived from
+========== ================ ================ ============== ========================================================
+bank       188.784          58.320           11,009.9       (1,983.7 + 3,184.0) um2 / 0.52 / 54.00 um, plus 4.32 um
+builder    198.720          42.120           8,370.1        (2,514.2 + 1,451.3) um2 / 0.54 / 37.80 um, plus 4.32 um
+top        393.768          196.830          77,505.4       2 banks and the column across, 2 bank rows, the builder,
+                                                            the middle and upper channels and the pin strip up
+========== ================ ================ ============== ========================================================
+
+The top's outline is 2.00 to 1.

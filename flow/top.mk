@@ -122,6 +122,12 @@ top-final: top-route
 top-signoff: top-final
 	signoff run signoff/samfya_pf.toml --out $(BUILD)/signoff/samfya_pf -j $(NUM_CORES)
 
+# routing trial of the placed top with an ideal clock, in build/samfya_pf/route_trial
+.PHONY: top-route-trial
+top-route-trial: top-place
+	$(call top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/samfya_pf/route_trial.tcl RUN_LOG_NAME_STEM=route_trial \
+		REPORTS_DIR=$(TOP_WORK)/route_trial LOG_DIR=$(TOP_WORK)/route_trial
+
 # global route of the placed top, for its congestion alone
 top-congestion:
 	$(call top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/samfya_pf/congestion.tcl RUN_LOG_NAME_STEM=congestion
