@@ -72,7 +72,9 @@
  "model": "tb/pf_ref_model.sv",
  "macros": [
   "fakeram_256x64",
-  "fakeram7_256x34"
+  "fakeram7_256x34",
+  "fakeregfile_64x64",
+  "fakeregfile_128x64"
  ],
  "platform": "asap7",
  "flow": {

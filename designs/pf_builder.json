@@ -72,7 +72,9 @@
  "model": "tb/pf_ref_model.sv",
  "macros": [
   "fakeregfile_64x64",
-  "fakeregfile_128x64"
+  "fakeregfile_128x64",
+  "fakeram_256x64",
+  "fakeram7_256x34"
  ],
  "platform": "asap7",
  "flow": {
