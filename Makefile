@@ -15,7 +15,11 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 SYNTH_DONT_USE_CELLS := $(DONT_USE_CELLS) *_ASAP7_75t_SL
 
 # Each partition builds in build/NAME, with results, logs, reports and
-# objects directly below it.
+# objects directly below it, and its hand-off views in build/NAME/views.
+work = $(abspath $(BUILD))/$(1)
+views = $(call work,$(1))/views/$(1).lef \
+	$(foreach corner,slow typical fast,$(call work,$(1))/views/$(1)_$(corner).lib)
+
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(abspath $(BUILD))/$(1) \
@@ -33,6 +37,7 @@ partitions: bank-place builder-place
 # one set of targets per partition
 define partition
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-report $(1)-picture $(1)-check $(1)-clean
+.PHONY: $(1)-grt $(1)-route $(1)-final $(1)-eco $(1)-views $(1)-signoff
 
 $(1)-synth:
 	$(call orfs,$(2),synth) synth
@@ -46,6 +51,46 @@ $(1)-place: $(1)-floorplan
 
 $(1)-cts: $(1)-place
 	$(call orfs,$(2)) cts
+
+$(1)-grt: $(1)-cts
+	$(call orfs,$(2)) grt
+
+$(1)-route: $(1)-grt
+	$(call orfs,$(2)) route
+
+$(1)-final: $(1)-route
+	$(call orfs,$(2)) finish
+
+$(1)-eco: $(1)-final
+	$(MAKE) --no-print-directory $(call work,$(2))/reports/eco.txt
+
+# Each round repairs the routed database and writes it back as the input of
+# the final report, which is then run again with the GDS. Rounds stop when
+# one finds nothing to repair. A round that stops early leaves no closing
+# line in its log, and that ends the loop with an error.
+$(call work,$(2))/reports/eco.txt: $(call work,$(2))/results/6_final.gds
+	rm -f $(call work,$(2))/logs/7_eco_*.log
+	for round in 1 2 3; do \
+	  $(call orfs,$(2)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=7_eco_$$$$round || exit 1; \
+	  grep -q "^eco: \(no violation\|routed database written\)" $(call work,$(2))/logs/7_eco_$$$$round.log || exit 1; \
+	  test $(call work,$(2))/results/6_1_fill.odb -nt $(call work,$(2))/results/6_final.odb || break; \
+	  $(call orfs,$(2)) do-6_report do-gds || exit 1; \
+	done
+	grep -h "^eco:" $(call work,$(2))/logs/7_eco_*.log > $$@
+
+$(1)-views: $(1)-eco
+	$(MAKE) --no-print-directory $(call views,$(2))
+
+$(call work,$(2))/views/$(2)_%.lib: $(call work,$(2))/reports/eco.txt $(CURDIR)/flow/lib/views.tcl
+	$(call orfs,$(2)) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=8_views_$$* VIEW_CORNER=$$*
+	test -f $$@ -a -f $(call work,$(2))/views/$(2)_$$*.spef
+
+$(call work,$(2))/views/$(2).lef: $(call work,$(2))/reports/eco.txt $(CURDIR)/flow/lib/abstract.tcl
+	$(call orfs,$(2)) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=8_abstract
+	test -f $$@ -a -f $(call work,$(2))/views/$(2).v
+
+$(1)-signoff: $(1)-views
+	signoff run signoff/$(2).toml --out $(BUILD)/signoff/$(2) -j $(NUM_CORES)
 
 $(1)-report:
 	$(call orfs,$(2)) run RUN_SCRIPT=$(CURDIR)/flow/lib/report_place.tcl RUN_LOG_NAME_STEM=report_place

@@ -67,3 +67,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_LIB)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/grt.tcl
+
+# Repair at global route works on estimated wires. Routed, the builder's
+# response broadcast to the 64 cores came out 16 ps slower, and a scan link
+# 24 ps over the 320 ps slew limit, so both repairs leave a margin.
+export SETUP_SLACK_MARGIN = 15
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# final report and GDS
+# The register files ship no layout, so their cells stay empty in the GDS.
+export POST_FINAL_REPORT_TCL = $(FLOW_LIB)/final.tcl
+export GDS_ALLOW_EMPTY = fake.*

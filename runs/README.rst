@@ -20,6 +20,7 @@ Record                       Level                 Stage        WNS (ps)   TNS (
 ``top_route_capacity.rst``   samfya_pf, M6 abstr.  global route -356.8 (3) -98,336   +0.7         632          not run    not read
 ``top_route_trial.rst``      samfya_pf, trial      detail route not run    not run   not run      0            0          not read
 ``bank_signoff.rst``         pf_bank, sign-off     GDS          -6.3       -14.2     +7.8         0            0          2,646.4
+``builder_route.rst``        pf_builder, first     GDS          +3.0       0         +9.4         0            0          3,508.6
 ``bench_and_mutants.rst``    samfya_pf             RTL          n/a        n/a       n/a          n/a          n/a        n/a
 ``target_check_fails.rst``   pf_bank, spoiled      placement    n/a        n/a       n/a          n/a          n/a        n/a
 ============================ ===================== ============ ========== ========= ============ ============ ========== ===============

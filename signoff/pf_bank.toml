@@ -30,6 +30,16 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "fakeram7_256x34"
 model = ["rtl/models/fakeram7_256x34.sv"]
 
+# The top's testbench builds the whole design, so the other partition's
+# arrays need their models too.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -63,30 +63,66 @@ proc attach_macro_clocks {} {
     }
     if {[ungated_clock $net]} {
       lassign [$driver getLocation] x y
-      lappend leaves [list $net $x $y]
+      lappend leaves [list $net $x $y $driver]
     }
   }
   if {![llength $leaves]} {
     error "clock: no ungated leaf of the register tree found"
   }
 
-  # hang each SRAM clock pin on the nearest leaf
+  # Each SRAM gets a buffer of its own beside its clock pins, fed from the
+  # net that feeds the nearest leaf buffer, so that it is clocked with the
+  # leaf's flops. Its two clock pins take 25 fF each, which hung straight on
+  # the leaf would double the leaf's load and slow every edge on it past the
+  # clock slew limit. A buffer below the leaf instead clocked the SRAMs a
+  # buffer later than their flops, and hold repair at their inputs ran out
+  # of buffers.
+  set pins {}
   foreach entry $::macro_clocks {
     lassign $entry inst_name pin_name
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    set box [$iterm getBBox]
-    set px [expr {([$box xMin] + [$box xMax]) / 2}]
-    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend pins $inst_name $pin_name
+  }
+  set count 0
+  dict for {inst_name pin_names} $pins {
+    set inst [$block findInst $inst_name]
+
+    # centre of the SRAM's clock pins
+    set px 0
+    set py 0
+    foreach pin_name $pin_names {
+      set box [[$inst findITerm $pin_name] getBBox]
+      incr px [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr py [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set px [expr {$px / [llength $pin_names]}]
+    set py [expr {$py / [llength $pin_names]}]
+
+    # nearest leaf, whose own buffer type drives the SRAM
     set best ""
     foreach leaf $leaves {
-      lassign $leaf net x y
+      lassign $leaf net x y driver
       set distance [expr {abs($x - $px) + abs($y - $py)}]
       if {$best eq "" || $distance < $nearest} {
         set best $net
+        set best_driver $driver
         set nearest $distance
       }
     }
-    $iterm connect $best
-    puts [format "clock: %s/%s on %s, %.1f um from its buffer" $inst_name $pin_name [$best getName] [ord::dbu_to_microns $nearest]]
+    set feed [[$best_driver findITerm A] getNet]
+
+    # insert the buffer and move the clock pins onto it
+    set buffer [odb::dbInst_create $block [$best_driver getMaster] sram_clock_buffer_$count]
+    set clock_net [odb::dbNet_create $block sram_clock_$count]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $clock_net
+    foreach pin_name $pin_names {
+      [$inst findITerm $pin_name] connect $clock_net
+    }
+    $buffer setLocation $px $py
+    $buffer setPlacementStatus PLACED
+    puts [format "clock: %s %s on %s through %s, beside %s %.1f um away" $inst_name $pin_names \
+      [$feed getName] [$buffer getName] [$best_driver getName] [ord::dbu_to_microns $nearest]]
+    incr count
   }
 }

@@ -1,5 +1,7 @@
 # Timing repair after the clock tree
 
+source $::env(FLOW_LIB)/slack.tcl
+
 # put the SRAM clock pins on the register tree
 if {[info exists ::macro_clocks]} {
   attach_macro_clocks
@@ -12,13 +14,21 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-# repair setup and hold, then legalize
-repair_timing_helper
+# Repair setup, then hold at both corners. scan_en is free in the flow's
+# constraints, so the hold repair reaches every scan input as well. Most
+# hold buffers go on scan links between flops of different clock gates,
+# and the builder needs more than the repair's default of a fifth of its
+# instances (RSZ-0060 at 4,295 buffers).
+repair_timing_helper -max_buffer_percent 40
+detailed_placement
+estimate_parasitics -placement
+
+# Legalizing the hold buffers moves some cells by tens of microns, so
+# setup is repaired once more.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
 
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+report_corners 4_cts

@@ -1,0 +1,115 @@
+# Timing ECO on the routed partition
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_LIB)/slack.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+
+# time the routed wires at each corner, as the final report does
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
+# Setup is judged with scan_en held at 0, as sign-off holds it in the
+# functional mode. The flow's constraints leave scan_en free, which times
+# its tree at the functional period in no real mode, and a reroute that
+# slowed that tree by 35 ps once set off a round for nothing. Hold is
+# judged with scan_en free, which covers both modes.
+set scan_enable [get_ports scan_en]
+set_case_analysis 0 $scan_enable
+set setup [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]], \
+  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] max]])}]
+unset_case_analysis $scan_enable
+set hold [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]], \
+  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]])}]
+set slews [sta::max_slew_violation_count]
+set loads [sta::max_capacitance_violation_count]
+if {$setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0} {
+  puts [format "eco: no violation (setup %.1f ps, hold %.1f ps), routed database kept" $setup $hold]
+  exit
+}
+puts [format "eco: repairing setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+  $setup $hold $slews $loads]
+report_corners 7_eco_before
+
+# record every cell's master and place, and every net's pins
+set block [ord::get_db_block]
+proc pins_of {net} {
+  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [pins_of $net]
+  }
+}
+
+# repair on the extracted parasitics, with the routes open for changes
+remove_fillers
+global_route -start_incremental
+repair_design_helper
+set_case_analysis 0 $scan_enable
+repair_timing_helper -setup
+unset_case_analysis $scan_enable
+repair_timing_helper -hold
+
+# Lock the cells that repair left alone, so that legalizing moves only the
+# new and resized ones.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] \
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# Destroy the wires of every net whose pins changed or moved, so that the
+# router connects them again.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] \
+      || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    dict set changed $name 1
+  }
+}
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set moved [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [pins_of $net]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed [[$iterm getInst] getName]]} {
+      set moved 1
+    }
+  }
+  if {$moved && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched $moved
+}
+puts "eco: [dict size $changed] cells new, resized or moved, $touched nets routed again"
+
+# route the touched nets, fill the rows and connect the supplies
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# The database is written before any extraction, which would drop the
+# router's patches. The final report then runs again on it.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+puts "eco: routed database written as the input of the final report"

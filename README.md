@@ -10,13 +10,16 @@ burst per cycle at 900 MHz. The design is built in ASAP7 as a top level
 (`pf_builder`, placed once) and the metadata bank (`pf_bank`, placed four
 times), with 26 SRAM macros in all.
 
-![Samfya-PF top level after placement: the builder under the burst pins, four banks two by two](runs/pictures/samfya_pf_place_small.png)
+![Samfya-PF top level in its routing trial: the builder under the burst pins, four banks two by two, the crossbar on M7 over the north banks' inner ends](runs/pictures/samfya_pf_route_trial_small.png)
 
-**Status: not signed off.** The RTL is complete and passes its bench, and
-every level has been placed on its floorplan. The RTL is not frozen yet.
-Clock tree, routing, GDS and the whole sign-off runs are still to come. The
-top's first global route shows the crossbar over capacity, which is an open
-review finding (`doc/design_review.rst`, SR-5).
+**Status: not signed off.** The RTL is frozen (`doc/spec.rst`, RTL
+freeze). Both partitions have been routed to GDS with no router violation,
+and their whole sign-off runs have been made; their open items are in
+`signoff/pending`. The top's crossbar, re-planned after review finding
+SR-5, routes with no violation in a trial with an ideal clock on views of
+the placed partitions (`runs/top_route_trial.rst`). The top's clock tree,
+its routed database and its sign-off run, and the flat timing across the
+levels, are still to come.
 
 ## Targets and results
 
@@ -28,22 +31,24 @@ Figures come from the runs named, each recorded in `runs/`.
 | sustained burst rate | 100 per 100 cycles | 100 | bench `test=workload` |
 | event to burst latency, uncontended | at most 11 cycles | 9 | bench `test=latency` |
 | bench runs | all pass | 12 of 12 | `bench_and_mutants.rst` |
-| coverage, lines and branches | 90% | passed | `bench_and_mutants.rst` |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `bench_and_mutants.rst` |
-| setup at SS, placed, ideal clock | no negative slack at sign-off | bank +124.4 ps, builder +94.4 ps, top functional +97.2 ps | `partitions_placed.rst`, `top_placed.rst` |
-| logic after an SRAM read | at most 650 ps | at most 633 ps (bank tag array) | `partitions_placed.rst` |
-| starting utilization | bank 52%, builder 54% | 51.9%, 54.0% | `partitions_placed.rst` |
-| outline | near 2:1 | 393.8 x 196.8 um (2.00) | `top_placed.rst` |
-| plain top channels | at most 12 um | 11.88 um | `top_placed.rst` |
-| pin edge and order | north edge, slice order | 438 of 438 | `top_placed.rst` |
-| SLVT share | at most 25% | 0% at placement | `partitions_placed.rst` |
-| control outputs after reset, four-state | never unknown | 0 of 3,020 checks unknown | `make four-state`, `runs/README.rst` |
-| cells | about 113,000 | 87,525 synthesized, `WB_DEPTH` 6 | `doc/spec.rst`, Size |
-| top global route | no overflow | 92,395 | `top_placed.rst` |
-| bank global route | no overflow | 0 after moving the tag array; hold on scan inputs -48.5 ps | `bank_route_trial.rst` |
-| clock skew, insertion delay | 100 ps, 595 ps | not run | |
-| static IR drop | 2.5% top, 0.5% partitions | not run | |
-| DRC, LVS, flat timing | sign-off | not run | |
+| coverage, lines and branches | 90% | 100%, 100% | signoff coverage, top |
+| mutants caught | the locked shares (85% of all) | top 29 of 30 and 17 of 20; bank 23 of 30 (fails) | signoff mutants, `bank_signoff.rst` |
+| setup and hold at SS and FF, routed | no negative slack | bank -6.3 ps (3 endpoints) and +7.8 ps; builder +3.0 ps and +9.4 ps (first run) | `bank_signoff.rst`, `builder_route.rst` |
+| logic after an SRAM read | at most 650 ps | held by the bank's flow constraints (581 ps placed) | `crossbar.rst` |
+| starting utilization | bank 52%, builder 54% | 51.9%, 54.0% | `make bank-check`, `make builder-check` |
+| outline | near 2:1 | 393.8 x 196.8 um (2.00), frozen | `doc/spec.rst`, RTL freeze |
+| plain top channels | at most 12 um | 11.88 um | `make top-check` |
+| pin edge and order | north edge, slice order | 438 of 438 | `make top-check` |
+| SLVT share | at most 25% | 0.0% bank, 0.1% top, placed | `make bank-check`, `make top-check` |
+| control outputs after reset, four-state | never unknown | 0 of 3,020 checks unknown | `make four-state` |
+| scan chains shifted | every chain, every level | 4, 5 and 24 chains flush | `scan_shift.rst` |
+| cells | about 113,000 | 88,590 synthesized, `WB_DEPTH` 6 | `doc/spec.rst`, Size |
+| top global route | no overflow | 632 after ten rounds; 0 after nineteen | `crossbar.rst`, `top_route_trial.rst` |
+| top detailed route | no violation | 0 (trial, ideal clock) | `top_route_trial.rst` |
+| partition routing, DRC and LVS | clean | 0 router violations, DRC 0 and LVS pass in both | `bank_signoff.rst`, `builder_route.rst` |
+| static IR drop | 2.5% top, 0.5% partitions | bank 0.457%; builder 1.16% (fails) | `bank_signoff.rst`, `builder_route.rst` |
+| clock skew, insertion delay | 100 ps, 595 ps across both levels | partitions alone spread 128 ps (bank) and 136 ps (builder) at SS; flat run not made | `flat_timing.rst` |
+| flat timing | sign-off | not run: the top is not routed with its clock tree | `flat_timing.rst` |
 
 ## Using the repository
 
@@ -60,6 +65,12 @@ sign-off: only its SIGNOFF PASS at every level counts as signed off. The ASAP7 k
 | `make bank-check`, `make builder-check` | floorplan and scan targets of a placed partition |
 | `make top-place` | the top through placement against the partitions' views |
 | `make four-state` | Icarus run of the top from unknown inputs, checking that no control output is unknown after reset |
+| `make bank-signoff`, `make builder-signoff` | one partition through clock tree, routing, GDS, ECO rounds and hand-off views, then its sign-off run |
+| `make top-final`, `make top-signoff` | the top through clock tree, routing and GDS on the routed partitions' views, then its sign-off run |
+| `make top-check` | floorplan and scan targets of the placed top, channel widths and SLVT share among them |
+| `make top-route-trial` | the placed top routed with an ideal clock, as a routability trial |
+| `make scan-shift` | the scan shift simulation through every chain at every level |
+| `make flat-timing` | flat timing of all levels in sta, both modes, slow and fast corners, with skew and insertion delay |
 | `signoff run signoff/samfya_pf.toml --only lock,design,bench` | the bench on the RTL |
 
 The test command is `make ci`. Build results go to `build/`, which you can
