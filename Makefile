@@ -66,13 +66,17 @@ $(1)-eco: $(1)-final
 
 # Each round repairs the routed database and writes it back as the input of
 # the final report, which is then run again with the GDS. Rounds stop when
-# one finds nothing to repair. A round that stops early leaves no closing
-# line in its log, and that ends the loop with an error.
+# one finds nothing to repair. A round whose routing stops writes nothing,
+# so the database of the round before stands; its log then has no closing
+# line, and the stop is put on record in eco.txt.
 $(call work,$(2))/reports/eco.txt: $(call work,$(2))/results/6_final.gds
 	rm -f $(call work,$(2))/logs/7_eco_*.log
 	for round in 1 2 3; do \
-	  $(call orfs,$(2)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=7_eco_$$$$round || exit 1; \
-	  grep -q "^eco: \(no violation\|routed database written\)" $(call work,$(2))/logs/7_eco_$$$$round.log || exit 1; \
+	  $(call orfs,$(2)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=7_eco_$$$$round; \
+	  if ! grep -q "^eco: \(no violation\|routed database written\)" $(call work,$(2))/logs/7_eco_$$$$round.log; then \
+	    echo "eco: round $$$$round stopped without a database, the one before it stands" >> $(call work,$(2))/logs/7_eco_$$$$round.log; \
+	    break; \
+	  fi; \
 	  test $(call work,$(2))/results/6_1_fill.odb -nt $(call work,$(2))/results/6_final.odb || break; \
 	  $(call orfs,$(2)) do-6_report do-gds || exit 1; \
 	done
@@ -90,7 +94,7 @@ $(call work,$(2))/views/$(2).lef: $(call work,$(2))/reports/eco.txt $(CURDIR)/fl
 	test -f $$@ -a -f $(call work,$(2))/views/$(2).v
 
 $(1)-signoff: $(1)-views
-	signoff run signoff/$(2).toml --out $(BUILD)/signoff/$(2) -j $(NUM_CORES)
+	signoff run signoff/$(2).toml --out $(BUILD)/signoff/$(2) -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 $(1)-report:
 	$(call orfs,$(2)) run RUN_SCRIPT=$(CURDIR)/flow/lib/report_place.tcl RUN_LOG_NAME_STEM=report_place
@@ -111,6 +115,25 @@ $(eval $(call partition,builder,pf_builder))
 .PHONY: clean
 clean: bank-clean builder-clean
 
+# Every level to GDS and its views, sign-off of each level, then the
+# project's own scripts. All of them run even when one fails, and the
+# target fails if any did. SIGNOFF_ARGS = --record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory bank-views builder-views
+	$(MAKE) --no-print-directory -f flow/top.mk top-final
+	status=0; \
+	for level in pf_bank pf_builder samfya_pf; do \
+	  echo "signoff: $$level"; \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	done; \
+	for target in check-final scan-shift scan-shift-bad flat-timing four-state; do \
+	  echo "signoff: $$target"; \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
 # four-state check of the control outputs
 .PHONY: four-state
 four-state:
@@ -122,3 +145,12 @@ ci:
 	bash scripts/ci.sh
 
 -include flow/top.mk
+
+# floorplan and scan targets of every level, held on the final databases
+.PHONY: check-final
+check-final:
+	status=0; \
+	for target in bank-check builder-check top-check; do \
+	  $(MAKE) --no-print-directory $$target CHECK_DB=6_final.odb || status=1; \
+	done; \
+	exit $$status

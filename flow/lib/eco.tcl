@@ -102,9 +102,56 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $changed] cells new, resized or moved, $touched nets routed again"
 
-# route the touched nets, fill the rows and connect the supplies
+# route the touched nets
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt -verbose 1
+
+# The router can stop on a pin that the repair never touched, when a new
+# or moved neighbour takes its last access point (DRT-1231). The wires of
+# every net on that cell and on the cells beside it are then destroyed as
+# well, and routing starts again.
+proc clear_around {pin_name} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+  }
+  if {$iterm eq "NULL"} {
+    error "eco: blocked pin $pin_name not found"
+  }
+  set box [[$iterm getInst] getBBox]
+  set margin [ord::microns_to_dbu 1.0]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  set cleared 0
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  puts "eco: $cleared nets around $pin_name routed again"
+}
+
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt -verbose 1} message]} {
+    break
+  }
+  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    error "eco: detailed routing stopped: $message"
+  }
+  clear_around $pin_name
+}
+
+# fill the rows and connect the supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
