@@ -1,5 +1,8 @@
-Bench, coverage and mutants at the top
-======================================
+Bench, coverage and mutants
+===========================
+
+The top
+-------
 
 The bench was first run on the full RTL with
 ``signoff run signoff/samfya_pf.toml --only lock,design,bench``. Nine of
@@ -48,3 +51,131 @@ Survivors left: one bit of a generation stuck at one place (a raise made
 stale by two writes would be needed at every place), the context array
 written in cycles with an empty mask (no effect at the pins), a high
 counter bit, and an idle read of the filter array.
+
+The metadata bank
+-----------------
+
+The bank's own draw, ``signoff run signoff/pf_bank.toml --only mutants -j 1``,
+mutates the pf_bank module under the top's bench. It caught 23 of 30 in the
+general draw and 16 of 20 in control logic, where 26 and 17 are needed::
+
+   fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+   note: survivor 2 (all): rtl/pf_bank_wbuf.sv:155: u_wbuf.g_entry[4].slots_held[191] stuck at 1
+   note: survivor 9 (all): rtl/pf_bank_wbuf.sv:128: u_wbuf.replace[4] stuck at 0 in
+         '!drain || !valid_above[k] || replace_above[k]', in the logic of u_wbuf.take_write
+   note: survivor 20 (all): rtl/pf_bank_places.sv:81: u_places.g_group[7].gen_held[6] stuck at 0
+         in 'end else if (place_set[g*GROUP + i]) begin'
+   note: survivor 98 (control): rtl/pf_bank_wbuf.sv:116: 'append && valid_below[k] && !entry_valid[k]'
+         stuck at 0 ..., in the logic of u_wbuf.entry_load
+   note: survivor 108 (control): rtl/pf_bank_places.sv:81: u_places.g_group[31].gen_held[5] stuck at 0 ...
+
+Five survivors pointed at two gaps. No run read back a record that had
+waited deep in the write buffer (the full-buffer case writes one-slot
+records and never looks them up), and none merged a write into a waiting
+entry above position 0 in the cycle in which entry 0 drained. No run either
+sampled a record while its generation had a bit set and then wrote another
+place of its group of eight, whose generations share one clock gate, before
+the raise arrived.
+
+The review run gained a write buffer case in bank 0. Three writers, or
+WB_DEPTH writers, fill the buffer with six-slot records in consecutive
+cycles, each beside a lookup in the bank. In the next cycle one more write
+arrives, for the place of each waiting entry in turn or for a new place,
+with a lookup in the bank (no drain) or without one (entry 0 drains). Every
+record is looked up while it waits and again from the array, and the bank's
+WB_MERGES and WB_DROPS are read. The 22 rounds follow the bank cycle rules of
+the interface, including the drained entry that a write cannot replace and
+the write that a drain lets into a full buffer.
+
+The second review run gained a sweep of the generations of all 1,024
+places, 32 places to a pass and one place per group. Each place is written
+three times under one trigger (in a second set of passes four times, which
+leaves the generation at 0), with no other write to its group, and its last
+lookup samples the record. The next event of the same core writes another
+place of the group. A demand hit must then raise the record, which a lookup
+shows at confidence 2, and a raise from the sample taken two writes earlier
+must be stale. UPD_STALE of every bank is read after each pass. A first
+version wrote four places of a group in turn, so a generation bit lost at a
+neighbour's write was lost before the sample as well, and survivor 108
+passed. It took one place per group to see it.
+
+Each new check was first seen to fail on the survivor that it aims at, in
+a build of the mutated bank. The whole bench then passed on both levels::
+
+   signoff run signoff/pf_bank.toml --only bench,coverage -j 1
+   PASS  coverage     3 of 3 items passed
+   PASS  bench        15 of 15 items passed
+   signoff run signoff/samfya_pf.toml --only bench,coverage -j 1
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     3 of 3 items passed
+
+=============================== ============ ============
+Figure                          before       after
+=============================== ============ ============
+bank mutants, general           23 of 30     26 of 30
+bank mutants, control           16 of 20     18 of 20
+top mutants, general            29 of 30     29 of 30
+top mutants, control            17 of 20     18 of 20
+cycles of test=review           9,460        14,910
+cycles of test=review2          7,195        43,803
+simulation of all 12 runs       about 3.3 s  4.2 to 4.5 s
+lines and branches covered      100%         100%
+=============================== ============ ============
+
+The top's figures before are those of the table above, and its figures
+after come from ``signoff run signoff/samfya_pf.toml --only mutants -j 1``,
+which now also catches a generation bit stuck at 1 in bank 2 through the
+sweep. The cycle counts are the last lines of the two runs, before from a
+build of the earlier bench. The simulation time is signoff's
+rtl_simulation_s of the two bench runs above.
+
+Survivors left
+--------------
+
+The bank's six survivors and the top's three cannot be seen at the pins, or
+only after more cycles than a bench run can take.
+
+=================================================== ==========================================================
+Survivor                                            Why no test sees it
+=================================================== ==========================================================
+bank 5, ``lkp_valid`` stuck at 1 in ``rec_ce``      The record arrays write the head entry in idle cycles.
+                                                    That entry holds the record last drained, which the array
+                                                    already holds at its place, or after a reset an entry for
+                                                    a place that the reset left invalid. A place becomes
+                                                    valid only through an accepted write, which lookups see
+                                                    in the buffer until its drain rewrites the array.
+bank 6, quarter 0 ``ce`` stuck at 1                 As above, also in reset. The read that it adds in the
+                                                    first reset cycle changes only the array output, which no
+                                                    lookup uses before its own read.
+bank 10, one generation reset to 2                  Generations are compared only for equality between two
+                                                    reads of one place and advance by one per write, and none
+                                                    crosses a reset, since the filter, the update queue and
+                                                    the request registers are cleared. An offset never shows.
+bank 16, ``pending`` not reset                      It differs only in the bank's second reset cycle, after a
+                                                    write accepted in the first. The place flops are still in
+                                                    reset then, no lookup compares, and the check port's copy
+                                                    is reloaded before an update can use it. The request hub
+                                                    clears the bank's write valid on the edge on which the
+                                                    bank enters reset, so no write arrives in the second cycle.
+bank 100, ``full`` stuck at 0 in ``append``         The entry valid bits always fill from position 0, so a
+                                                    full buffer has no free position for the append term.
+                                                    Drop and accept do not use it.
+bank 103, ``rsp_occupied`` stuck at 1               An empty place also returns same 0 and confidence 0. The
+                                                    outcome then reads as another tag with confidence 0,
+                                                    which writes and counts in REC_WRITES as an empty place
+                                                    does. The builder uses the bit only in that rule.
+top 26, filter array ``ren`` stuck at 1             The filter uses the array output only in the cycle after
+                                                    a demand hit or victim read, which reads anyway.
+top 100, bit 26 of UPD_STALE1 stuck at 0            It needs 2^26 stale updates.
+top 102, context array written on every event       The added writes have an empty mask, and a read of the
+                                                    same core in that cycle is taken from the bypass.
+=================================================== ==========================================================
+
+The bank's mutants check still reports FAIL, because the pending row for
+its mutants now covers nothing and must be removed::
+
+   fail pending/all: nothing fails under the pending row pf_bank:mutants:all: remove the row
+
+Not run: the gate-level bench, the builder's draw, and other seeds of either
+draw. The write buffer case runs in bank 0 only, since the four banks are
+one module. The generation sweep covers all four.

@@ -434,6 +434,36 @@ module samfya_pf_tb;
     return line;
   endfunction
 
+  // a line at a chosen place, with a filter entry that no other line of the case uses
+  function automatic bit [40:0] line_at(int place);
+    bit [19:0] tag;
+    bit [40:0] line;
+    place_used[place] = 1;
+    tag = 20'(next_random());
+    for (int attempt = 0; attempt < 4096; attempt++) begin
+      line = make_line(10'(place), tag, 11'(next_random()));
+      if (!fidx_used[filter_index_of(line)]) break;
+    end
+    fidx_used[filter_index_of(line)] = 1;
+    return line;
+  endfunction
+
+  // an unused place in any bank
+  function automatic int spare_place();
+    int place;
+    do place = random_below(1024);
+    while (place_used[place]);
+    return place;
+  endfunction
+
+  // a line at an unused place in any bank, whatever its filter entry
+  function automatic bit [40:0] spare_line();
+    int place;
+    place = spare_place();
+    place_used[place] = 1;
+    return make_line(10'(place), 20'(next_random()), 11'(next_random()));
+  endfunction
+
   // another trigger at the same place, with another tag or the same one
   function automatic bit [40:0] alias_line(bit [40:0] line, bit same_tag);
     bit [19:0] tag;
@@ -1295,6 +1325,75 @@ module samfya_pf_tb;
     expect_count(C_WB_DROPS, drops, 16 - model.wb_depth, "DR-1 full write buffer");
   endtask
 
+  // how one more record write meets a write buffer filled behind lookups
+  localparam int WB_MERGE_DRAIN = 0;
+  localparam int WB_MERGE = 1;
+  localparam int WB_APPEND_DRAIN = 2;
+  localparam int WB_APPEND = 3;
+
+  // Writers 0 to fill-1 each write a six-slot record into the buffer of one
+  // bank in consecutive cycles, each beside a lookup in that bank, so nothing
+  // drains. In the next cycle one more writer's write arrives, to the place of
+  // entry target or to a new place, with a lookup in the bank (no drain) or
+  // without one (entry 0 drains). Lookups of every buffered record follow,
+  // then each record is looked up again from the array.
+  task automatic case_buffer_meets_write(int bank, int fill, int variant, int target);
+    int cores[8];
+    bit [40:0] keys[8];
+    bit [40:0] lines[8][$];
+    bit [40:0] closers[8];
+    bit merge;
+    bit drain;
+    bit dropped;
+    int merges;
+    int drops;
+    string what;
+
+    what = $sformatf("bank %0d buffer of %0d, variant %0d, entry %0d", bank, fill, variant, target);
+    merge = variant == WB_MERGE_DRAIN || variant == WB_MERGE;
+    drain = variant == WB_MERGE_DRAIN || variant == WB_APPEND_DRAIN;
+    dropped = variant == WB_APPEND && fill >= model.wb_depth;
+    $display("[%0d] review: %s", cycle, what);
+    fresh_case(20);
+    for (int w = 0; w <= fill; w++) begin
+      cores[w] = take_core();
+      keys[w] = (w == fill && merge) ? keys[target] : fresh_line(bank);
+      lines[w].delete();
+      for (int s = 0; s < 6; s++) lines[w].push_back(fresh_line());
+      closers[w] = fresh_line((w == fill && drain) ? (bank + 1) % 4 : bank);
+    end
+
+    // look up every key while its place is empty, then give each writer an epoch of six lines
+    for (int w = 0; w <= fill; w++) ev(cores[w], keys[w]);
+    tick(25);
+    for (int w = 0; w <= fill; w++)
+      foreach (lines[w][s]) ev(cores[w], lines[w][s]);
+    tick(25);
+
+    // close the epochs, then look up every buffered record before it drains
+    merges = model.counters[C_WB_MERGES + 4 * bank];
+    drops = model.counters[C_WB_DROPS + 4 * bank];
+    for (int w = 0; w <= fill; w++) plan[w] = event_word(cores[w], closers[w], 0);
+    for (int w = 0; w <= fill; w++) plan[fill + 1 + w] = event_word(take_core(), keys[w], 0);
+    play_plan();
+    tick(20);
+    expect_count(C_WB_MERGES + 4 * bank, merges, (merge && !(drain && target == 0)) ? 1 : 0, what);
+    expect_count(C_WB_DROPS + 4 * bank, drops, dropped ? 1 : 0, what);
+
+    // the later write to a place wins, a dropped write leaves its place empty
+    for (int w = 0; w < fill; w++) begin
+      if (merge && w == target)
+        expect_probe(keys[w], burst_word(2'd1, 2'(bank), lines[fill]), {what, ", merged record"});
+      else
+        expect_probe(keys[w], burst_word(2'd1, 2'(bank), lines[w]), {what, ", buffered record"});
+    end
+    if (dropped) expect_no_burst(keys[fill], {what, ", dropped record"});
+    else if (!merge) expect_probe(keys[fill], burst_word(2'd1, 2'(bank), lines[fill]), {what, ", last record"});
+    wait_quiet();
+    expect_register(12'h144 + 12'(16 * bank), model.counters[C_WB_MERGES + 4 * bank], {what, ", WB_MERGES"});
+    expect_register(12'h140 + 12'(16 * bank), model.counters[C_WB_DROPS + 4 * bank], {what, ", WB_DROPS"});
+  endtask
+
   // samples hit about 90 cycles after their burst keep their slots above the threshold
   task automatic case_useful_slots();
     int lowers;
@@ -1370,6 +1469,7 @@ module samfya_pf_tb;
   endtask
 
   task automatic test_review();
+    int buffer_fills[2] = '{3, model.wb_depth};
     $display("[%0d] review: DR-2, a raise meeting a record write in every relative cycle", cycle);
     for (int delta = -3; delta <= 4; delta++)
       if (delta != 0) case_update_meets_write(delta);
@@ -1379,6 +1479,15 @@ module samfya_pf_tb;
     for (int offset = 5; offset <= 9; offset++) case_filter_port(offset);
     $display("[%0d] review: DR-1, a full write buffer", cycle);
     case_buffer_full();
+    $display("[%0d] review: a filled write buffer meeting one more write", cycle);
+    foreach (buffer_fills[f]) begin
+      for (int variant = WB_MERGE_DRAIN; variant <= WB_APPEND; variant++) begin
+        for (int target = 0; target < buffer_fills[f]; target++) begin
+          if (target > 0 && (variant == WB_APPEND_DRAIN || variant == WB_APPEND)) break;
+          case_buffer_meets_write(0, buffer_fills[f], variant, target);
+        end
+      end
+    end
     case_useful_slots();
     $display("[%0d] review: trimming of each slot position in every bank", cycle);
     for (int bank = 0; bank < 4; bank++) case_trim_each_slot(bank);
@@ -1652,6 +1761,90 @@ module samfya_pf_tb;
     expect_probe(tr, burst_word(2'd2, 2'd0, '{s0, s1}), "two raises: scores 2 and 2");
   endtask
 
+  // One place in each of eight groups of eight in every bank, 32 places in
+  // all, with no other writes to those groups until each place is sampled.
+  // Core j writes a record at place j the given number of times, each under
+  // the same trigger, and its last lookup samples the last record's slot,
+  // which lies at another place of the group. The core's next event writes
+  // that place, while the generation of place j must stay as it was sampled.
+  // A demand hit from another core then raises every record, which a lookup
+  // must show at confidence 2. A raise from the sample taken two writes
+  // earlier must then be stale.
+  task automatic case_generation_pass(int block, int position, int writes);
+    bit [40:0] triggers[32];
+    bit [40:0] sampled[32];
+    bit [40:0] earlier[32];
+    bit [40:0] chain[32][$];
+    bit [255:0] expected[$];
+    int place;
+    int raises;
+    int stale[4];
+    longint start;
+    string what;
+
+    what = $sformatf("generations, groups %0d to %0d, place %0d, %0d writes", 8 * block, 8 * block + 7, position, writes);
+    $display("[%0d] review2: %s", cycle, what);
+    fresh_case(0);
+    cfg(ADDR_VICTIM_AGE, 255);
+
+    // places of the pass, with their groups kept free of other records
+    for (int j = 0; j < 32; j++) begin
+      place = 4 * (8 * (8 * block + j / 4)) + j % 4;
+      triggers[j] = line_at(place + 4 * position);
+      sampled[j] = line_at(place + 4 * ((position + 4) % 8));
+      for (int i = 0; i < 8; i++) place_used[place + 4 * i] = 1;
+    end
+
+    // each core's chain P, x1, P, x2, ... P, closer
+    for (int j = 0; j < 32; j++) begin
+      chain[j].delete();
+      chain[j].push_back(triggers[j]);
+      earlier[j] = line_at(spare_place());
+      for (int k = 1; k <= writes; k++) begin
+        if (k == writes) chain[j].push_back(sampled[j]);
+        else if (k == writes - 2) chain[j].push_back(earlier[j]);
+        else if (k > writes - 2) chain[j].push_back(line_at(spare_place()));
+        else chain[j].push_back(spare_line());
+        chain[j].push_back(triggers[j]);
+      end
+      chain[j].push_back(spare_line());
+    end
+    for (int r = 0; r < chain[0].size(); r++)
+      for (int j = 0; j < 32; j++) ev(j, chain[j][r]);
+    tick(12);
+
+    // raise every record through its last sample
+    raises = model.counters[C_RAISES];
+    foreach (stale[b]) stale[b] = model.counters[C_UPD_STALE + 4 * b];
+    for (int j = 0; j < 32; j++) begin
+      ev(32 + j, sampled[j], 1);
+      tick(1);
+    end
+    tick(20);
+    expect_count(C_RAISES, raises, 32, what);
+    foreach (stale[b]) expect_count(C_UPD_STALE + 4 * b, stale[b], 0, what);
+
+    start = cycle;
+    for (int j = 0; j < 32; j++) begin
+      ev(32 + j, triggers[j]);
+      expected.push_back(burst_word(2'd2, 2'(j % 4), '{sampled[j]}));
+    end
+    tick(20);
+    expect_bursts(start, expected, what);
+
+    // a raise from the sample two writes back must be stale
+    for (int j = 0; j < 32; j++) begin
+      ev(32 + j, earlier[j], 1);
+      tick(1);
+    end
+    tick(20);
+    expect_count(C_RAISES, raises, 64, what);
+    foreach (stale[b]) expect_count(C_UPD_STALE + 4 * b, stale[b], 8, what);
+    wait_quiet();
+    for (int b = 0; b < 4; b++)
+      expect_register(12'h14C + 12'(16 * b), model.counters[C_UPD_STALE + 4 * b], $sformatf("%s, UPD_STALE%0d", what, b));
+  endtask
+
   // Variants of the two-outcome case: offsets of the second and third event
   // from the first, whether the first event's place holds another tag, and
   // the decision on the record offered by the third event.
@@ -1779,6 +1972,9 @@ module samfya_pf_tb;
     $display("[%0d] review2: write generation wrap", cycle);
     case_generation_wrap();
     case_wrapped_raise();
+    $display("[%0d] review2: write generations of every place", cycle);
+    for (int writes = 3; writes <= 4; writes++)
+      for (int pass = 0; pass < 32; pass++) case_generation_pass(pass / 8, pass % 8, writes);
     $display("[%0d] review2: decay of a confident record", cycle);
     case_decay();
     $display("[%0d] review2: two raises of one record", cycle);
