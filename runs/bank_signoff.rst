@@ -68,3 +68,45 @@ runs. The record item wants a row in ``runs/signoff.csv``, which a run with
 
 Not run: a fourth ECO round with the wires of the nets around the blocked
 pin destroyed, as the ECO notes suggest for DRT-1231.
+
+Second build, signed off
+------------------------
+
+The bank was built again from RTL on a new machine with the same flow
+(``make bank-views``, 4 threads, about 65 minutes from synthesis to views,
+40 of them in detailed routing). Detailed routing ended with no violation,
+and the first ECO round found nothing to repair, so the routed database is
+the final one::
+
+   6_final: setup at slow, WNS 26.9 ps, TNS 0.0 ps
+   6_final: hold at fast, WNS 1.0 ps, TNS 0.0 ps
+   eco: no violation (setup 26.9 ps, hold 1.0 ps), routed database kept
+
+The sign-off run with the bench's two new cases (``signoff run
+signoff/pf_bank.toml --record``, 4 jobs, 13 minutes) passed::
+
+   SIGNOFF PASS pf_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+============================== ========================== ===============
+Item                           First run                  Second run
+============================== ========================== ===============
+setup, SS                      -6.3 ps (3 endpoints)      +18.9 ps
+hold, FF                       +7.8 ps                    +1.0 ps
+slew misses                    3 pins                     0
+static IR drop                 0.457%                     0.457%
+clock skew, insertion, slew    56.5 ps, 343 ps            62.8 ps, 342 ps, 47.5 ps
+DRC, LVS, routing              0, pass, 0                 0, pass, 0
+cell area                      2,646.4 um2                2,621.6 um2
+power (workload)               25.2 mW                    25.3 mW
+mutants, all and control       76.7%, 80.0%               86.7%, 90.0%
+============================== ========================== ===============
+
+The figures went to ``runs/signoff.csv``. The routed bank is
+``pictures/pf_bank_routed.png``. The hold slack of 1.0 ps at the fast
+corner is below the 4 to 6 ps by which flat timing has been seen to read
+hold inside a block worse than the block alone, so the flat runs judge it
+again. The bank's SRAM clock pins arrive 260 to 280 ps after ``clk`` at
+SS, against 340 to 400 ps for its flops, read from the routed database
+with its SPEF. That early clock gives the logic after each SRAM read its
+margin, and it is most of the bank's share of the clock spread that the
+flat runs measure.

@@ -1,0 +1,16 @@
+name,figure,value
+pf_bank,bench_burst_rate_pct,100
+pf_bank,bench_event_rate_pct,100
+pf_bank,bench_trigger_latency_cycles,9
+pf_bank,cell_area_um2,2621.64
+pf_bank,core_area_um2,9961.06
+pf_bank,die_area_um2,11009.9
+pf_bank,excepted_endpoints,0
+pf_bank,exceptions,1
+pf_bank,hold_slack_ns,0.00102
+pf_bank,period_ns,1.111
+pf_bank,power_mw,25.3352
+pf_bank,setup_slack_ns,0.018949
+pf_bank,synth_cells,14723
+pf_bank,timed_endpoints,13038
+pf_bank,wire_length_um,166863
