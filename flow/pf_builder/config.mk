@@ -15,6 +15,8 @@ export VERILOG_FILES = $(RTL_DIR)/pf_pkg.sv \
 export OUTLINE_HEIGHT = 42.12
 export OUTLINE_UTILIZATION = 54
 
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
 # pins: M5 only, on the north and south edges, one track apart
 export IO_PLACER_V = M5
 export PIN_TRACKS = 1
