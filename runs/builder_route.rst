@@ -50,3 +50,39 @@ flops of different clock gates.
 
 Not run: sign-off of the builder with its new pins, which was still in its
 ECO stage.
+
+Second build, signed off
+------------------------
+
+The builder was built again from RTL on a new machine, first with the
+shared grid and then, from the grid step on, with its own grid
+(``flow/pf_builder/pdn.tcl``, ``builder_ir.rst``), through the clock
+tree, routing, the ECO stage and its views (``make builder-views``, 8
+threads; detailed routing 45 minutes, ending with no violation). The first
+ECO round found nothing to repair::
+
+   6_final: setup at slow, WNS 12.8 ps, TNS 0.0 ps
+   6_final: hold at fast, WNS 5.7 ps, TNS 0.0 ps
+   eco: no violation (setup 12.8 ps, hold 5.7 ps), routed database kept
+
+The sign-off run (``signoff run signoff/pf_builder.toml --record``, 4
+jobs, 13 minutes) passed and wrote its figures to ``runs/signoff.csv``::
+
+   SIGNOFF PASS pf_builder: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+============================== ========================== ===============
+Item                           First run                  Second run
+============================== ========================== ===============
+setup, SS                      +3.0 ps                    +12.8 ps
+hold, FF                       +9.4 ps                    +5.7 ps
+static IR drop                 1.164%                     0.312%
+clock slew, TT                 66.4 ps (10 pins over)     49.6 ps
+clock skew, insertion          84.5 ps, 361 ps            57.0 ps, 358 ps
+slew misses, SS                3 pins                     0
+DRC, LVS, routing              0, pass, 0                 0, pass, 0
+cell area                      3,508.6 um2                3,502.9 um2
+power (workload)               n/a                        46.4 mW
+mutants, all and control       n/a                        86.7%, 85.0%
+============================== ========================== ===============
+
+The routed builder is ``pictures/pf_builder_routed.png``.
