@@ -128,11 +128,20 @@ signoff:
 	  echo "signoff: $$level"; \
 	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	done; \
-	for target in check-final scan-shift scan-shift-bad flat-timing four-state; do \
+	for target in check-final scan-shift scan-shift-bad flat-timing tile-power tile-power-bad four-state; do \
 	  echo "signoff: $$target"; \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
+
+# power per bump tile over every level, from the final databases and
+# sign-off runs, and the same script on bad inputs
+.PHONY: tile-power tile-power-bad
+tile-power:
+	openroad -threads 1 -python -exit scripts/tile_power.py --build $(BUILD)
+
+tile-power-bad:
+	BUILD=$(BUILD) bash tests/cases/tile_power_bad.sh
 
 # four-state check of the control outputs
 .PHONY: four-state
