@@ -122,7 +122,7 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory bank-views builder-views
-	$(MAKE) --no-print-directory -f flow/top.mk top-final
+	$(MAKE) --no-print-directory -f flow/top.mk top-eco
 	status=0; \
 	for level in pf_bank pf_builder samfya_pf; do \
 	  echo "signoff: $$level"; \

@@ -25,14 +25,20 @@ top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	LOG_DIR=$(TOP_WORK)/logs \
 	REPORTS_DIR=$(TOP_WORK)/reports \
 	OBJECTS_DIR=$(TOP_WORK)/objects \
+	BUILD_HOME=$(abspath $(BUILD)) \
 	VIEW_DIR=$(VIEW_DIR) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(if $(1),$(SYNTH_DONT_USE_CELLS),$(DONT_USE_CELLS))'
 
-partition_odb = $(abspath $(BUILD))/$(1)/results/3_place.odb
+# Placed views come from the partitions' placed databases, or from their
+# databases after the clock tree (TOP_VIEW_STAGE = 4_cts), whose views then
+# carry the partitions' own clock tree for the top's tree to allow for.
+TOP_VIEW_STAGE ?= 3_place
+partition_odb = $(abspath $(BUILD))/$(1)/results/$(TOP_VIEW_STAGE).odb
+partition_stage = $(if $(filter 4_cts,$(TOP_VIEW_STAGE)),cts,place)
 
 .PHONY: top-views top-synth top-floorplan top-place top-report top-picture top-congestion top-check top-bumps top-clean
-.PHONY: top-cts top-grt top-route top-final top-signoff
+.PHONY: top-cts top-grt top-route top-final top-eco top-handoff top-signoff
 
 # partition views
 # The top takes each routed partition's hand-off views (TOP_VIEW_SOURCE =
@@ -81,10 +87,10 @@ TOP_VIEWS = $(foreach partition,$(TOP_PARTITIONS),$(VIEW_DIR)/$(partition).lef \
 
 # A missing partition database is made by the partition's own target.
 $(call partition_odb,pf_bank):
-	$(MAKE) --no-print-directory -f $(CURDIR)/Makefile bank-place
+	$(MAKE) --no-print-directory -f $(CURDIR)/Makefile bank-$(partition_stage)
 
 $(call partition_odb,pf_builder):
-	$(MAKE) --no-print-directory -f $(CURDIR)/Makefile builder-place
+	$(MAKE) --no-print-directory -f $(CURDIR)/Makefile builder-$(partition_stage)
 
 top-views: $(TOP_VIEWS)
 
@@ -116,11 +122,45 @@ top-grt: top-cts
 top-route: top-grt
 	$(call top_orfs) route
 
-top-final: top-route
-	$(call top_orfs) finish
+# Placed partitions have no layout yet, so the final stage of an early top
+# (TOP_VIEW_SOURCE = placed) stops at the final report and writes no GDS.
+TOP_FINAL_GOALS = $(if $(filter placed,$(TOP_VIEW_SOURCE)), \
+	$(TOP_WORK)/logs/6_report.log $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc,finish)
 
-top-signoff: top-final
-	signoff run signoff/samfya_pf.toml --out $(BUILD)/signoff/samfya_pf -j $(NUM_CORES)
+top-final: top-route
+	$(call top_orfs) $(TOP_FINAL_GOALS)
+
+# Timing ECO rounds on the routed top, with the partitions' ECO script.
+# As there, a round whose routing stops leaves the round before in place.
+top-eco: top-final
+	$(MAKE) --no-print-directory -f $(CURDIR)/flow/top.mk $(TOP_WORK)/reports/eco.txt
+
+$(TOP_WORK)/reports/eco.txt: $(TOP_RESULTS)/6_final.gds
+	rm -f $(TOP_WORK)/logs/7_eco_*.log
+	for round in 1 2 3; do \
+	  $(call top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=7_eco_$$round; \
+	  if ! grep -q "^eco: \(no violation\|routed database written\)" $(TOP_WORK)/logs/7_eco_$$round.log; then \
+	    echo "eco: round $$round stopped without a database, the one before it stands" >> $(TOP_WORK)/logs/7_eco_$$round.log; \
+	    break; \
+	  fi; \
+	  test $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/6_final.odb || break; \
+	  $(call top_orfs) do-6_report do-gds || exit 1; \
+	done
+	grep -h "^eco:" $(TOP_WORK)/logs/7_eco_*.log > $@
+
+# hand-off views of the top: abstract, netlist, constraints, and Liberty
+# and parasitics for each corner in a session of its own
+TOP_HANDOFF = $(TOP_WORK)/handoff
+top-handoff: top-final $(foreach corner,$(VIEW_CORNERS),$(TOP_HANDOFF)/samfya_pf_$(corner).lib)
+	test -f $(TOP_HANDOFF)/samfya_pf.lef -a -f $(TOP_HANDOFF)/samfya_pf.v -a -f $(TOP_HANDOFF)/samfya_pf.sdc
+
+$(TOP_HANDOFF)/samfya_pf_%.lib: $(TOP_RESULTS)/6_final.odb $(CURDIR)/flow/samfya_pf/handoff.tcl
+	$(call top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/samfya_pf/handoff.tcl RUN_LOG_NAME_STEM=8_handoff_$* \
+		HANDOFF_CORNER=$* HANDOFF_DIR=$(TOP_HANDOFF)
+	test -f $@ -a -f $(TOP_HANDOFF)/samfya_pf_$*.spef
+
+top-signoff: top-eco
+	signoff run signoff/samfya_pf.toml -D build=$(BUILD) --out $(BUILD)/signoff/samfya_pf -j $(NUM_CORES)
 
 # routing trial of the placed top with an ideal clock, in build/samfya_pf/route_trial
 .PHONY: top-route-trial

@@ -1,10 +1,14 @@
 include = ["signoff/samfya_pf.limits.toml", "signoff/samfya_pf.bumps.toml"]
 design = "design.json"
 
+# build folder of every level, as make's BUILD (-D build=FOLDER)
+[vars]
+build = "build"
+
 [files]
-synth = "build/samfya_pf/results/1_2_yosys.v"
-odb = "build/samfya_pf/results/6_final.odb"
-gds = "build/samfya_pf/results/6_final.gds"
+synth = "$build/samfya_pf/results/1_2_yosys.v"
+odb = "$build/samfya_pf/results/6_final.odb"
+gds = "$build/samfya_pf/results/6_final.gds"
 
 # reset, from the far mesh stop like the register port
 [[timing.port]]
@@ -83,12 +87,12 @@ reason = "scan flops are swapped in after floorplan and chained by location afte
 
 [[macro]]
 name = "pf_bank"
-lef = "build/samfya_pf/views/pf_bank.lef"
-gds = "build/pf_bank/results/6_final.gds"
-lib = { slow = "build/samfya_pf/views/pf_bank_slow.lib", typical = "build/samfya_pf/views/pf_bank_typical.lib", fast = "build/samfya_pf/views/pf_bank_fast.lib" }
+lef = "$build/samfya_pf/views/pf_bank.lef"
+gds = "$build/pf_bank/results/6_final.gds"
+lib = { slow = "$build/samfya_pf/views/pf_bank_slow.lib", typical = "$build/samfya_pf/views/pf_bank_typical.lib", fast = "$build/samfya_pf/views/pf_bank_fast.lib" }
 
 [[macro]]
 name = "pf_builder"
-lef = "build/samfya_pf/views/pf_builder.lef"
-gds = "build/pf_builder/results/6_final.gds"
-lib = { slow = "build/samfya_pf/views/pf_builder_slow.lib", typical = "build/samfya_pf/views/pf_builder_typical.lib", fast = "build/samfya_pf/views/pf_builder_fast.lib" }
+lef = "$build/samfya_pf/views/pf_builder.lef"
+gds = "$build/pf_builder/results/6_final.gds"
+lib = { slow = "$build/samfya_pf/views/pf_builder_slow.lib", typical = "$build/samfya_pf/views/pf_builder_typical.lib", fast = "$build/samfya_pf/views/pf_builder_fast.lib" }

@@ -5,8 +5,10 @@ export DESIGN_NAME = samfya_pf
 # synthesis, corners, clock tree and repair as in the partitions
 include $(PROJECT_ROOT)/flow/partition.mk
 
-# partition views, written by make top-views
-export VIEW_DIR ?= $(PROJECT_ROOT)/build/samfya_pf/views
+# partition views, written by make top-views, and the build folder that
+# holds the partitions' own results
+export BUILD_HOME ?= $(PROJECT_ROOT)/build
+export VIEW_DIR ?= $(BUILD_HOME)/samfya_pf/views
 PARTITIONS = pf_bank pf_builder
 MEMORIES = fakeram_256x64 fakeram7_256x34 fakeregfile_64x64 fakeregfile_128x64
 
@@ -63,6 +65,22 @@ export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/station.tcl
 # the placer's default of 500 sites and 100 rows.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 
+# clock tree
+# The tree builder times only the top's own registers and clock gates. The
+# partitions' clock pins are hung back after it on a branch of their own,
+# delayed to the clock tree path of their views, and the hook reports the
+# balance across the levels before and after repair.
+export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
+
+# Global-route parasitics took up to 52 ps of hold from the builder's
+# request outputs to the request stations, which the repair at the clock
+# tree had left with 10 ps to spare. Hold repair at global route then
+# inserted buffers on 1,109 endpoints and stopped with a segmentation
+# fault. The top's hold is repaired with 25 ps to spare instead, which
+# left 565 endpoints and 7 buffers for global route. A margin of 50 ps ran
+# out of buffers on the scan links (RSZ-0060 at 5,914).
+export HOLD_SLACK_MARGIN = 25
+
 # routing
 # The stock flow reads FASTROUTE_TCL once, at the floorplan, before the
 # partitions are placed, and the router keeps region adjustments in memory
@@ -70,8 +88,10 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 
+
 # final report and GDS
 # The partitions' own layouts are merged into the top's GDS; their
 # register files ship no layout, so those cells stay empty.
-export ADDITIONAL_GDS = $(foreach partition,$(PARTITIONS),$(PROJECT_ROOT)/build/$(partition)/results/6_final.gds)
+export ADDITIONAL_GDS = $(foreach partition,$(PARTITIONS),$(BUILD_HOME)/$(partition)/results/6_final.gds)
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_layers.tcl
+export POST_FINAL_REPORT_TCL = $(LEVEL_DIR)/final.tcl

@@ -2,6 +2,13 @@
 
 source $::env(PLATFORM_DIR)/fastroute.tcl
 
+# With the clock tree and its hold buffers in, thirty rounds of rip-up
+# ended with 2 and then 4 gcells one track over at the platform's 25%
+# adjustment, at the upper end of the column and in the pin strip, and the
+# router asked for 22% (GRT-0704). The flow's incremental routes after
+# repair allow no overflow at all, so the top routes at 20%.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.20
+
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set top_layer [$tech findLayer $::env(MAX_ROUTING_LAYER)]

@@ -36,8 +36,21 @@ read_sdc $constraints
 
 # time the placed database
 source $::env(PLATFORM_DIR)/setRC.tcl
+set clock_loads [llength [[[[ord::get_db_block] findBTerm clk] getNet] getITerms]]
+set tree_built [expr {$clock_loads <= 32}]
+if {$tree_built} {
+  set_wire_rc -clock -layer M5
+}
 estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
+
+# A database with its clock tree (4_cts) is timed through the tree, as the
+# routed views are, so that the view's arcs and clock tree path both carry
+# the partition's own insertion delay.
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+  puts "views: $clock_loads loads on the clock port, timed through the clock tree"
+}
 
 set library $views/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner $library
@@ -46,8 +59,7 @@ write_timing_model -library_name ${design}_$corner $library
 # then the delay of one unbuffered net to every flop (about a nanosecond),
 # which the top takes off every output arc while its own clock is ideal. The
 # partition timed itself with an ideal clock, so its view gets none either.
-set clock_loads [llength [[[[ord::get_db_block] findBTerm clk] getNet] getITerms]]
-if {$clock_loads > 32} {
+if {!$tree_built} {
   set stream [open $library]
   set lines [split [read $stream] "\n"]
   close $stream

@@ -1,0 +1,147 @@
+# Top clock tree balance and repair
+
+source $::env(LEVEL_DIR)/clock_balance.tcl
+global buffer_master chain_master branches delay_buffers
+set delay_buffers 0
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+# Place a new clock buffer between two nets at x y (dbu).
+proc clock_buffer {name input output x y {master ""}} {
+  if {$master eq ""} {
+    set master $::buffer_master
+  }
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Return a new clock net.
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# hang the partitions on a branch of their own
+# A trunk buffer beside the port buffer takes the port's net, so that the
+# BUFx2 at the port still drives two gates and no long wire, and feeds one
+# buffer for each partition master at the centre of that master's pins.
+set port_net [[$block findBTerm clk] getNet]
+lassign [[$block findInst $::port_buffer] getLocation] port_x port_y
+set trunk_net [clock_net partition_clock_trunk]
+set trunk [clock_buffer partition_clock_trunk $port_net $trunk_net $port_x [expr {$port_y - 270}]]
+set pins [dict create]
+foreach entry $::partition_clocks {
+  lassign $entry inst_name pin_name
+  set inst [$block findInst $inst_name]
+  dict lappend pins [[$inst getMaster] getName] [$inst findITerm $pin_name]
+}
+set branches [dict create]
+dict for {master iterms} $pins {
+  set net [clock_net partition_clock_$master]
+  set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set inst [clock_buffer partition_clock_$master $trunk_net $net $x $y]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  dict set branches $master [list $inst $iterms]
+  puts [format "clock: %d clock pins of %s on a branch buffer at %.1f %.1f" [llength $iterms] $master \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+estimate_parasitics -placement
+
+# Return the top's mean register arrival and, for each partition master, its
+# pins' mean arrival plus the midpoint of its view's clock tree path, all at
+# the slow corner.
+proc arrivals {} {
+  set times {}
+  foreach pin [all_registers -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend times [clock_arrival $pin slow]
+    }
+  }
+  set found [dict create top [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+  dict for {master branch} $::branches {
+    lassign [view_tree_path $master slow] tree_min tree_max
+    set sum 0.0
+    foreach iterm [lindex $branch 1] {
+      set sum [expr {$sum + [clock_arrival [sta::find_pin [$iterm getName]] slow]}]
+    }
+    dict set found $master [expr {$sum / [llength [lindex $branch 1]] + ($tree_min + $tree_max) / 2.0}]
+  }
+  return $found
+}
+
+# Put a chain of buffers in front of a buffer's input, at that buffer. The
+# chain is built of BUFx4, a quarter of the width of a BUFx24, because the
+# bank buffer sits at the crossing of the column and the middle channel,
+# where five BUFx24 left two gcells of global-route overflow. At the far
+# end of the trunk instead, the last BUFx4 drove the 130 um down the
+# column, and the chain overshot its target by 43 ps.
+proc delay_chain {inst count} {
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set name clock_delay_[incr ::delay_buffers]
+    set input [[$inst findITerm A] getNet]
+    set net [clock_net $name]
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $net
+    clock_buffer $name $input $net $x $y $::chain_master
+  }
+}
+
+# Balance the levels at the slow corner. The top's registers are to arrive
+# with the middle of each partition's own registers, which keeps the spread
+# across the levels smallest. Where a partition's midpoint is later than
+# the top's registers, the top's branch is delayed in front of the port
+# buffer; every partition branch then gets the delay that it lacks. The
+# first step is taken as the trunk buffer's delay, and each later one as
+# the mean delay of the buffers just added, until the error is under half
+# a step.
+sta::worst_slack_cmd max
+set step [expr {[clock_arrival [get_pins partition_clock_trunk/Y] slow] - [clock_arrival [get_pins partition_clock_trunk/A] slow]}]
+set found [arrivals]
+set latest [tcl::mathfunc::max {*}[dict values [dict remove $found top]]]
+set top_steps [expr {max(0, round(($latest - [dict get $found top]) / $step))}]
+if {$top_steps} {
+  delay_chain [$block findInst $::port_buffer] $top_steps
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+puts [format "clock: top registers at %.1f ps, partitions' midpoints up to %.1f ps, %d buffers in front of the top's tree" \
+  [dict get $found top] $latest $top_steps]
+set found [arrivals]
+set top [dict get $found top]
+dict for {master branch} $branches {
+  set added 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set before [dict get $found $master]
+    set steps [expr {round(($top - $before) / $step)}]
+    if {$steps <= 0} {
+      break
+    }
+    delay_chain [lindex $branch 0] $steps
+    incr added $steps
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set found [arrivals]
+    set step [expr {max(5.0, ([dict get $found $master] - $before) / $steps)}]
+  }
+  puts [format "clock: %s midpoint at %.1f ps against the top's %.1f ps, %d buffers in front of its branch" \
+    $master [dict get $found $master] [dict get $found top] $added]
+}
+estimate_parasitics -placement
+report_clock_balance 4_1_tree
+
+source $::env(FLOW_LIB)/post_cts.tcl
+
+# check it again once repair has placed its buffers
+report_clock_balance 4_cts
