@@ -17,6 +17,20 @@ foreach corner {slow fast} {
 # judged with scan_en free, which covers both modes.
 set scan_enable [get_ports scan_en]
 set_case_analysis 0 $scan_enable
+# A cell that shares its name with a net makes the written netlist
+# unreadable, so such cells are renamed first.
+set renamed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[[ord::get_db_block] findNet $name] ne "NULL"} {
+    $inst rename ${name}_buffer
+    incr renamed
+  }
+}
+if {$renamed} {
+  puts "eco: $renamed cells renamed that had the name of a net"
+}
+
 set setup [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]], \
   [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] max]])}]
 unset_case_analysis $scan_enable
@@ -25,6 +39,11 @@ set hold [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene s
 set slews [sta::max_slew_violation_count]
 set loads [sta::max_capacitance_violation_count]
 if {$setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0} {
+  if {$renamed} {
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    puts [format "eco: no violation (setup %.1f ps, hold %.1f ps), renamed database written" $setup $hold]
+    exit
+  }
   puts [format "eco: no violation (setup %.1f ps, hold %.1f ps), routed database kept" $setup $hold]
   exit
 }

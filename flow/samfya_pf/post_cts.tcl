@@ -7,12 +7,14 @@ set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
-# Place a new clock buffer between two nets at x y (dbu).
+# Place a new clock buffer between two nets at x y (dbu). The buffer takes
+# its output net's name with a suffix, because a Verilog netlist cannot
+# hold a cell and a net of one name.
 proc clock_buffer {name input output x y {master ""}} {
   if {$master eq ""} {
     set master $::buffer_master
   }
-  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  set inst [odb::dbInst_create [ord::get_db_block] $master ${name}_buffer]
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
   $inst setLocation $x $y
