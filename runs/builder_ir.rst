@@ -9,8 +9,9 @@ its share of the static drop::
 The bank, with the same grid script, drops 0.457%. This record finds where
 the builder's drop builds up and gives the builder a grid of its own,
 ``flow/pf_builder/pdn.tcl``. The builder was not rebuilt through the flow
-for it, so every figure below is an estimate on copies of the placed
-database, not a sign-off result.
+for it. The figures come from copies of the new placement: OpenROAD
+estimates on the placed copy, and sign-off's own ``ir`` and ``routing``
+checks on a copy that was given a trial clock tree and routed.
 
 Method
 ------
@@ -96,6 +97,37 @@ straps over it, and the rows above it, which no M6 strap crosses, then lose
 their feed (3.2 mV at x = 43 um, y = 37.8 um in that trial). The bank keeps
 ``flow/lib/pdn.tcl``.
 
+Sign-off on a routed trial copy
+-------------------------------
+
+The copy with the trial tree and the builder grid was routed globally and
+in detail with the flow's layers (3 threads, 8 iterations, 80 minutes)::
+
+   [INFO DRT-0199]   Number of violations = 0.
+
+Sign-off's checks then ran on it (``signoff run`` on a copy of
+``signoff/pf_builder.toml`` with ``files.odb`` pointing at the routed copy,
+``--only ir,routing``, 4 jobs)::
+
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+           pass drop/VDD: 0.29529 % (at most 0.5), 2.07 mV at u_context.g_word[3].u_array.u_macro (171.644, 16.08)
+           pass drop/VSS: 0.37043 % (at most 0.5), 2.59 mV at clkbuf_1_0__f_clk_regs (55.35, 16.2)
+
+For the comparison, the grid of that routed copy was removed and the
+shared grid built again in its place. The signal wires were left as they
+were, so that copy is only fit for the drop, and sign-off's ``ir`` gives::
+
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 1.2429 % (at most 0.5), 8.7 mV at clkbuf_leaf_9_u_context.older_clk (163.512, 16.47)
+           fail drop/VSS: 1.1333 % (at most 0.5), 7.93 mV at sram_clock_buffer_0 (14.472, 28.08)
+
+Both worst points of the shared grid are clock buffers at row ends beside
+the register files (x = 163.5 um is the east end of the rows between
+words 2 and 3), as in the first sign-off run. The routed copy draws
+45.8 mW in sign-off's count, against 46.6 mW in that run, which also held
+about 4,300 hold buffers.
+
 Drop before and after
 ---------------------
 
@@ -103,6 +135,8 @@ Drop before and after
 Copy                         Grid      Power    VDD          VSS          Worst point
 ============================ ========= ======== ============ ============ ===============================
 sign-off, first routed       shared    46.6 mW  1.066%       1.164%       clock leaf buffer
+sign-off, routed trial copy  shared    45.8 mW  1.243%       1.133%       clock buffers at row ends
+sign-off, routed trial copy  builder   45.8 mW  0.295%       0.370%       array, clock buffer
 placed                       shared    41.4 mW  1.06%        1.09%        context word 4 array
 placed                       builder   41.4 mW  0.29%        0.31%        context word 4 array
 trial tree                   shared    44.8 mW  1.06%        1.09%        context word 4 array
@@ -111,10 +145,10 @@ trial tree, cells x1.5       shared    49.1 mW  1.48%        1.49%        ``sram
 trial tree, cells x1.5       builder   49.1 mW  0.34%        0.44%        a clock buffer at a row end
 ============================ ========= ======== ============ ============ ===============================
 
-The estimate matches sign-off's first run on VDD and is 6% low on VSS,
-although that run had the builder's first pin plan and this placement has
-the second. The other variants, each measured the same way on the copy
-with the trial tree:
+The rows other than sign-off's are OpenROAD estimates. They match
+sign-off's first run on VDD and are 6% low on VSS, although that run had
+the builder's first pin plan and this placement has the second. The other
+variants, each estimated the same way on the copy with the trial tree:
 
 ======================================================= ============= =============== ===============
 Grid                                                    VDD, VSS      Cells x1.5      M5 tracks taken
@@ -165,6 +199,8 @@ global route M5 resources             187,906              162,705
 global route usage M3, M4, M5, M6     36%, 36%, 7%, 27%    38%, 37%, 11%, 27%
 global route overflow                 0                    0
 global route wire length              199,665 um           200,691 um
+detailed route, after iteration 1     1,527 violations     2,476 violations
+detailed route, final                 not run              0 violations
 ===================================== ==================== ====================
 
 The M2 to M5 via stacks at every added strap crossing take the M3 and M4
@@ -172,27 +208,20 @@ resources. The pins counted sit on the north and south edges, outside the
 core, and their wires must leave the strap's track before they enter the
 core. The placed copy without a
 tree routed globally with no overflow as well (M5 usage 6.2% before, 8.8%
-after). ``signoff run --only grid,macros`` passes on the placed copy with
-the builder grid, as on the shared one.
+after). In detailed routing the added via stacks brought more early
+spacing markers between signal wires and supply shapes on M3 (576 against
+167 after the first iteration), and the router cleared them all by its
+eighth iteration. ``signoff run --only grid,macros`` passes on the placed
+copy with the builder grid, as on the shared one.
 
 Not checked
 -----------
 
-The builder was not rebuilt with the new script, so sign-off's ``ir``,
-``drc`` and ``routing`` checks have not seen it, and the figures above are
-OpenROAD estimates on a placed copy. At 35 places, where a context array's
-VDD strap ends under an M6 strap, ``pdngen`` puts a
-``VIA56_3_2_66_58`` in place of the usual 1 by 2 cut array, and the DRC
-deck has not judged it. Timing after the tree, hold repair and the pin
-placement that follows the new grid in the flow were not run.
-
-Sign-off on the rebuilt builder
--------------------------------
-
-The builder was then rebuilt with this grid from the grid step on and
-taken through routing, its views and a whole sign-off run
-(``builder_route.rst``, second build). Detailed routing ended with no
-violation, and sign-off passed, ``drc``, ``routing`` and ``lvs`` among its
-checks, with a static drop of 0.312%::
-
-   SIGNOFF PASS pf_builder: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+The builder was not rebuilt with the new script, so no flow run, hold
+repair, timing or pin placement has seen it, and the trial copy lacks the
+flow's hold buffers. Its GDS was not written, so sign-off's ``drc`` and
+``lvs`` have not judged the grid. At 35 places, where a context array's
+VDD strap ends under an M6 strap, ``pdngen`` puts a ``VIA56_3_2_66_58`` in
+place of the usual 1 by 2 cut array. The router's own rule check, which
+includes the supply wires, found nothing there. The shared grid was not
+routed in detail to the end on the same copy.

@@ -132,7 +132,7 @@ proc clear_around {pin_name} {
   set block [ord::get_db_block]
   set iterm [$block findITerm $pin_name]
   if {$iterm eq "NULL"} {
-    set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    set iterm [$block findITerm [string map [list "\\" ""] $pin_name]]
   }
   if {$iterm eq "NULL"} {
     error "eco: blocked pin $pin_name not found"

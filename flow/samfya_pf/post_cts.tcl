@@ -109,7 +109,7 @@ proc delay_chain {inst count} {
 # the mean delay of the buffers just added, until the error is under half
 # a step.
 sta::worst_slack_cmd max
-set step [expr {[clock_arrival [get_pins partition_clock_trunk/Y] slow] - [clock_arrival [get_pins partition_clock_trunk/A] slow]}]
+set step [expr {[clock_arrival [get_pins "[$trunk getName]/Y"] slow] - [clock_arrival [get_pins "[$trunk getName]/A"] slow]}]
 set found [arrivals]
 set latest [tcl::mathfunc::max {*}[dict values [dict remove $found top]]]
 set top_steps [expr {max(0, round(($latest - [dict get $found top]) / $step))}]

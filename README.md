@@ -13,13 +13,13 @@ times), with 26 SRAM macros in all.
 ![Samfya-PF top level in its routing trial: the builder under the burst pins, four banks two by two, the crossbar on M7 over the north banks' inner ends](runs/pictures/samfya_pf_route_trial_small.png)
 
 **Status: not signed off.** The RTL is frozen (`doc/spec.rst`, RTL
-freeze). Both partitions have been routed to GDS with no router violation,
-and their whole sign-off runs have been made; their open items are in
-`signoff/pending`. The top's crossbar, re-planned after review finding
-SR-5, routes with no violation in a trial with an ideal clock on views of
-the placed partitions (`runs/top_route_trial.rst`). The top's clock tree,
-its routed database and its sign-off run, and the flat timing across the
-levels, are still to come.
+freeze). Both partitions are signed off: `pf_bank` and `pf_builder` each
+reach SIGNOFF PASS with their figures in `runs/signoff.csv`
+(`runs/bank_signoff.rst`, `runs/builder_route.rst`). The top has been
+taken through its clock tree, routing and GDS on the routed partitions'
+views, and its first whole sign-off run fails (`runs/top_signoff.rst`).
+Flat timing across the levels fails on skew and hold. Every open item is
+in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -32,8 +32,8 @@ Figures come from the runs named, each recorded in `runs/`.
 | event to burst latency, uncontended | at most 11 cycles | 9 | bench `test=latency` |
 | bench runs | all pass | 12 of 12 | `bench_and_mutants.rst` |
 | coverage, lines and branches | 90% | 100%, 100% | signoff coverage, top |
-| mutants caught | the locked shares (85% of all) | top 29 of 30 and 17 of 20; bank 23 of 30 (fails) | signoff mutants, `bank_signoff.rst` |
-| setup and hold at SS and FF, routed | no negative slack | bank -6.3 ps (3 endpoints) and +7.8 ps; builder +3.0 ps and +9.4 ps (first run) | `bank_signoff.rst`, `builder_route.rst` |
+| mutants caught | the locked shares (85% of all) | top 96.7% and 90%; bank 86.7% and 90%; builder 86.7% and 85% | signoff mutants, `bench_and_mutants.rst` |
+| setup and hold at SS and FF, routed | no negative slack | bank +18.9 and +1.0 ps; builder +12.8 and +5.7 ps; top -103.4 and -29.9 ps | `bank_signoff.rst`, `builder_route.rst`, `top_signoff.rst` |
 | logic after an SRAM read | at most 650 ps | held by the bank's flow constraints (581 ps placed) | `crossbar.rst` |
 | starting utilization | bank 52%, builder 54% | 51.9%, 54.0% | `make bank-check`, `make builder-check` |
 | outline | near 2:1 | 393.8 x 196.8 um (2.00), frozen | `doc/spec.rst`, RTL freeze |
@@ -46,9 +46,9 @@ Figures come from the runs named, each recorded in `runs/`.
 | top global route | no overflow | 632 after ten rounds; 0 after nineteen | `crossbar.rst`, `top_route_trial.rst` |
 | top detailed route | no violation | 0 (trial, ideal clock) | `top_route_trial.rst` |
 | partition routing, DRC and LVS | clean | 0 router violations, DRC 0 and LVS pass in both | `bank_signoff.rst`, `builder_route.rst` |
-| static IR drop | 2.5% top, 0.5% partitions | bank 0.457%; builder 1.16% (fails) | `bank_signoff.rst`, `builder_route.rst` |
-| clock skew, insertion delay | 100 ps, 595 ps across both levels | partitions alone spread 128 ps (bank) and 136 ps (builder) at SS; flat run not made | `flat_timing.rst` |
-| flat timing | sign-off | not run: the top is not routed with its clock tree | `flat_timing.rst` |
+| static IR drop | 2.5% top, 0.5% partitions | bank 0.457%; builder 0.312%; top not measured (netlist unreadable) | `bank_signoff.rst`, `builder_ir.rst` |
+| clock skew, insertion delay | 100 ps, 595 ps across both levels | 248.1 ps and 555.2 ps at SS, first flat run (fails) | `top_signoff.rst` |
+| flat timing | sign-off | fails: hold -68.3 ps, setup -193.7 ps at SS | `top_signoff.rst` |
 
 ## Using the repository
 
