@@ -202,6 +202,16 @@ over them. ``pdngen`` warns that it finds no room for an M4 to M5 via where
 one M5 strap grazes the east edge of the westmost bank macro; every other
 strap over that macro connects.
 
+The builder has a denser grid of its own (``flow/pf_builder/pdn.tcl``).
+Its rows beside the context arrays end 3 um short of them, and with the
+bank's 5.4 um pitch the drop at those rail ends broke the builder's share
+of the IR limit. Its M5 pairs stand every 1.728 um (36 tracks), and each
+of the five context arrays gets a macro grid with an M5 pair every
+1.152 um, joined to its M4 bars and to M6. The M6 straps keep the bank's
+pattern, since they are the pins that the top lands on. The builder's drop
+went from 1.164% to 0.312% (sign-off runs before and after, recorded in
+``runs/builder_ir.rst``), and its M5 straps take 17.2% of the tracks.
+
 Taps come from the platform's script, every 25 um in a checkerboard, with a
 tap at each end of every row segment. No cell is further than the kit's
 30 um from a tap, as the early sign-off run confirms.

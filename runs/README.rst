@@ -21,6 +21,10 @@ Record                       Level                 Stage        WNS (ps)   TNS (
 ``top_route_trial.rst``      samfya_pf, trial      detail route not run    not run   not run      0            0          not read
 ``bank_signoff.rst``         pf_bank, sign-off     GDS          -6.3       -14.2     +7.8         0            0          2,646.4
 ``builder_route.rst``        pf_builder, first     GDS          +3.0       0         +9.4         0            0          3,508.6
+``bank_signoff.rst``         pf_bank, second       GDS          +26.9      0         +1.0         0            0          2,621.6
+``builder_route.rst``        pf_builder, second    GDS          +12.8      0         +5.7         0            0          3,502.9
+``top_backend_trial.rst``    samfya_pf, tree       GDS          -47.7 (3)  -114.7    +17.1 (5)    0            0          not read
+``top_signoff.rst``          samfya_pf, first      GDS          -136.3 (5) -1,547.8  -29.9 (5)    0            1          2,398.2
 ``bench_and_mutants.rst``    samfya_pf             RTL          n/a        n/a       n/a          n/a          n/a        n/a
 ``target_check_fails.rst``   pf_bank, spoiled      placement    n/a        n/a       n/a          n/a          n/a        n/a
 ============================ ===================== ============ ========== ========= ============ ============ ========== ===============
@@ -28,7 +32,11 @@ Record                       Level                 Stage        WNS (ps)   TNS (
 (1) before hold repair. (2) after the clock tree, read at the clock tree
 step. (3) every failing path starts at ``scan_en``, which the flow's
 constraints leave free; functional paths meet with +97.2 ps. (4) after
-the repair at global route; the hold misses are on scan inputs.
+the repair at global route; the hold misses are on scan inputs. (5) from
+the flow's final report; the first top's report read 8 clock nets
+without parasitics, because their buffers carried the nets' names, and
+the tree trial's figure is from the same database timed again once the
+cells were renamed.
 
 The four-state simulation of the top (``make four-state``, Icarus) passes:
 3,020 checks of ``evt_ready``, ``burst_valid``, ``reg_ack`` and, with an

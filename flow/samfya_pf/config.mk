@@ -88,6 +88,11 @@ export HOLD_SLACK_MARGIN = 25
 export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 
+# repair at global route in the top's own hook, whose incremental routes
+# may end with a few congested gcells for detailed routing to clear
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_repair.tcl
+
 
 # final report and GDS
 # The partitions' own layouts are merged into the top's GDS; their

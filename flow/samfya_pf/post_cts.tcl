@@ -29,6 +29,71 @@ proc clock_net {name} {
   return $net
 }
 
+# Return the half perimeter of the box around some pins (dbu).
+proc pin_spread {iterms} {
+  set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# Cut a list of pins in halves along the longer side until each group
+# spreads no further than the limit.
+proc pin_groups {iterms limit} {
+  if {[llength $iterms] < 2 || [pin_spread $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set keyed [lsort -integer -index 0 [lmap iterm $iterms {list [lindex [$iterm getAvgXY] $axis] $iterm}]]
+  set half [expr {[llength $keyed] / 2}]
+  set first [lmap pair [lrange $keyed 0 [expr {$half - 1}]] {lindex $pair 1}]
+  set second [lmap pair [lrange $keyed $half end] {lindex $pair 1}]
+  concat [pin_groups $first $limit] [pin_groups $second $limit]
+}
+
+# split clock nets that spread their registers too far
+# The tree builder left a first-level net of the register tree driving 15
+# registers over a box of 79 by 127 um, whose 7 farthest clock pins saw
+# 114 ps of slew at TT (limit 60 ps). The registers of each such net are
+# cut into groups of at most 80 um half perimeter, and each group gets a
+# buffer of its own at its centre.
+set split_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set split_limit [ord::microns_to_dbu 80]
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set registers [lmap iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    expr {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock] ? $iterm : [continue]}
+  }]
+  if {[llength $registers] < 2 || [pin_spread $registers] <= $split_limit} {
+    continue
+  }
+  set groups [pin_groups $registers $split_limit]
+  set index 0
+  foreach group $groups {
+    set group_net [clock_net "[$net getName]_group$index"]
+    set xs [lmap iterm $group {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $group {lindex [$iterm getAvgXY] 2}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    clock_buffer [$group_net getName] $net $group_net $x $y $split_master
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    incr index
+  }
+  incr split_nets
+  puts [format "clock: %s split, %d registers over %.1f um in %d groups" [$net getName] \
+    [llength $registers] [ord::dbu_to_microns [pin_spread $registers]] [llength $groups]]
+}
+puts "clock: $split_nets clock nets split"
+
 # hang the partitions on a branch of their own
 # A trunk buffer beside the port buffer takes the port's net, so that the
 # BUFx2 at the port still drives two gates and no long wire, and feeds one
