@@ -160,11 +160,16 @@ proc clear_around {pin_name} {
   puts "eco: $cleared nets around $pin_name routed again"
 }
 
+# The router's error carries only its code, so its output is kept to find
+# the pin.
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt -verbose 1} message]} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
-  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
     error "eco: detailed routing stopped: $message"
   }
   clear_around $pin_name
