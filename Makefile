@@ -123,10 +123,12 @@ SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) --no-print-directory bank-views builder-views
 	$(MAKE) --no-print-directory -f flow/top.mk top-eco
+	$(MAKE) --no-print-directory -f flow/top.mk top-handoff
 	status=0; \
 	for level in pf_bank pf_builder samfya_pf; do \
 	  echo "signoff: $$level"; \
-	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(NUM_CORES) $(SIGNOFF_ARGS) \
+	    $$(test $$level = samfya_pf && echo -D build=$(BUILD)) || status=1; \
 	done; \
 	for target in check-final scan-shift scan-shift-bad flat-timing tile-power tile-power-bad four-state; do \
 	  echo "signoff: $$target"; \

@@ -160,7 +160,7 @@ $(TOP_HANDOFF)/samfya_pf_%.lib: $(TOP_RESULTS)/6_final.odb $(CURDIR)/flow/samfya
 	test -f $@ -a -f $(TOP_HANDOFF)/samfya_pf_$*.spef
 
 top-signoff: top-eco
-	signoff run signoff/samfya_pf.toml -D build=$(BUILD) --out $(BUILD)/signoff/samfya_pf -j $(NUM_CORES)
+	signoff run signoff/samfya_pf.toml -D build=$(BUILD) --out $(BUILD)/signoff/samfya_pf -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 # routing trial of the placed top with an ideal clock, in build/samfya_pf/route_trial
 .PHONY: top-route-trial

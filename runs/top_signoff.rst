@@ -39,3 +39,170 @@ functional setup -193.7 ps at SS, skew 248.1 ps at SS and 166.3 ps at FF,
 insertion 555.2 ps at SS. Not run on the top: its hand-off views, the
 target check on final databases and the scan shift simulation of the
 routed top.
+
+Second build
+============
+
+The top was built again from its placed database with the renamed clock
+buffers and two flow changes, and sign-off was run on a copy of the routed
+database (``signoff run signoff/samfya_pf.toml -D build=COPY``, 6 jobs,
+about 25 minutes). The flow is that of commit ``052ad0b``.
+
+Clock slew. The tree builder had left one first-level net of the register
+tree driving 15 registers over 79 by 127 um, whose far clock pins saw
+114.3 ps of slew at TT (limit 60 ps). ``flow/samfya_pf/post_cts.tcl`` now
+cuts every clock net whose registers spread over more than 80 um (half
+perimeter) into groups, each with a ``BUFx12`` at its centre::
+
+   clock: clknet_1_0_0_u_regs.stage_clk split, 11 registers over 116.1 um in 3 groups
+   clock: clknet_1_1_0_clock_root2017_regs split, 15 registers over 205.0 um in 4 groups
+   clock: clknet_1_0_0_clock_root2017_regs split, 11 registers over 137.6 um in 5 groups
+   clock: delaynet_3_clk split, 2 registers over 122.6 um in 2 groups
+
+The worst clock slew at sign-off is now 56.6 ps. The cost is latency on
+those registers: the group buffer at the end of a 205 um net adds about
+60 ps, which shows in the flat timing below.
+
+Global route. The flow's own repair at global route stopped on
+``GRT-0116`` after 38 hold buffers, although the main route had converged
+to no overflow. The repair now runs in ``flow/samfya_pf/grt_repair.tcl``
+with congestion allowed in its incremental routes, and ended with no
+congested gcell.
+
+============ ============ ============ ============ ============ ========== ============
+Stage        Runtime      WNS (ps)     TNS (ps)     Hold (ps)    Overflow   DRC
+============ ============ ============ ============ ============ ========== ============
+clock tree   1 min 20 s   -96.5 (1)    -339.3       +6.0         n/a        n/a
+global route 22 min 24 s  -93.6 (2)    -699.8       +9.2         0          n/a
+detail route 44 min 49 s  n/a          n/a          n/a          n/a        0
+final report 1 min 52 s   -64.7 (3)    -385.3       +7.8         n/a        n/a
+============ ============ ============ ============ ============ ========== ============
+
+From the flow's reports, setup at the slow corner with ``scan_en`` free,
+hold at the fast corner, 8 threads. (1) functional paths +39.1 ps.
+(2) functional paths -35.0 ps at ``u_bank1/lkp_valid``. (3) functional
+paths -51.2 ps at the same pin.
+
+Sign-off result::
+
+   FAIL  structure    19 unread inputs not listed under [[allow]]: reg_addr[0], reg_addr[1], reg_wdata[15] ...
+   FAIL  ir           drop/VDD: 8.8106 % (at most 2.5), 61.7 mV at u_builder (196.992, 161.817)
+                      drop/VSS: 40.843 % (at most 2.5), 286 mV at delaybuf_64_clk (193.86, 142.02)
+   FAIL  slack        setup/func/SS -0.051163 ns, u_request_hub.bank_lkp_valid[1]$_SDFF_PN0_/QN to u_bank1/lkp_valid; 6 of 7716 endpoints miss
+   FAIL  clocks       port_skew/func/SS/clk 0.077028 ns (at most 0.05555), u_regs.g_design_counter[7].u_counter.count[20]$_SDFF_PP0_/CLK; 8 of 374 port registers over
+   FAIL  electrical   slew/func/SS 174 pins over; worst _09961_/Y 0.4013 ns (at most 0.32)
+   SIGNOFF FAIL samfya_pf (not signed off): 24 passed; failed: structure, ir, slack, clocks, electrical, record
+
+Every check that the name clash had stopped now runs: rtl, equiv,
+crossings, gatesim and power pass. Hold passes at every corner (+10.6 ps
+at FF), clock slew passes, routing has no violation, DRC and LVS pass.
+The top draws 153.5 mW, of it 147.8 mW in the partitions. The record
+check fails because ``runs/signoff.csv`` has no top row yet.
+
+===================== ======================== ===========================
+Figure                First build              Second build
+===================== ======================== ===========================
+setup, SS             -103.4 ps (28 endpoints) -51.2 ps (6 endpoints)
+hold, FF              -29.9 ps (74 endpoints)  +10.6 ps
+clock slew, TT        114.3 ps                 56.6 ps
+port skew, SS         75.2 ps (1 register)     77.0 ps (8 registers)
+slew pins, SS         188                      174
+router violations     1                        0
+IR drop VDD, VSS      not run                  8.81%, 40.84%
+===================== ======================== ===========================
+
+The unread inputs are the register port's ignored address bits and the
+write data above the widest field (WINDOW, bits 14:0). They are now
+listed under ``[[allow]]`` with that reason, and ``--only structure`` on
+the same copy passes with 19 listed.
+
+IR drop
+-------
+
+The drop was measured for the first time. Nearly all of the VSS drop sits
+on two rails, the outer rails of the last rows below and above the
+builder (y = 142.02 um and 185.22 um). Neither has a via to M5 between
+x = 94.3 um and 299.5 um, so each rail's current leaves through two vias
+after about 100 um of M1 and M2. The partition grid's halo of 0.54 um
+above and below equals the rows' halo, so those rails lay on the edge of
+the area that the core grid must keep out of, and ``pdngen`` placed no via
+on them and cut the M5 straps back. The middle channel has the same gap,
+with little current in it. On a copy of the floorplan, a halo of 0.27 um
+gives every one of those rails its 73 vias. ``flow/samfya_pf/pdn.tcl``
+carries that change; the top has not been rebuilt with it.
+
+The VDD drop at the builder (61.7 mV) is about 27 mV along the builder's
+own M6 pin straps, which carry its 46.4 mW sideways to the nearest M7
+strap (3.1 um away), and about 34 mV in the M7 to M9 mesh, which has no
+VDD bump near the builder. Every partition is over its share on one net
+(bank 1 VSS 32.9 mV, bank 3 VDD 26.5 mV). Denser M7 straps at 5.4 um and
+M8 and M9 at 5.4 um would put a strap of each net within 2 um of every
+partition's pin centre and double the bump feed points. These were checked
+as geometry on a copy of the floorplan (``check_power_grid`` passes), but
+not for drop or for M7 routing capacity, and are not in the flow.
+
+ECO rounds
+----------
+
+Two ECO rounds were tried on the routed database and neither was kept.
+
+The ECO script repaired on the extracted parasitics. Every net that the
+repair changed was then timed without any wire (``EST-0027``). The round
+judged itself at +15.9 ps, added 142 slew buffers and 122 hold buffers,
+and routed with no violation, but its final report read::
+
+   6_final: setup at slow, WNS -201.6 ps, TNS -1284.1 ps
+   6_final: hold at fast, WNS -5.5 ps, TNS -5.5 ps
+
+with ``u_bank1/lkp_valid`` at -201.6 ps and ``wr_index`` into all four
+banks at -77 to -97 ps. The final database was made again from the routed
+one. The script now repairs on global-route parasitics, with the level's
+own layer settings. On this top those showed a single setup endpoint
+(+9.8 ps, inside the 15 ps margin) and 141 slew violations against the
+extracted 184, so they miss the real misses too. The round was stopped
+before routing. No ECO on the top has yet improved it.
+
+The setup miss is a weak launch: ``bank_lkp_valid[1]`` is an ``SDFHx1``
+whose ``QN`` drives 20.8 fF to an ``INVx1`` at the bank pin, 306 ps from
+clock to pin against the 250 ps budget. The flow's repair at global route
+did not touch it because it judged setup with ``scan_en`` free, where the
+scan enable paths at -93.6 ps come first. ``grt_repair.tcl`` now repairs
+setup with ``scan_en`` held at 0 and slew with a 40% margin. A third build
+from the placed database with these changes had not reached detailed
+routing when this record was written.
+
+Project scripts on the second build
+-----------------------------------
+
+Run on the copy of the routed database, with the partitions' final
+databases.
+
+Flat timing (``scripts/flat_timing.sh``, all four runs fail)::
+
+   flat_timing: FAIL func slow: setup -91.3 ps (206 failing), hold 24.9 ps (0 failing), insertion 566.1 ps, skew 177.2 ps
+   flat_timing: FAIL func fast: setup 227.2 ps (0 failing), hold -20.0 ps (1 failing), insertion 367.4 ps, skew 151.0 ps
+   flat_timing: FAIL shift slow: setup 8797.7 ps (0 failing), hold 24.9 ps (0 failing), insertion 566.1 ps, skew 177.2 ps
+   flat_timing: FAIL shift fast: setup 9116.2 ps (0 failing), hold -20.0 ps (1 failing), insertion 367.4 ps, skew 151.0 ps
+
+The worst setup paths run from ``u_response_hub.g_pair[1].valid_q``, which
+sits on one of the split clock nets and launches at 552 ps, through 38
+loads into the builder's sample index. The top's own sign-off, which sees
+the builder through its view, does not show them. The one hold miss is
+the early ``u_regs`` counter register (the port skew register) to
+``scan_out[0]``. Skew stays over the limit, with the bank's own clock tree
+path spanning 150 ps.
+
+Tile power (``scripts/tile_power.py``): nine 50 um tiles over 7 mW, worst
+20.6 mW (tile 2,3), 153.5 mW in all. The script also failed the top
+because the copy lies outside the project, where sign-off records no hash
+of the database, so it could not prove the database matched.
+
+Scan shift (``scripts/scan_shift.sh samfya_pf``) on the routed top and
+the partitions' final databases passes::
+
+   scan_shift: 24 chains, 1075 cycles with scan_en high
+   scan_shift: PASS 24 chains flushed
+   scan_shift: PASS samfya_pf in 179 s
+
+Not run on the second build: the top's hand-off views, and the target
+check on the final databases.

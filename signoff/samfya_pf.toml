@@ -96,3 +96,12 @@ name = "pf_builder"
 lef = "$build/samfya_pf/views/pf_builder.lef"
 gds = "$build/pf_builder/results/6_final.gds"
 lib = { slow = "$build/samfya_pf/views/pf_builder_slow.lib", typical = "$build/samfya_pf/views/pf_builder_typical.lib", fast = "$build/samfya_pf/views/pf_builder_fast.lib" }
+
+# register port bits that no register reads
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]",
+  "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]",
+  "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]",
+  "reg_wdata[31]"]
+reason = "addresses are word aligned, so bits 1:0 are ignored, and the widest writable field is WINDOW, bits 14:0; the register map gives both"

@@ -67,8 +67,19 @@ foreach net [$block getNets] {
   }
 }
 
-# repair on the extracted parasitics, with the routes open for changes
+# Repair on global-route parasitics, with the routes open for changes. On
+# the extracted ones every net that repair touched was timed without its
+# wire (EST-0027), and a top round that judged itself at +15.9 ps came back
+# from routing at -201.6 ps. The global router takes the level's own layer
+# settings, as at its global-route stage.
 remove_fillers
+if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+} else {
+  source $::env(PLATFORM_DIR)/fastroute.tcl
+}
+global_route -allow_congestion
+estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_helper
 set_case_analysis 0 $scan_enable

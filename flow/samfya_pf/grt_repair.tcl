@@ -22,18 +22,27 @@ proc report_overflow {report step} {
   puts "grt: $count congested gcells after the $step, listed in [file tail $report]"
 }
 
-# repair slew and load
+# Repair slew with twice the partitions' margin. After repair at 20%, the
+# routed top still had 184 pins over the library's 320 ps at the slow
+# corner, on the long crossbar nets.
 estimate_parasitics -global_routing
-repair_design_helper
+repair_design -verbose -slew_margin 40 -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 report_overflow $::env(REPORTS_DIR)/congestion_post_repair_design.rpt "design repair"
 
-# repair setup and hold
+# Repair setup with scan_en held at 0, as sign-off holds it in the
+# functional mode, and hold with it free. With scan_en free, the repair
+# spent itself on the scan enable paths (-93.6 ps, timed at the functional
+# period in no real mode) and left lkp_valid into the banks at -35.0 ps.
 estimate_parasitics -global_routing
-repair_timing_helper
+set scan_enable [get_ports scan_en]
+set_case_analysis 0 $scan_enable
+repair_timing_helper -setup
+unset_case_analysis $scan_enable
+repair_timing_helper -hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \

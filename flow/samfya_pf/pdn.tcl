@@ -33,7 +33,9 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The partitions' supply pins are their M6 straps, reached by the M7 straps
-# that cross them.
+# that cross them. The halo above and below is half the rows' 0.54 um. At
+# 0.54 the outer rail of the last row beside a partition lay on the halo's
+# edge, got no via to M5 over 205 um, and dropped 286 mV at sign-off.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {pf_bank pf_builder} \
-  -halo {1.08 0.54 1.08 0.54} -grid_over_boundary
+  -halo {1.08 0.27 1.08 0.27} -grid_over_boundary
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078

@@ -17,13 +17,17 @@ freeze). Both partitions are signed off: `pf_bank` and `pf_builder` each
 reach SIGNOFF PASS with their figures in `runs/signoff.csv`
 (`runs/bank_signoff.rst`, `runs/builder_route.rst`). The top has been
 taken through its clock tree, routing and GDS on the routed partitions'
-views, and its first whole sign-off run fails (`runs/top_signoff.rst`).
-Flat timing across the levels fails on skew and hold. Every open item is
-in `signoff/pending` with its figure.
+views twice. Its second build routes with no violation and passes hold,
+clock slew, DRC, LVS and equivalence, and fails sign-off on one setup
+path into the banks, static IR drop, port skew and slew
+(`runs/top_signoff.rst`, with its layout in
+`runs/pictures/samfya_pf_routed.png`). Flat timing across the levels
+fails on setup, hold and skew. Every open item is in `signoff/pending`
+with its figure.
 
 ## Targets and results
 
-Figures come from the runs named, each recorded in `runs/`.
+Figures come from the runs named, each recorded in `runs/`. The partitions' figures come from the flow of commit `b4ce158`, the top's from that of commit `052ad0b`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -33,22 +37,25 @@ Figures come from the runs named, each recorded in `runs/`.
 | bench runs | all pass | 12 of 12 | `bench_and_mutants.rst` |
 | coverage, lines and branches | 90% | 100%, 100% | signoff coverage, top |
 | mutants caught | the locked shares (85% of all) | top 96.7% and 90%; bank 86.7% and 90%; builder 86.7% and 85% | signoff mutants, `bench_and_mutants.rst` |
-| setup and hold at SS and FF, routed | no negative slack | bank +18.9 and +1.0 ps; builder +12.8 and +5.7 ps; top -103.4 and -29.9 ps | `bank_signoff.rst`, `builder_route.rst`, `top_signoff.rst` |
+| setup and hold at SS and FF, routed | no negative slack | bank +18.9 and +1.0 ps; builder +12.8 and +5.7 ps; top -51.2 and +10.6 ps | `bank_signoff.rst`, `builder_route.rst`, `top_signoff.rst` |
 | logic after an SRAM read | at most 650 ps | held by the bank's flow constraints (581 ps placed) | `crossbar.rst` |
 | starting utilization | bank 52%, builder 54% | 51.9%, 54.0% | `make bank-check`, `make builder-check` |
 | outline | near 2:1 | 393.8 x 196.8 um (2.00), frozen | `doc/spec.rst`, RTL freeze |
-| plain top channels | at most 12 um | 11.88 um | `make top-check` |
+| plain top channels | at most 12 um | 11.88 um | `make -f flow/top.mk top-eco`, `make -f flow/top.mk top-handoff` | ECO rounds on the routed top; the top's hand-off views (LEF, netlist, SDC, Liberty and SPEF per corner) |
+| `make signoff` | every level from a clean checkout to GDS and hand-off views, sign-off of each level, then the project's own scripts (outside CI, hours) |
+| `make tile-power` | power per 50 um bump tile across the levels, from the final databases and sign-off runs |
+| `make top-check` |
 | pin edge and order | north edge, slice order | 438 of 438 | `make top-check` |
 | SLVT share | at most 25% | 0.0% bank, 0.1% top, placed | `make bank-check`, `make top-check` |
 | control outputs after reset, four-state | never unknown | 0 of 3,020 checks unknown | `make four-state` |
-| scan chains shifted | every chain, every level | 4, 5 and 24 chains flush | `scan_shift.rst` |
+| scan chains shifted | every chain, every level | 4, 5 and 24 chains flush; 24 on the routed top | `scan_shift.rst`, `top_signoff.rst` |
 | cells | about 113,000 | 88,590 synthesized, `WB_DEPTH` 6 | `doc/spec.rst`, Size |
 | top global route | no overflow | 632 after ten rounds; 0 after nineteen | `crossbar.rst`, `top_route_trial.rst` |
-| top detailed route | no violation | 0 (trial, ideal clock) | `top_route_trial.rst` |
+| top detailed route | no violation | 0, second build | `top_signoff.rst` |
 | partition routing, DRC and LVS | clean | 0 router violations, DRC 0 and LVS pass in both | `bank_signoff.rst`, `builder_route.rst` |
-| static IR drop | 2.5% top, 0.5% partitions | bank 0.457%; builder 0.312%; top not measured (netlist unreadable) | `bank_signoff.rst`, `builder_ir.rst` |
-| clock skew, insertion delay | 100 ps, 595 ps across both levels | 248.1 ps and 555.2 ps at SS, first flat run (fails) | `top_signoff.rst` |
-| flat timing | sign-off | fails: hold -68.3 ps, setup -193.7 ps at SS | `top_signoff.rst` |
+| static IR drop | 2.5% top, 0.5% partitions | bank 0.457%; builder 0.312%; top 40.84% VSS and 8.81% VDD (fails) | `bank_signoff.rst`, `builder_ir.rst` |
+| clock skew, insertion delay | 100 ps, 595 ps across both levels | 177.2 ps and 566.1 ps at SS, second flat run (skew fails) | `top_signoff.rst` |
+| flat timing | sign-off | fails: setup -91.3 ps at SS, hold -20.0 ps at FF | `top_signoff.rst` |
 
 ## Using the repository
 
