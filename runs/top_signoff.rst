@@ -204,5 +204,9 @@ the partitions' final databases passes::
    scan_shift: PASS 24 chains flushed
    scan_shift: PASS samfya_pf in 179 s
 
-Not run on the second build: the top's hand-off views, and the target
-check on the final databases.
+The top's hand-off views (``make -f flow/top.mk`` on each corner's
+Liberty, 2 threads, one session a corner) were written from the same
+copy: LEF, netlist, SDC, and Liberty and SPEF for the slow, typical and
+fast corners. The fast view's own check reads a worst hold slack of
+10.6 ps, as sign-off does. Not run on the second build: the target check
+on the final databases.
