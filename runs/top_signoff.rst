@@ -168,8 +168,18 @@ clock to pin against the 250 ps budget. The flow's repair at global route
 did not touch it because it judged setup with ``scan_en`` free, where the
 scan enable paths at -93.6 ps come first. ``grt_repair.tcl`` now repairs
 setup with ``scan_en`` held at 0 and slew with a 40% margin. A third build
-from the placed database with these changes had not reached detailed
-routing when this record was written.
+from the placed database took these changes through global route and was
+then stopped, since the grid change needs a new floorplan anyway. Its
+repair inserted 810 slew buffers (165 at 20%), and the setup repair read
++17.9 ps at its end, but the stage's own report, after legalization and
+the incremental route, reads::
+
+   5_1_grt: setup at slow, WNS -92.8 ps, TNS -689.5 ps
+   5_1_grt: hold at fast, WNS 6.6 ps, TNS 0.0 ps
+   u_bank1/lkp_valid (pf_bank)           815.0  849.4  -34.4 (VIOLATED)
+
+so about 50 ps of the repair on that path is lost between the repair and
+the report. The cause has not been found.
 
 Project scripts on the second build
 -----------------------------------
