@@ -129,7 +129,10 @@ the area that the core grid must keep out of, and ``pdngen`` placed no via
 on them and cut the M5 straps back. The middle channel has the same gap,
 with little current in it. On a copy of the floorplan, a halo of 0.27 um
 gives every one of those rails its 73 vias. ``flow/samfya_pf/pdn.tcl``
-carries that change; the top has not been rebuilt with it.
+carries that change. The flow's own floorplan with it has 39 vias from
+M2 up on each of the two rails between x = 94 and 300 um, against 2 in
+the routed second build (an odb count of the VSS special wires). The top
+has not yet been routed or measured with it.
 
 The VDD drop at the builder (61.7 mV) is about 27 mV along the builder's
 own M6 pin straps, which carry its 46.4 mW sideways to the nearest M7
