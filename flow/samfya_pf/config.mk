@@ -72,6 +72,19 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 # balance across the levels before and after repair.
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 
+# The tree builder puts the top's 45 clock gates on a tree of their own.
+# With its default clusters it hung the request station's update gate
+# (upper channel) on a leaf buffer in the column beside the response
+# stations' gates (middle channel), and the delay buffers in front of the
+# gate climbed back up the column. The global router sent those nets round
+# the crossbar at the column's upper end, and the gate's registers were
+# clocked 113 ps later on global-route parasitics than on placement ones:
+# 1,749 of the 2,924 registers moved by more than 25 ps at the fast corner
+# and hold read -101.7 ps. With clusters of clock gates at most 25 um
+# across, none moved by more than 25 ps and hold read +6.0 ps on the same
+# placement (runs/top_signoff.rst, Fourth build).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_max_diameter 25
+
 # Global-route parasitics took up to 52 ps of hold from the builder's
 # request outputs to the request stations, which the repair at the clock
 # tree had left with 10 ps to spare. Hold repair at global route then
