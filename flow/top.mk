@@ -132,21 +132,44 @@ top-final: top-route
 
 # Timing ECO rounds on the routed top, with the partitions' ECO script.
 # As there, a round whose routing stops leaves the round before in place.
+# The first round on the fourth build repaired on global-route parasitics
+# and came back from routing with setup at -14.9 ps against -1.4 ps before
+# it, and two shorts. Each round's results are therefore judged by the
+# next round's own timing (the fourth only judges), and a round that made
+# anything worse is undone from the copy taken before it.
+TOP_ECO_KEPT = $(TOP_WORK)/eco_before_round
+TOP_ECO_FILES = 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.v 6_final.spef 6_final.def 6_final.gds
 top-eco: top-final
 	$(MAKE) --no-print-directory -f $(CURDIR)/flow/top.mk $(TOP_WORK)/reports/eco.txt
 
-$(TOP_WORK)/reports/eco.txt: $(TOP_RESULTS)/6_final.gds
+$(TOP_WORK)/reports/eco.txt: $(TOP_RESULTS)/6_final.gds $(CURDIR)/scripts/eco_judge.py
 	rm -f $(TOP_WORK)/logs/7_eco_*.log
-	for round in 1 2 3; do \
+	for round in 1 2 3 4; do \
+	  if [ $$round -gt 1 ]; then \
+	    judged=$(TOP_WORK)/logs/7_eco_$${round}_judge.log; \
+	    $(call top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=7_eco_$${round}_judge ECO_JUDGE_ONLY=1; \
+	    if ! python3 $(CURDIR)/scripts/eco_judge.py $(TOP_WORK)/logs/7_eco_$$((round - 1)).log $$judged >> $$judged; then \
+	      (cd $(TOP_ECO_KEPT) && cp -p $(TOP_ECO_FILES) $(TOP_RESULTS)/) || exit 1; \
+	      echo "eco: round $$((round - 1)) undone, the database before it restored" >> $$judged; \
+	      break; \
+	    fi; \
+	    test $$round = 4 && break; \
+	  fi; \
+	  log=$(TOP_WORK)/logs/7_eco_$$round.log; \
 	  $(call top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=7_eco_$$round; \
-	  if ! grep -q "^eco: \(no violation\|routed database written\)" $(TOP_WORK)/logs/7_eco_$$round.log; then \
-	    echo "eco: round $$round stopped without a database, the one before it stands" >> $(TOP_WORK)/logs/7_eco_$$round.log; \
+	  if ! grep -q "^eco: \(no violation\|routed database written\)" $$log; then \
+	    echo "eco: round $$round stopped without a database, the one before it stands" >> $$log; \
 	    break; \
 	  fi; \
 	  test $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/6_final.odb || break; \
+	  rm -rf $(TOP_ECO_KEPT) && mkdir -p $(TOP_ECO_KEPT); \
+	  for file in $(filter-out 6_1_fill.odb,$(TOP_ECO_FILES)); do \
+	    cp -p $(TOP_RESULTS)/$$file $(TOP_ECO_KEPT)/ || exit 1; \
+	  done; \
+	  cp -p $(TOP_RESULTS)/6_final.odb $(TOP_ECO_KEPT)/6_1_fill.odb; \
 	  $(call top_orfs) do-6_report do-gds || exit 1; \
 	done
-	grep -h "^eco:" $(TOP_WORK)/logs/7_eco_*.log > $@
+	grep -h "^eco" $(TOP_WORK)/logs/7_eco_*.log > $@
 
 # hand-off views of the top: abstract, netlist, constraints, and Liberty
 # and parasitics for each corner in a session of its own
@@ -168,9 +191,12 @@ top-route-trial: top-place
 	$(call top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/samfya_pf/route_trial.tcl RUN_LOG_NAME_STEM=route_trial \
 		REPORTS_DIR=$(TOP_WORK)/route_trial LOG_DIR=$(TOP_WORK)/route_trial
 
-# global route of the placed top, for its congestion alone
+# global route of the placed top, for its congestion alone, or of another
+# stage's database (CONGESTION_STAGE = 5_1_grt after the repairs there)
+CONGESTION_STAGE ?= 3_place
 top-congestion:
-	$(call top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/samfya_pf/congestion.tcl RUN_LOG_NAME_STEM=congestion
+	$(call top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/samfya_pf/congestion.tcl RUN_LOG_NAME_STEM=congestion_$(CONGESTION_STAGE) \
+		CONGESTION_STAGE=$(CONGESTION_STAGE)
 
 # the placed top held to its floorplan and scan targets
 top-check:

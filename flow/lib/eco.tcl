@@ -47,6 +47,11 @@ if {$setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0} {
   puts [format "eco: no violation (setup %.1f ps, hold %.1f ps), routed database kept" $setup $hold]
   exit
 }
+if {[env_var_exists_and_non_empty ECO_JUDGE_ONLY]} {
+  puts [format "eco: judged only, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+    $setup $hold $slews $loads]
+  exit
+}
 puts [format "eco: repairing setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
   $setup $hold $slews $loads]
 report_corners 7_eco_before
@@ -67,19 +72,10 @@ foreach net [$block getNets] {
   }
 }
 
-# Size the cells on the failing setup paths first, on the extracted
-# wires. Sizing makes no new net, so every net keeps its extracted
-# parasitics and the repair sees the paths as sign-off does.
-set_case_analysis 0 $scan_enable
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering \
-  -skip_gate_cloning -skip_buffer_removal -verbose
-unset_case_analysis $scan_enable
-
-# Repair on global-route parasitics, with the routes open for changes. On
-# the extracted ones every net that repair touched was timed without its
-# wire (EST-0027), and a top round that judged itself at +15.9 ps came back
-# from routing at -201.6 ps. The global router takes the level's own layer
-# settings, as at its global-route stage.
+# Open the routes for changes. The global router takes the level's own
+# layer settings, as at its global-route stage. Any resize before this
+# point stopped on a segmentation fault in the router's net update
+# (GlobalRouter::addDirtyNet), which is called on every master swap.
 remove_fillers
 if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
   source $::env(FASTROUTE_TCL)
@@ -87,8 +83,19 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
   source $::env(PLATFORM_DIR)/fastroute.tcl
 }
 global_route -allow_congestion
-estimate_parasitics -global_routing
 global_route -start_incremental
+
+# Size the cells on the failing setup paths first, still on the extracted
+# wires, since sizing makes no new net.
+set_case_analysis 0 $scan_enable
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering \
+  -skip_gate_cloning -skip_buffer_removal -verbose
+unset_case_analysis $scan_enable
+
+# Repair the rest on global-route parasitics. On the extracted ones every
+# net that repair touched was timed without its wire (EST-0027), and a top
+# round that judged itself at +15.9 ps came back from routing at -201.6 ps.
+estimate_parasitics -global_routing
 repair_design_helper
 set_case_analysis 0 $scan_enable
 repair_timing_helper -setup
@@ -192,6 +199,16 @@ for {set attempt 1} {1} {incr attempt} {
     error "eco: detailed routing stopped: $message"
   }
   clear_around $pin_name
+}
+
+# count what the router left
+if {[file exists $::env(REPORTS_DIR)/7_eco_route_drc.rpt]} {
+  set stream [open $::env(REPORTS_DIR)/7_eco_route_drc.rpt]
+  set left [regexp -all -line {^violation type} [read $stream]]
+  close $stream
+  puts "eco: detailed routing left $left violations"
+} else {
+  puts "eco: detailed routing wrote no violation report"
 }
 
 # fill the rows and connect the supplies
