@@ -4,7 +4,8 @@
 # Runs the bench, coverage and mutants at the top, the bank through global
 # and detailed placement with its target check and early sign-off, and the
 # early sign-off of the builder and the top on their synthesized netlists,
-# and the four-state simulation of the top's control outputs.
+# the four-state simulation of the top's control outputs and the ECO
+# judge's cases.
 # Jobs run side by side; the script fails if any of them fails.
 set -u
 cd "$(dirname "$0")/.."
@@ -31,7 +32,7 @@ finish() {
   local rc
   rc=$(cat "$LOGS/$name.rc")
   echo "ci: $name exit $rc"
-  grep -E '^(PASS|FAIL|ERROR)|SIGNOFF|check_targets:|four_state: [0-9PF]|Error|error:' "$LOGS/$name.log" | tail -40
+  grep -E '^(PASS|FAIL|ERROR)|SIGNOFF|check_targets:|four_state: [0-9PF]|eco_judge_cases: |Error|error:' "$LOGS/$name.log" | tail -40
   if [ "$rc" != 0 ]; then
     echo "ci: $name FAILED, log in $LOGS/$name.log"
     status=1
@@ -71,7 +72,9 @@ start top top_job
 
 start four_state make four-state
 
-for job in function bank builder top four_state; do
+start eco_judge bash tests/cases/eco_judge_cases.sh
+
+for job in function bank builder top four_state eco_judge; do
   finish $job
 done
 

@@ -69,7 +69,7 @@ sign-off: only its SIGNOFF PASS at every level counts as signed off. The ASAP7 k
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (also run by `.ci/run`): bench, coverage and mutants at the top; the bank through placement with its target check and early sign-off; early sign-off of the builder and the top on their synthesized netlists |
+| `make ci` | the landing checks (also run by `.ci/run`): bench, coverage and mutants at the top; the bank through placement with its target check and early sign-off; early sign-off of the builder and the top on their synthesized netlists; the four-state simulation; the ECO judge's cases |
 | `make partitions` | both partitions through placement |
 | `make bank-place`, `make builder-place` | one partition through placement, with its report and picture |
 | `make bank-check`, `make builder-check` | floorplan and scan targets of a placed partition |
