@@ -315,3 +315,189 @@ Not tried: routing the clock nets ahead of the signal nets or with more
 room at that junction, checking the tree against a global route at the
 clock tree stage, or placing the tree builder's delay buffers near their
 sinks.
+
+Fourth build
+============
+
+The top was built again from its placed database (the third build's
+placement, with the denser grid) through the clock tree, routing, GDS,
+ECO rounds and hand-off views, and signed off in the build folder with
+``--record`` (``make -f flow/top.mk top-final``, 8 threads, then
+``signoff run signoff/samfya_pf.toml -D build=build -j 8 --record``). The
+flow is that of commit ``56fb986``.
+
+Clock tree
+----------
+
+The tree builder puts the top's 45 clock gates on a tree of their own and
+clusters them by distance alone. With its default clusters it hung the
+request station's update gate, in the upper channel, on a leaf buffer in
+the column beside the response stations' gates in the middle channel, and
+its delay buffers in front of the gate climbed back up the column. The
+router then took those nets round the crossbar at the column's upper end.
+Each variant below was timed on the tree's own database, first on
+placement parasitics and then on a global route of its own, without
+repair, at the fast corner:
+
+================================= =============== ============ ============
+Variant                           Registers later Worst change Hold, FF
+                                  by over 25 ps   (ps)         (ps)
+================================= =============== ============ ============
+default clusters                  1,749 of 2,924  +113.8       -101.7
+default, no non-default rules     1,631           +98.4        -85.3
+clock-gate clusters within 25 um  0               -7.6         +6.0
+================================= =============== ============ ============
+
+Two other variants, full capacity at the column's junctions and clock
+wires on M6 and M7 only, were stopped after 14 minutes of global routing
+without a result. ``CTS_ARGS`` now carries
+``-macro_clustering_max_diameter 25``. The tree stage repeats the
+variant's figures exactly, and the port registers' balance reads::
+
+   clock: 374 port registers, mean 510.3 ps at slow, 6 groups fed again
+   4_cts: setup at slow, WNS -42.0 ps, TNS -373.4 ps
+   4_cts: hold at fast, WNS 22.9 ps, TNS 0.0 ps
+
+The setup figure is the ``scan_en`` paths, which the flow's constraints
+time at the functional period.
+
+Route and final report
+----------------------
+
+============ ============ ============ ============ ============ ========== ============
+Stage        Runtime      WNS (ps)     TNS (ps)     Hold (ps)    Overflow   DRC
+============ ============ ============ ============ ============ ========== ============
+clock tree   1 min 53 s   -42.0 (1)    -373.4       +22.9        n/a        n/a
+global route 10 min 19 s  -159.5 (2)   -18,837.0    +7.9         0          n/a
+detail route 37 min 35 s  n/a          n/a          n/a          n/a        0
+final report 1 min 33 s   -50.8 (3)    -455.7       -4.5         n/a        n/a
+============ ============ ============ ============ ============ ========== ============
+
+From the flow's reports, setup at the slow corner with ``scan_en`` free,
+hold at the fast corner. (1) every failing path starts at ``scan_en``.
+(2) with ``scan_en`` at 0 the repair left +7.6 ps after legalization;
+the main route used 9.57% of the resources. (3) with ``scan_en`` at 0,
+-1.4 ps at ``u_bank3/wr_index[1]``, as at sign-off.
+
+The slew repair before the route inserted 727 buffers. The hold repair at
+global route found 493 endpoints under its 25 ps margin and inserted one
+buffer, where the third build's stalled at -105.4 ps. The global-route
+congestion map is ``pictures/samfya_pf_congestion_grt.png``, drawn from a
+global route of the stage's database with the flow's fifty rounds
+(``make -f flow/top.mk top-congestion CONGESTION_STAGE=5_1_grt``, no
+overflow, 9.74%). The partitions show as full because the top owns only
+M7 over them. The routed layout is ``pictures/samfya_pf_routed_fourth.png``.
+
+ECO rounds
+----------
+
+The first ECO round could not resize a cell: the sizing step before the
+global route stopped on a segmentation fault in the router's net update
+(``GlobalRouter::addDirtyNet``, called from ``dbInst::swapMaster``). With
+the routes opened first, the round repaired on global-route parasitics
+(171 slew buffers, 61 hold buffers, 335 cells new, resized or moved) and
+routed in 41 minutes, but came back worse::
+
+   eco: repairing setup -1.4 ps, hold -4.5 ps, 189 slew and 0 capacitance violations
+   eco: judged only, setup -14.9 ps, hold -2.0 ps, 155 slew and 0 capacitance violations
+
+with two M6 shorts against a partition's obstruction left by the router.
+A second round then stopped on ``RSZ-0074`` (no tree from the global
+routes for one net). The top's ECO rounds are now judged by the next
+round's timing on the extracted wires (``scripts/eco_judge.py``), and a
+round that makes any figure worse or leaves a routing violation is undone.
+On this build the rule came after the round. The judgement was run on
+the round's database, and the round was undone from the copy of the
+database before it that had gone to an early sign-off run. The final
+report and GDS were written again from that copy, and the report repeats
+the figures above exactly. Its log lacks the routing count that the script
+now prints, which the judge also counts against a round::
+
+   eco_judge: no routing count in .../logs/7_eco_1.log, round not kept
+   eco: round 1 undone, the database before it restored
+
+Sign-off
+--------
+
+::
+
+   PASS  clocks       10 of 10 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 189 pins over; worst _09475_/A 0.6187 ns (at most 0.32), u_request_hub.g_pair[0].upd_lower_q$_DFF_P_/SI 0.5763 ns (at most 0.32)
+   FAIL  slack        29 of 30 items passed
+         fail setup/func/SS: -0.001357 ns (at least 0), u_request_hub.g_pair[1].wr_index_q[1]$_DFF_P_/QN to u_bank3/wr_index[1]; 2 of 7716 endpoints miss, by 0.00191 ns in all
+
+===================== ======================== ========================
+Figure                Second build             Fourth build
+===================== ======================== ========================
+setup, SS             -51.2 ps (6 endpoints)   -1.4 ps (2 endpoints)
+hold, FF              +10.6 ps                 +3.6 ps
+clock slew            56.6 ps                  51.1 ps
+port skew, SS         77.0 ps (8 registers)    47.0 ps (limit 55.6)
+slew pins, SS         174                      189
+router violations     0                        0
+IR drop VDD, VSS      8.81%, 40.84%            2.23%, 1.81%
+===================== ======================== ========================
+
+The IR drop meets the 2.5% limit on both nets, 15.6 mV on VDD at the
+builder's pin centre and 12.7 mV on VSS, against the floorplan estimate
+of 14.4 and 13.0 mV (``top_ir_grid.rst``). The slew misses are the
+request station's ``SDFHx1`` outputs, whose ``QN`` drives a bank pin
+down M7 and the next flop's scan input, and the crossbar's long nets. The
+repair before the route judged them on placement parasitics with a 40%
+margin, and they still reach 0.62 ns on the routed wires.
+
+Project scripts on the fourth build
+-----------------------------------
+
+Run on the build folder, with the partitions' final databases.
+
+Flat timing (``make flat-timing``, all four runs fail)::
+
+   flat_timing: FAIL func slow: setup -42.1 ps (30 failing), hold 21.9 ps (0 failing), insertion 619.8 ps, skew 199.5 ps
+   flat_timing: FAIL func fast: setup 211.8 ps (0 failing), hold -34.0 ps (240 failing), insertion 406.6 ps, skew 167.4 ps
+   flat_timing: FAIL shift slow: setup 8846.9 ps (0 failing), hold 21.9 ps (0 failing), insertion 619.8 ps, skew 199.5 ps
+   flat_timing: FAIL shift fast: setup 9100.8 ps (0 failing), hold -34.0 ps (240 failing), insertion 406.6 ps, skew 167.4 ps
+
+The worst setup paths run from the request station's ``wr_index_q`` into
+the banks' write-buffer clock gates, launched at 534 ps and captured at
+395 ps, because each gate sits early in the bank's tree. The top's
+sign-off, which sees the bank through its view, reads the same pins at
+-1.4 ps. The worst 20 hold misses are all output ports (``scan_out[0]``
+at -34.0 ps and ``burst_data`` at about -14 ps). The constraints count
+the port budgets from the mean clock arrival at the registers, and in the
+flat run that mean takes in the partitions' later flops, so the reference
+is a bank register clocked at 307.6 ps at the fast corner, against the
+top's own 272.2 ps at sign-off. The sinks' arrivals at
+the slow corner::
+
+   flat_timing:   samfya_pf flops      2924 sinks,  420.3 to  565.3 ps
+   flat_timing:   u_bank0 SRAM            5 sinks,  473.4 to  497.6 ps
+   flat_timing:   u_bank0 flops        2917 sinks,  552.7 to  619.8 ps
+   flat_timing:   u_builder SRAM         12 sinks,  448.8 to  584.5 ps
+   flat_timing:   u_builder flops      3949 sinks,  511.7 to  573.3 ps
+
+The insertion delay is over the limit by 24.8 ps at the bank's latest
+flops. The top balances its registers to the middle of each partition's
+own tree, so the bank's spread (``bank_clock_spread.rst``) sets both
+figures.
+
+Tile power (``make tile-power``) now matches every database to its
+sign-off run and fails on the same nine tiles as the second build, worst
+20.6 mW in tile 2,3, 153.5 mW in all. ``make tile-power-bad`` fails each
+bad input as it must.
+
+Scan shift (``make scan-shift-top``)::
+
+   scan_shift: PASS 24 chains flushed
+   scan_shift: PASS samfya_pf in 111 s
+
+The target check on every level's final database (``make check-final``)
+passes (26, 26 and 25 checks), with SLVT cells at 0.6% of the bank,
+0.3% of the builder and 1.1% of the top. The four-state simulation
+passes (3,020 checks). The top's hand-off views were written, one session
+a corner, and the fast view reads a worst hold slack of 3.6 ps, as
+sign-off does. Not run again on this build: the partitions' own scan
+shift and sign-off, whose databases are those of the rebuild recorded in
+``bank_signoff.rst`` and ``builder_route.rst``.

@@ -16,21 +16,21 @@ times), with 26 SRAM macros in all.
 freeze). Both partitions are signed off: `pf_bank` and `pf_builder` each
 reach SIGNOFF PASS with their figures in `runs/signoff.csv`
 (`runs/bank_signoff.rst`, `runs/builder_route.rst`), and a rebuild from an
-empty build folder repeats those figures exactly. The top's latest
-sign-off is its second build, which routes with no violation and passes
-hold, clock slew, DRC, LVS and equivalence, and fails on one setup path
-into the banks, static IR drop, port skew and slew
-(`runs/top_signoff.rst`, with its layout in
-`runs/pictures/samfya_pf_routed.png`). The flow now builds a denser top
-grid, estimated inside the IR-drop limit (`runs/top_ir_grid.rst`), and
-balances the port registers' clock. Its third build stopped at global
-route on a hold miss into the request station (`runs/top_signoff.rst`,
-Third build). Flat timing across the levels fails on setup, hold and
-skew. Every open item is in `signoff/pending` with its figure.
+empty build folder repeats those figures exactly. The top's fourth build
+routes with no violation and passes 27 of the 29 checks that apply,
+hold, clock skew at the ports, static IR drop, DRC, LVS and equivalence
+among them. It misses setup by 1.4 ps on two paths into a bank and has
+189 pins over the slew limit at the slow corner (`runs/top_signoff.rst`,
+Fourth build, with its layout in `runs/pictures/samfya_pf_routed_fourth.png`
+and its global-route congestion in
+`runs/pictures/samfya_pf_congestion_grt.png`). Flat timing across the
+levels fails on setup, hold, skew and insertion delay, and nine bump tiles
+draw more than 7 mW. Every open item is in `signoff/pending` with its
+figure.
 
 ## Targets and results
 
-Figures come from the runs named, each recorded in `runs/`. The partitions' figures come from the flow of commit `b4ce158`, and were repeated by a rebuild with that of commit `d5c08f6`. The top's come from the flow of commit `052ad0b`.
+Figures come from the runs named, each recorded in `runs/`. The partitions' figures come from the flow of commit `b4ce158`, and were repeated by a rebuild with that of commit `d5c08f6`. The top's come from its fourth build, with the flow of commit `56fb986`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -40,25 +40,23 @@ Figures come from the runs named, each recorded in `runs/`. The partitions' figu
 | bench runs | all pass | 12 of 12 | `bench_and_mutants.rst` |
 | coverage, lines and branches | 90% | 100%, 100% | signoff coverage, top |
 | mutants caught | the locked shares (85% of all) | top 96.7% and 90%; bank 86.7% and 90%; builder 86.7% and 85% | signoff mutants, `bench_and_mutants.rst` |
-| setup and hold at SS and FF, routed | no negative slack | bank +18.9 and +1.0 ps; builder +12.8 and +5.7 ps; top -51.2 and +10.6 ps | `bank_signoff.rst`, `builder_route.rst`, `top_signoff.rst` |
+| setup and hold at SS and FF, routed | no negative slack | bank +18.9 and +1.0 ps; builder +12.8 and +5.7 ps; top -1.4 and +3.6 ps | `bank_signoff.rst`, `builder_route.rst`, `top_signoff.rst` |
 | logic after an SRAM read | at most 650 ps | held by the bank's flow constraints (581 ps placed) | `crossbar.rst` |
 | starting utilization | bank 52%, builder 54% | 51.9%, 54.0% | `make bank-check`, `make builder-check` |
 | outline | near 2:1 | 393.8 x 196.8 um (2.00), frozen | `doc/spec.rst`, RTL freeze |
-| plain top channels | at most 12 um | 11.88 um | `make -f flow/top.mk top-eco`, `make -f flow/top.mk top-handoff` | ECO rounds on the routed top; the top's hand-off views (LEF, netlist, SDC, Liberty and SPEF per corner) |
-| `make signoff` | every level from a clean checkout to GDS and hand-off views, sign-off of each level, then the project's own scripts (outside CI, hours) |
-| `make tile-power` | power per 50 um bump tile across the levels, from the final databases and sign-off runs |
-| `make top-check` |
+| plain top channels | at most 12 um | 11.88 um | `make top-check` |
 | pin edge and order | north edge, slice order | 438 of 438 | `make top-check` |
-| SLVT share | at most 25% | 0.0% bank, 0.1% top, placed | `make bank-check`, `make top-check` |
+| SLVT share | at most 25% | 0.0% bank, 0.1% top, placed; 0.6% bank, 0.3% builder, 1.1% top, final | `make bank-check`, `make top-check`, `make check-final` |
 | control outputs after reset, four-state | never unknown | 0 of 3,020 checks unknown | `make four-state` |
-| scan chains shifted | every chain, every level | 4, 5 and 24 chains flush; 24 on the routed top | `scan_shift.rst`, `top_signoff.rst` |
+| scan chains shifted | every chain, every level | 4, 5 and 24 chains flush; 24 on the routed top, fourth build | `scan_shift.rst`, `top_signoff.rst` |
 | cells | about 113,000 | 88,590 synthesized, `WB_DEPTH` 6 | `doc/spec.rst`, Size |
-| top global route | no overflow | 632 after ten rounds; 0 after nineteen | `crossbar.rst`, `top_route_trial.rst` |
-| top detailed route | no violation | 0, second build | `top_signoff.rst` |
+| top global route | no overflow | 632 after ten rounds; 0 after nineteen; 0 in the fourth build (9.57%) | `crossbar.rst`, `top_route_trial.rst`, `top_signoff.rst` |
+| top detailed route | no violation | 0, fourth build | `top_signoff.rst` |
 | partition routing, DRC and LVS | clean | 0 router violations, DRC 0 and LVS pass in both | `bank_signoff.rst`, `builder_route.rst` |
-| static IR drop | 2.5% top, 0.5% partitions | bank 0.457%; builder 0.312%; top 40.84% VSS and 8.81% VDD (fails); the flow's new top grid 2.1% VDD and 1.9% VSS, estimated on the floorplan | `bank_signoff.rst`, `builder_ir.rst`, `top_ir_grid.rst` |
-| clock skew, insertion delay | 100 ps, 595 ps across both levels | 177.2 ps and 566.1 ps at SS, second flat run (skew fails) | `top_signoff.rst` |
-| flat timing | sign-off | fails: setup -91.3 ps at SS, hold -20.0 ps at FF | `top_signoff.rst` |
+| static IR drop | 2.5% top, 0.5% partitions | bank 0.457%; builder 0.312%; top 2.23% VDD and 1.81% VSS, fourth build | `bank_signoff.rst`, `builder_ir.rst`, `top_signoff.rst` |
+| clock skew, insertion delay | 100 ps, 595 ps across both levels | 199.5 ps and 619.8 ps at SS, fourth build's flat run (both fail) | `top_signoff.rst`, `bank_clock_spread.rst` |
+| flat timing | sign-off | fails: setup -42.1 ps at SS, hold -34.0 ps at FF, fourth build | `top_signoff.rst` |
+| power per 50 um bump tile | about 7 mW | nine tiles over, worst 20.6 mW, fourth build | `tile_power.rst`, `top_signoff.rst` |
 
 ## Using the repository
 
@@ -82,6 +80,11 @@ sign-off: only its SIGNOFF PASS at every level counts as signed off. The ASAP7 k
 | `make scan-shift` | the scan shift simulation through every chain at every level |
 | `make -f flow/top.mk top-grid-drop` | an estimate of the top grid's static drop on the floorplan, with the partitions' sign-off power (not a sign-off check) |
 | `make flat-timing` | flat timing of all levels in sta, both modes, slow and fast corners, with skew and insertion delay |
+| `make -f flow/top.mk top-eco`, `make -f flow/top.mk top-handoff` | ECO rounds on the routed top, each kept only if the next round's timing shows it no worse; the top's hand-off views (LEF, netlist, SDC, Liberty and SPEF per corner) |
+| `make -f flow/top.mk top-congestion CONGESTION_STAGE=5_1_grt` | the congestion map of a global route of the top, from the placed or the global-route stage's database |
+| `make signoff` | every level from a clean checkout to GDS and hand-off views, sign-off of each level, then the project's own scripts (outside CI, hours) |
+| `make tile-power` | power per 50 um bump tile across the levels, from the final databases and sign-off runs |
+| `make check-final` | floorplan, scan and SLVT targets of every level on the final databases |
 | `signoff run signoff/samfya_pf.toml --only lock,design,bench` | the bench on the RTL |
 
 The test command is `make ci`. Build results go to `build/`, which you can
