@@ -135,8 +135,11 @@ top-final: top-route
 # The first round on the fourth build repaired on global-route parasitics
 # and came back from routing with setup at -14.9 ps against -1.4 ps before
 # it, and two shorts. Each round's results are therefore judged by the
-# next round's own timing (the fourth only judges), and a round that made
-# anything worse is undone from the copy taken before it.
+# next round's own timing (the last only judges), and a round that made
+# anything worse is undone from the copy taken before it. Each round costs
+# about 40 minutes of detailed routing, and one round of sizing alone took
+# the fourth build from 189 slew misses to 13, so one round is the default.
+TOP_ECO_ROUNDS ?= 1
 TOP_ECO_KEPT = $(TOP_WORK)/eco_before_round
 TOP_ECO_FILES = 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.v 6_final.spef 6_final.def 6_final.gds
 top-eco: top-final
@@ -144,7 +147,8 @@ top-eco: top-final
 
 $(TOP_WORK)/reports/eco.txt: $(TOP_RESULTS)/6_final.gds $(CURDIR)/scripts/eco_judge.py
 	rm -f $(TOP_WORK)/logs/7_eco_*.log
-	for round in 1 2 3 4; do \
+	last=$$(($(TOP_ECO_ROUNDS) + 1)); \
+	for round in $$(seq 1 $$last); do \
 	  if [ $$round -gt 1 ]; then \
 	    judged=$(TOP_WORK)/logs/7_eco_$${round}_judge.log; \
 	    $(call top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=7_eco_$${round}_judge ECO_JUDGE_ONLY=1; \
@@ -153,7 +157,7 @@ $(TOP_WORK)/reports/eco.txt: $(TOP_RESULTS)/6_final.gds $(CURDIR)/scripts/eco_ju
 	      echo "eco: round $$((round - 1)) undone, the database before it restored" >> $$judged; \
 	      break; \
 	    fi; \
-	    test $$round = 4 && break; \
+	    test $$round = $$last && break; \
 	  fi; \
 	  log=$(TOP_WORK)/logs/7_eco_$$round.log; \
 	  $(call top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=7_eco_$$round; \

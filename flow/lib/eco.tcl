@@ -92,15 +92,100 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering \
   -skip_gate_cloning -skip_buffer_removal -verbose
 unset_case_analysis $scan_enable
 
-# Repair the rest on global-route parasitics. On the extracted ones every
-# net that repair touched was timed without its wire (EST-0027), and a top
-# round that judged itself at +15.9 ps came back from routing at -201.6 ps.
-estimate_parasitics -global_routing
-repair_design_helper
-set_case_analysis 0 $scan_enable
-repair_timing_helper -setup
-unset_case_analysis $scan_enable
-repair_timing_helper -hold
+# Return a cell's drive strength from its name (x1, x1p5, x6f), or -1.
+proc drive_of {name} {
+  if {![regexp {x(\d+)(p(\d+))?[a-z]*_ASAP7} $name -> whole -> fraction]} {
+    return -1
+  }
+  if {$fraction eq ""} {
+    set fraction 0
+  }
+  expr {$whole + "0.$fraction"}
+}
+
+# Return the next stronger cell of an instance's function and flavour that
+# the flow may use, or an empty string.
+proc next_size {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)x[0-9p]+[a-z]*_ASAP7_75t_(\w+)$} $master -> base flavour]} {
+    return ""
+  }
+  set here [drive_of $master]
+  set best ""
+  set best_drive 1e9
+  foreach cell [get_lib_cells */${base}x*_ASAP7_75t_$flavour] {
+    set name [get_name $cell]
+    if {![regexp "^${base}x\[0-9p\]+\[a-z\]*_ASAP7_75t_$flavour\$" $name]} {
+      continue
+    }
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    set drive [drive_of $name]
+    if {!$barred && $drive > $here && $drive < $best_drive} {
+      set best $name
+      set best_drive $drive
+    }
+  }
+  return $best
+}
+
+if {[env_var_exists_and_non_empty ECO_SIZING_ONLY]} {
+  # Upsize the driver of every slew miss, one size a pass, on the extracted
+  # wires. The top's repair on global-route parasitics saw 102 of its 189
+  # misses and came back from routing with setup 13.5 ps worse.
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set drivers [dict create]
+    foreach {-> pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      if {![$iterm isOutputSignal]} {
+        set load $iterm
+        set iterm NULL
+        foreach term [[$load getNet] getITerms] {
+          if {[$term isOutputSignal]} {
+            set iterm $term
+          }
+        }
+        if {$iterm eq "NULL"} {
+          continue
+        }
+      }
+      dict set drivers [[$iterm getInst] getName] 1
+    }
+    set sized 0
+    foreach name [dict keys $drivers] {
+      set bigger [next_size [$block findInst $name]]
+      if {$bigger ne ""} {
+        replace_cell $name $bigger
+        incr sized
+      }
+    }
+    puts "eco: slew pass $pass, [dict size $drivers] drivers, $sized upsized, [sta::max_slew_violation_count] slew violations left"
+    if {!$sized} {
+      break
+    }
+  }
+} else {
+  # Repair the rest on global-route parasitics. On the extracted ones every
+  # net that repair touched was timed without its wire (EST-0027), and a
+  # top round that judged itself at +15.9 ps came back from routing at
+  # -201.6 ps.
+  estimate_parasitics -global_routing
+  repair_design_helper
+  set_case_analysis 0 $scan_enable
+  repair_timing_helper -setup
+  unset_case_analysis $scan_enable
+  repair_timing_helper -hold
+}
 
 # Lock the cells that repair left alone, so that legalizing moves only the
 # new and resized ones.

@@ -108,6 +108,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_repair.tcl
 
 
+# ECO
+# The ECO rounds size cells on the extracted wires only. Repair on
+# global-route parasitics saw 102 of the routed top's 189 slew misses and
+# came back from routing with setup 13.5 ps worse.
+export ECO_SIZING_ONLY = 1
+
 # final report and GDS
 # The partitions' own layouts are merged into the top's GDS; their
 # register files ship no layout, so those cells stay empty.
