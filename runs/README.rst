@@ -27,7 +27,7 @@ Record                       Level                 Stage        WNS (ps)   TNS (
 ``top_signoff.rst``          samfya_pf, first      GDS          -136.3 (5) -1,547.8  -29.9 (5)    0            1          2,398.2
 ``top_signoff.rst``          samfya_pf, second     GDS          -64.7 (6)  -385.3    +7.8         0            0          2,415.6
 ``top_signoff.rst``          samfya_pf, third      global route +12.1 (7)  not read  -105.4 (7)   0 (8)        not run    not read
-``top_signoff.rst``          samfya_pf, fourth     GDS          -50.8 (9)  -455.7    -4.5 (10)    0            0          2,422.2
+``top_signoff.rst``          samfya_pf, fourth     GDS, ECO     -74.9 (9)  -3,443.0  -2.9 (10)    0            0          2,424.0
 ``bank_clock_spread.rst``    pf_bank, tree study   clock tree   +20.8 (2)  0         +4.6 (2)     not run      not run    not read
 ``bench_and_mutants.rst``    samfya_pf             RTL          n/a        n/a       n/a          n/a          n/a        n/a
 ``target_check_fails.rst``   pf_bank, spoiled      placement    n/a        n/a       n/a          n/a          n/a        n/a
@@ -45,9 +45,9 @@ cells were renamed. (6) with ``scan_en`` free; functional paths
 the repair at global route with ``scan_en`` at 0 for setup, at the end
 of the setup repair and where the hold repair was stopped; no stage
 report. (8) the main route, before the timing repairs. (9) with
-``scan_en`` free; functional paths -1.4 ps at ``u_bank3/wr_index[1]``,
-the same at sign-off. (10) from the flow's final report; sign-off reads
-+3.6 ps.
+``scan_en`` free, after the ECO round; functional paths +19.1 ps, and
++19.1 ps at sign-off. (10) from the flow's final report; sign-off reads
++4.2 ps.
 
 The four-state simulation of the top (``make four-state``, Icarus) passes:
 3,020 checks of ``evt_ready``, ``burst_valid``, ``reg_ack`` and, with an

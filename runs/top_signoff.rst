@@ -322,9 +322,9 @@ Fourth build
 The top was built again from its placed database (the third build's
 placement, with the denser grid) through the clock tree, routing, GDS,
 ECO rounds and hand-off views, and signed off in the build folder with
-``--record`` (``make -f flow/top.mk top-final``, 8 threads, then
-``signoff run signoff/samfya_pf.toml -D build=build -j 8 --record``). The
-flow is that of commit ``56fb986``.
+``--record`` (``make -f flow/top.mk top-final`` and ``top-eco``, 8
+threads, then ``signoff run signoff/samfya_pf.toml -D build=build -j 8
+--record``). The flow is that of commit ``515868f``.
 
 Clock tree
 ----------
@@ -371,13 +371,15 @@ clock tree   1 min 53 s   -42.0 (1)    -373.4       +22.9        n/a        n/a
 global route 10 min 19 s  -159.5 (2)   -18,837.0    +7.9         0          n/a
 detail route 37 min 35 s  n/a          n/a          n/a          n/a        0
 final report 1 min 33 s   -50.8 (3)    -455.7       -4.5         n/a        n/a
+ECO round    about 30 min -74.9 (4)    -3,443.0     -2.9         n/a        0
 ============ ============ ============ ============ ============ ========== ============
 
 From the flow's reports, setup at the slow corner with ``scan_en`` free,
 hold at the fast corner. (1) every failing path starts at ``scan_en``.
 (2) with ``scan_en`` at 0 the repair left +7.6 ps after legalization;
 the main route used 9.57% of the resources. (3) with ``scan_en`` at 0,
--1.4 ps at ``u_bank3/wr_index[1]``, as at sign-off.
+-1.4 ps at ``u_bank3/wr_index[1]``, as at sign-off. (4) the final
+report after the ECO round; with ``scan_en`` at 0, +19.1 ps.
 
 The slew repair before the route inserted 727 buffers. The hold repair at
 global route found 493 endpoints under its 25 ps margin and inserted one
@@ -402,83 +404,100 @@ routed in 41 minutes, but came back worse::
    eco: judged only, setup -14.9 ps, hold -2.0 ps, 155 slew and 0 capacitance violations
 
 with two M6 shorts against a partition's obstruction left by the router.
-A second round then stopped on ``RSZ-0074`` (no tree from the global
-routes for one net). The top's ECO rounds are now judged by the next
-round's timing on the extracted wires (``scripts/eco_judge.py``), and a
-round that makes any figure worse or leaves a routing violation is undone.
-On this build the rule came after the round. The judgement was run on
-the round's database, and the round was undone from the copy of the
-database before it that had gone to an early sign-off run. The final
-report and GDS were written again from that copy, and the report repeats
-the figures above exactly. Its log lacks the routing count that the script
-now prints, which the judge also counts against a round::
+The repair on global-route parasitics saw only 102 of the 189 slew
+misses. A second round stopped on ``RSZ-0074`` (no tree from the global
+routes for one net). That round was undone from a copy of the database
+before it, and the final report repeated the figures of the table above.
 
-   eco_judge: no routing count in .../logs/7_eco_1.log, round not kept
-   eco: round 1 undone, the database before it restored
+Each ECO round of the top is now judged by the next round's timing on
+the extracted wires (``scripts/eco_judge.py``), and a round that makes any
+figure worse or leaves a routing violation is undone from the copy taken
+before it. The top's rounds size cells on the extracted wires only
+(``ECO_SIZING_ONLY``): the failing setup paths first, then the driver of
+every slew miss, one size larger in each of three passes. One round is
+run, and then judged. It was tried first on a copy of the routed
+database, and then run in the build folder with the same result::
+
+   eco: repairing setup -1.4 ps, hold -4.5 ps, 189 slew and 0 capacitance violations
+   eco: slew pass 1, 77 drivers, 76 upsized, 26 slew violations left
+   eco: slew pass 2, 15 drivers, 14 upsized, 16 slew violations left
+   eco: slew pass 3, 5 drivers, 3 upsized, 13 slew violations left
+   eco: 78 cells new, resized or moved, 270 nets routed again
+   eco: detailed routing left 0 violations
+   eco: judged only, setup 19.1 ps, hold -2.9 ps, 13 slew and 0 capacitance violations
+   eco_judge: round kept, setup -1.4 to 19.1 ps, hold -4.5 to -2.9 ps, slew violations 189 to 13
+
+The round routed in about 25 minutes. The flow's final report after it
+reads -74.9 ps of setup with ``scan_en`` free (the scan enable paths,
+timed at the functional period) and -2.9 ps of hold at the fast corner,
+which sign-off, with its own port drivers and loads, does not show.
 
 Sign-off
 --------
 
 ::
 
+   PASS  slack        31 of 31 items passed
    PASS  clocks       10 of 10 items passed
    PASS  ir           2 of 2 items passed
-   FAIL  electrical   7 of 13 items passed
-         fail slew/func/SS: 189 pins over; worst _09475_/A 0.6187 ns (at most 0.32), u_request_hub.g_pair[0].upd_lower_q$_DFF_P_/SI 0.5763 ns (at most 0.32)
-   FAIL  slack        29 of 30 items passed
-         fail setup/func/SS: -0.001357 ns (at least 0), u_request_hub.g_pair[1].wr_index_q[1]$_DFF_P_/QN to u_bank3/wr_index[1]; 2 of 7716 endpoints miss, by 0.00191 ns in all
+   OPEN  electrical   9 of 13 items passed
+         fail slew/func/SS: 13 pins over; worst u_request_hub.bank_lkp_valid[3]$_SDFF_PN0_/D 0.4857 ns (at most 0.32), u_request_hub.bank_lkp_valid[1]$_SDFF_PN0_/D 0.4754 ns (at most 0.32)
+         fail slew/func/TT: 5 pins over; worst u_request_hub.bank_lkp_valid[3]$_SDFF_PN0_/D 0.3457 ns (at most 0.32), u_request_hub.g_pair[1].u_upd_gate.u_icg/ENA 0.3405 ns (at most 0.32)
+   SIGNOFF OPEN samfya_pf (not signed off): 28 passed; open: electrical
 
 ===================== ======================== ========================
 Figure                Second build             Fourth build
 ===================== ======================== ========================
-setup, SS             -51.2 ps (6 endpoints)   -1.4 ps (2 endpoints)
-hold, FF              +10.6 ps                 +3.6 ps
-clock slew            56.6 ps                  51.1 ps
-port skew, SS         77.0 ps (8 registers)    47.0 ps (limit 55.6)
-slew pins, SS         174                      189
+setup, SS             -51.2 ps (6 endpoints)   +19.1 ps
+hold, FF              +10.6 ps                 +4.2 ps
+clock slew            56.6 ps                  51.2 ps
+port skew, SS         77.0 ps (8 registers)    46.7 ps (limit 55.6)
+slew pins, SS         174                      13
 router violations     0                        0
 IR drop VDD, VSS      8.81%, 40.84%            2.23%, 1.81%
 ===================== ======================== ========================
 
-The IR drop meets the 2.5% limit on both nets, 15.6 mV on VDD at the
-builder's pin centre and 12.7 mV on VSS, against the floorplan estimate
-of 14.4 and 13.0 mV (``top_ir_grid.rst``). The slew misses are the
-request station's ``SDFHx1`` outputs, whose ``QN`` drives a bank pin
-down M7 and the next flop's scan input, and the crossbar's long nets. The
-repair before the route judged them on placement parasitics with a 40%
-margin, and they still reach 0.62 ns on the routed wires.
+The IR drop meets the 2.5% limit on both nets, against the floorplan
+estimate of 14.4 mV on VDD and 13.0 mV on VSS (``top_ir_grid.rst``). The
+slew misses left are the request station's valid and enable registers,
+whose drivers are already at their largest size, and need buffers on the
+routed nets. Before the ECO round the sign-off run on the same database
+read -1.4 ps of setup (2 endpoints into ``u_bank3/wr_index[1]``) and 189
+slew pins, the request station's ``SDFHx1`` outputs that drive bank pins
+down M7 and the crossbar's long nets.
 
 Project scripts on the fourth build
 -----------------------------------
 
-Run on the build folder, with the partitions' final databases.
+Run on the build folder after the ECO round, with the partitions' final
+databases.
 
 Flat timing (``make flat-timing``, all four runs fail)::
 
-   flat_timing: FAIL func slow: setup -42.1 ps (30 failing), hold 21.9 ps (0 failing), insertion 619.8 ps, skew 199.5 ps
-   flat_timing: FAIL func fast: setup 211.8 ps (0 failing), hold -34.0 ps (240 failing), insertion 406.6 ps, skew 167.4 ps
-   flat_timing: FAIL shift slow: setup 8846.9 ps (0 failing), hold 21.9 ps (0 failing), insertion 619.8 ps, skew 199.5 ps
-   flat_timing: FAIL shift fast: setup 9100.8 ps (0 failing), hold -34.0 ps (240 failing), insertion 406.6 ps, skew 167.4 ps
+   flat_timing: FAIL func slow: setup -22.8 ps (16 failing), hold 23.6 ps (0 failing), insertion 619.7 ps, skew 197.4 ps
+   flat_timing: FAIL func fast: setup 212.8 ps (0 failing), hold -33.0 ps (235 failing), insertion 406.5 ps, skew 165.7 ps
+   flat_timing: FAIL shift slow: setup 8866.2 ps (0 failing), hold 23.6 ps (0 failing), insertion 619.7 ps, skew 197.4 ps
+   flat_timing: FAIL shift fast: setup 9101.8 ps (0 failing), hold -33.0 ps (235 failing), insertion 406.5 ps, skew 165.7 ps
 
-The worst setup paths run from the request station's ``wr_index_q`` into
-the banks' write-buffer clock gates, launched at 534 ps and captured at
-395 ps, because each gate sits early in the bank's tree. The top's
-sign-off, which sees the bank through its view, reads the same pins at
--1.4 ps. The worst 20 hold misses are all output ports (``scan_out[0]``
-at -34.0 ps and ``burst_data`` at about -14 ps). The constraints count
-the port budgets from the mean clock arrival at the registers, and in the
-flat run that mean takes in the partitions' later flops, so the reference
-is a bank register clocked at 307.6 ps at the fast corner, against the
-top's own 272.2 ps at sign-off. The sinks' arrivals at
-the slow corner::
+The constraints count the port budgets from the mean clock arrival at
+the registers, and in the flat run that mean takes in the partitions'
+later flops. The worst setup paths therefore start at input ports
+(``burst_ready`` and ``reg_req`` into the top's clock gates, -22.8 and
+-21.8 ps), and the worst hold misses end at output ports (``scan_out[0]``
+at -33.0 ps, ``burst_data`` at about -14 ps, against a bank register
+clocked at 307.6 ps at the fast corner where the top's own sign-off
+counts from 272.2 ps). Next come the request station's ``wr_index_q``
+into the banks' write-buffer clock gates (-11.0 ps), launched at 517 ps
+and captured at 403 ps, because each gate sits early in the bank's tree.
+The sinks' arrivals at the slow corner::
 
-   flat_timing:   samfya_pf flops      2924 sinks,  420.3 to  565.3 ps
-   flat_timing:   u_bank0 SRAM            5 sinks,  473.4 to  497.6 ps
-   flat_timing:   u_bank0 flops        2917 sinks,  552.7 to  619.8 ps
-   flat_timing:   u_builder SRAM         12 sinks,  448.8 to  584.5 ps
-   flat_timing:   u_builder flops      3949 sinks,  511.7 to  573.3 ps
+   flat_timing:   samfya_pf flops      2924 sinks,  422.3 to  566.4 ps
+   flat_timing:   u_bank0 SRAM            5 sinks,  473.2 to  497.5 ps
+   flat_timing:   u_bank0 flops        2917 sinks,  552.6 to  619.7 ps
+   flat_timing:   u_builder SRAM         12 sinks,  448.6 to  584.3 ps
+   flat_timing:   u_builder flops      3949 sinks,  511.5 to  573.1 ps
 
-The insertion delay is over the limit by 24.8 ps at the bank's latest
+The insertion delay is over the limit by 24.7 ps at the bank's latest
 flops. The top balances its registers to the middle of each partition's
 own tree, so the bank's spread (``bank_clock_spread.rst``) sets both
 figures.
@@ -486,18 +505,18 @@ figures.
 Tile power (``make tile-power``) now matches every database to its
 sign-off run and fails on the same nine tiles as the second build, worst
 20.6 mW in tile 2,3, 153.5 mW in all. ``make tile-power-bad`` fails each
-bad input as it must.
+bad input as it must (run before the ECO round).
 
 Scan shift (``make scan-shift-top``)::
 
    scan_shift: PASS 24 chains flushed
-   scan_shift: PASS samfya_pf in 111 s
+   scan_shift: PASS samfya_pf in 95 s
 
 The target check on every level's final database (``make check-final``)
 passes (26, 26 and 25 checks), with SLVT cells at 0.6% of the bank,
 0.3% of the builder and 1.1% of the top. The four-state simulation
 passes (3,020 checks). The top's hand-off views were written, one session
-a corner, and the fast view reads a worst hold slack of 3.6 ps, as
+a corner, and the fast view reads a worst hold slack of 4.2 ps, as
 sign-off does. Not run again on this build: the partitions' own scan
 shift and sign-off, whose databases are those of the rebuild recorded in
 ``bank_signoff.rst`` and ``builder_route.rst``.

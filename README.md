@@ -17,10 +17,10 @@ freeze). Both partitions are signed off: `pf_bank` and `pf_builder` each
 reach SIGNOFF PASS with their figures in `runs/signoff.csv`
 (`runs/bank_signoff.rst`, `runs/builder_route.rst`), and a rebuild from an
 empty build folder repeats those figures exactly. The top's fourth build
-routes with no violation and passes 27 of the 29 checks that apply,
-hold, clock skew at the ports, static IR drop, DRC, LVS and equivalence
-among them. It misses setup by 1.4 ps on two paths into a bank and has
-189 pins over the slew limit at the slow corner (`runs/top_signoff.rst`,
+routes with no violation and reaches SIGNOFF OPEN: 28 checks pass, setup
+and hold, clock skew at the ports, static IR drop, DRC, LVS and
+equivalence among them, and the one open check is slew, with 13 pins over
+the limit at the slow corner after its ECO round (`runs/top_signoff.rst`,
 Fourth build, with its layout in `runs/pictures/samfya_pf_routed_fourth.png`
 and its global-route congestion in
 `runs/pictures/samfya_pf_congestion_grt.png`). Flat timing across the
@@ -30,7 +30,7 @@ figure.
 
 ## Targets and results
 
-Figures come from the runs named, each recorded in `runs/`. The partitions' figures come from the flow of commit `b4ce158`, and were repeated by a rebuild with that of commit `d5c08f6`. The top's come from its fourth build, with the flow of commit `56fb986`.
+Figures come from the runs named, each recorded in `runs/`. The partitions' figures come from the flow of commit `b4ce158`, and were repeated by a rebuild with that of commit `d5c08f6`. The top's come from its fourth build, with the flow of commit `515868f`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -40,7 +40,8 @@ Figures come from the runs named, each recorded in `runs/`. The partitions' figu
 | bench runs | all pass | 12 of 12 | `bench_and_mutants.rst` |
 | coverage, lines and branches | 90% | 100%, 100% | signoff coverage, top |
 | mutants caught | the locked shares (85% of all) | top 96.7% and 90%; bank 86.7% and 90%; builder 86.7% and 85% | signoff mutants, `bench_and_mutants.rst` |
-| setup and hold at SS and FF, routed | no negative slack | bank +18.9 and +1.0 ps; builder +12.8 and +5.7 ps; top -1.4 and +3.6 ps | `bank_signoff.rst`, `builder_route.rst`, `top_signoff.rst` |
+| setup and hold at SS and FF, routed | no negative slack | bank +18.9 and +1.0 ps; builder +12.8 and +5.7 ps; top +19.1 and +4.2 ps | `bank_signoff.rst`, `builder_route.rst`, `top_signoff.rst` |
+| slew, routed | 320 ps at every corner | partitions clean; top 13 pins over at SS and 5 at TT, fourth build (open) | `top_signoff.rst` |
 | logic after an SRAM read | at most 650 ps | held by the bank's flow constraints (581 ps placed) | `crossbar.rst` |
 | starting utilization | bank 52%, builder 54% | 51.9%, 54.0% | `make bank-check`, `make builder-check` |
 | outline | near 2:1 | 393.8 x 196.8 um (2.00), frozen | `doc/spec.rst`, RTL freeze |
@@ -54,8 +55,8 @@ Figures come from the runs named, each recorded in `runs/`. The partitions' figu
 | top detailed route | no violation | 0, fourth build | `top_signoff.rst` |
 | partition routing, DRC and LVS | clean | 0 router violations, DRC 0 and LVS pass in both | `bank_signoff.rst`, `builder_route.rst` |
 | static IR drop | 2.5% top, 0.5% partitions | bank 0.457%; builder 0.312%; top 2.23% VDD and 1.81% VSS, fourth build | `bank_signoff.rst`, `builder_ir.rst`, `top_signoff.rst` |
-| clock skew, insertion delay | 100 ps, 595 ps across both levels | 199.5 ps and 619.8 ps at SS, fourth build's flat run (both fail) | `top_signoff.rst`, `bank_clock_spread.rst` |
-| flat timing | sign-off | fails: setup -42.1 ps at SS, hold -34.0 ps at FF, fourth build | `top_signoff.rst` |
+| clock skew, insertion delay | 100 ps, 595 ps across both levels | 197.4 ps and 619.7 ps at SS, fourth build's flat run (both fail) | `top_signoff.rst`, `bank_clock_spread.rst` |
+| flat timing | sign-off | fails: setup -22.8 ps at SS, hold -33.0 ps at FF, fourth build | `top_signoff.rst` |
 | power per 50 um bump tile | about 7 mW | nine tiles over, worst 20.6 mW, fourth build | `tile_power.rst`, `top_signoff.rst` |
 
 ## Using the repository
