@@ -459,9 +459,10 @@ IR drop VDD, VSS      8.81%, 40.84%            2.23%, 1.81%
 
 The IR drop meets the 2.5% limit on both nets, against the floorplan
 estimate of 14.4 mV on VDD and 13.0 mV on VSS (``top_ir_grid.rst``). The
-slew misses left are the request station's valid and enable registers,
-whose drivers are already at their largest size, and need buffers on the
-routed nets. Before the ECO round the sign-off run on the same database
+slew misses left are on the request station's valid and clock-enable
+inputs. The third pass found 5 drivers and could upsize only 3, the other
+2 being at their largest size, and the rounds stop at three passes, so
+these nets need buffers on the routed wires. Before the ECO round the sign-off run on the same database
 read -1.4 ps of setup (2 endpoints into ``u_bank3/wr_index[1]``) and 189
 slew pins, the request station's ``SDFHx1`` outputs that drive bank pins
 down M7 and the crossbar's long nets.
