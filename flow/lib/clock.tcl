@@ -126,3 +126,163 @@ proc attach_macro_clocks {} {
     incr count
   }
 }
+
+# Return the late arrival (ps) of the clock's rising edge at a pin in one
+# scene. Pin properties take the worst over all scenes, so the paths on the
+# pin's vertex are read and picked by the scene in their tag.
+proc clock_arrival {pin scene} {
+  set vertex [lindex [$pin vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> name] || $name ne $scene} {
+      continue
+    }
+    set arrival [sta::time_sta_ui [$path arrival]]
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  $paths finish
+  if {$latest eq ""} {
+    error "clock: no propagated clock at [get_full_name $pin] in scene $scene"
+  }
+  return $latest
+}
+
+# Return 1 for a flop, which excludes SRAMs and clock gates.
+proc is_flop {inst} {
+  set master [$inst getMaster]
+  expr {![$master isBlock] && [$master isSequential] && ![string match ICG* [$master getName]]}
+}
+
+proc flop_median_arrival {} {
+  set times {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_flop $inst]} {
+      lappend times [clock_arrival [sta::find_pin [$inst getName]/CLK] slow]
+    }
+  }
+  set times [lsort -real $times]
+  return [lindex $times [expr {[llength $times] / 2}]]
+}
+
+# Return the slow-corner clock arrivals of the flops below a clock net.
+proc flop_arrivals_below {net} {
+  set times {}
+  if {$net eq "NULL"} {
+    return $times
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {[is_flop $inst]} {
+      lappend times [clock_arrival [sta::find_pin [$iterm getName]] slow]
+    } elseif {[regexp {^(BUF|CLKBUF)} $name]} {
+      lappend times {*}[flop_arrivals_below [[$inst findITerm Y] getNet]]
+    } elseif {[string match ICG* $name]} {
+      lappend times {*}[flop_arrivals_below [[$inst findITerm GCLK] getNet]]
+    }
+  }
+  return $times
+}
+
+# The tree builder delays some clock gates to match the latency of the
+# deeper gated trees, one buffer at a time, and can overshoot by a buffer.
+# A delay buffer is taken out when its flops would still be later than the
+# flops' median without it. Buffers whose flops would land early stay,
+# because a clock gate clocked earlier loses the same time on its enable
+# and scan_en checks.
+proc remove_late_delay_buffers {} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set median [flop_median_arrival]
+
+  # judge every buffer on the tree as built
+  set late {}
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+      continue
+    }
+    set times [flop_arrivals_below [[$inst findITerm Y] getNet]]
+    if {![llength $times]} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set delay [expr {[clock_arrival [sta::find_pin [$inst getName]/Y] slow] \
+      - [clock_arrival [sta::find_pin [$inst getName]/A] slow]}]
+    if {$mean - $delay > $median} {
+      lappend late [list $inst $mean $delay [llength $times]]
+    }
+  }
+
+  # bypass and remove them
+  foreach entry $late {
+    lassign $entry inst mean delay count
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    puts [format "clock: %s taken out, its %d flops at %.1f ps against the median %.1f ps, %.1f ps each" \
+      [$inst getName] $count $mean $median $delay]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+
+# The SRAM buffers hang on nets that feed clock gates, a gate and two
+# gated-tree levels ahead of the flops. Each buffer therefore gets a chain
+# of BUFx4 at its input, one at a time, until its SRAM is clocked within
+# half a step of the flops' median arrival.
+proc balance_macro_clocks {} {
+  set block [ord::get_db_block]
+  set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set target [flop_median_arrival]
+  set step 26.0
+  set count 0
+  foreach buffer [$block getInsts] {
+    if {![string match sram_clock_buffer_* [$buffer getName]]} {
+      continue
+    }
+    set sram_pin ""
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set sram_pin [$iterm getName]
+      }
+    }
+    set pin [sta::find_pin $sram_pin]
+    set first [clock_arrival $pin slow]
+    lassign [$buffer getLocation] x y
+    set added 0
+    while {$target - [clock_arrival $pin slow] > $step / 2 && $added < 8} {
+      set before [clock_arrival $pin slow]
+      set net [odb::dbNet_create $block sram_clock_delay_$count]
+      $net setSigType CLOCK
+      set delay [odb::dbInst_create $block $chain_master sram_clock_delay_${count}_buffer]
+      [$delay findITerm A] connect [[$buffer findITerm A] getNet]
+      [$delay findITerm Y] connect $net
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $net
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      incr count
+      incr added
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set step [expr {max(5.0, [clock_arrival $pin slow] - $before)}]
+    }
+    puts [format "clock: %s from %.1f to %.1f ps against the flops' median %.1f ps, %d delay buffers" \
+      $sram_pin $first [clock_arrival $pin slow] $target $added]
+  }
+}

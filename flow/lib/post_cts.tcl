@@ -4,7 +4,13 @@ source $::env(FLOW_LIB)/slack.tcl
 
 # put the SRAM clock pins on the register tree
 if {[info exists ::macro_clocks]} {
+  if {[info exists ::balance_clock_sinks]} {
+    remove_late_delay_buffers
+  }
   attach_macro_clocks
+  if {[info exists ::balance_clock_sinks]} {
+    balance_macro_clocks
+  }
 }
 
 # Read the constraints again with the tree built, so that every port budget

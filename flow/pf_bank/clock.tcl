@@ -6,3 +6,6 @@ source $::env(FLOW_LIB)/clock.tcl
 set_wire_rc -clock -layer M5
 
 detach_macro_clocks
+
+# Balance the SRAMs and the gate delays on the flops after the tree is built.
+set ::balance_clock_sinks 1

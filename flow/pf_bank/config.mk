@@ -19,3 +19,11 @@ export OUTLINE_UTILIZATION = 52
 export IO_PLACER_V = M5
 export PIN_TRACKS = 1
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+
+# clock tree
+# The SRAM row leaves the logic 17 um channels between the macros. Avoiding
+# the macros, the tree builder moved the branch buffers of the write-buffer
+# trees into the channel west of a macro, up to 30 um off the middle of
+# their leaves, and those flops spread 49 ps at the slow corner. The
+# buffers are now placed at the middle and legalized to the nearest row.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware
