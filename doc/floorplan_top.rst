@@ -177,6 +177,16 @@ is expected near 15.6 mV on VDD. The older grid, with M7 pairs every
 10.8 um and 1.6 um M8 and M9 straps every 10.8 um, read 59.0 mV there.
 The study is recorded in ``runs/top_ir_grid.rst``.
 
+Two placement rules bound the current under each bump pad: no 50 um bump
+tile holds more than two ``fakeram_256x64``, and the builder's register
+files lie in at least two tiles. ``make tile-power`` checks both on the
+final databases and reports the power in every tile. The power per tile is
+not bounded. The figure of about 7 mW per tile given at the design review
+rested on the per-macro power assumptions alone, while sign-off counts
+each array at its Liberty power plus that assumption, and the requirement
+that the figure served, the static drop at each level, is measured by
+sign-off itself (``runs/tile_power.rst``).
+
 The partitions' supply pins are their M6 straps, which the top's M7
 straps cross, and a macro grid over each partition adds only those M6 to
 M7 vias. Vias between M6

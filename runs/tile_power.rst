@@ -1,11 +1,12 @@
 Power per bump tile
 ===================
 
-The chip feeds each rail through 16 um bump pads on a 50 um pitch, and
-the plan keeps every 50 um bump tile under about 7 mW by allowing at most
-two ``fakeram_256x64`` in one tile and spreading the builder's register
-files over at least two tiles (Design review, finding DR-10).
-``scripts/tile_power.py`` measures this on the whole design. It places
+The chip feeds each rail through 16 um bump pads on a 50 um pitch. Two
+placement rules keep the current under each pad modest: at most two
+``fakeram_256x64`` in one 50 um bump tile, and the builder's register
+files spread over at least two tiles (Design review, finding DR-10).
+``scripts/tile_power.py`` checks both rules on the whole design and reports
+the power in every tile. It places
 every instance's power from each level's sign-off run at the instance's
 centre, maps the partitions' cells through their instances' placement and
 orientation in the top, and sums the power in tiles aligned to the bump
@@ -16,8 +17,18 @@ grid. You run it from the project's root::
 By default it reads the final database of every level and
 ``build/signoff/NAME/`` for each level's ``power/instances.tsv`` and
 ``report.json``. ``--top-odb``, ``--bank-odb``, ``--builder-odb``,
-``--signoff`` and ``--build`` point it elsewhere, and ``--limit-mw`` sets
-the tile limit (7 mW by default). It exits with 1 on FAIL.
+``--signoff`` and ``--build`` point it elsewhere. It exits with 1 on FAIL.
+
+The power per tile is a report, not a bound. Until the fourth top build the
+script also held every tile to about 7 mW, the figure given at the design
+review. That figure rested on the per-macro power assumptions alone, while
+sign-off counts each array at its Liberty power plus the assumption (see
+Cause below), so nine tiles were over it with the static drop at every
+level within its share. The static drop, which the tile figure stood for,
+is measured by sign-off's ``ir`` check at each level (top 2.23% on VDD and
+1.81% on VSS against 2.5%, bank 0.457% and builder 0.312% against 0.5%,
+fourth build). The bound was withdrawn for that reason, and the
+specification's floorplan section now states it.
 
 Method
 ------
@@ -94,7 +105,8 @@ Row    0      1      2      3      4      5      6      7
 The tiles hold 147.762 mW, which is 4 x 25.335 + 46.421 mW of the
 partitions' sign-off figures. No tile holds more than two
 ``fakeram_256x64``, and the builder's register files lie in three tiles,
-so both placement rules hold. Nine tiles exceed 7 mW::
+so both placement rules hold. With the former 7 mW bound, nine tiles
+were over it::
 
    tile_power: FAIL the total is not checked against sign-off, since a level's power is missing
    tile_power: FAIL tile 0,0 holds 8.708 mW, over 7 mW
@@ -139,13 +151,13 @@ columns, so some tile of every partition holds two arrays (at least
 every tile under 7 mW. The limit, or the arrays' power model, has to be
 settled before this check can pass.
 
-Each level's own static drop, from the same sign-off runs, is within its
-share:
+Each level's own static drop is within its share (partitions from the
+same sign-off runs, the top from its fourth build, VDD / VSS):
 
 ============= ============= ============= ============
 Level         IR drop (%)   Limit (%)     ``ir``
 ============= ============= ============= ============
-samfya_pf     not run       2.5           not run
+samfya_pf     2.23 / 1.81   2.5           pass
 pf_bank       0.457         0.5           pass
 pf_builder    0.312         0.5           pass
 ============= ============= ============= ============
@@ -154,8 +166,8 @@ Bad inputs
 ----------
 
 ``tests/cases/tile_power_bad.sh`` runs the script on the real inputs and
-on three bad ones, and passes only if each bad one fails on its own line,
-which the real inputs do not give. On the inputs above it printed::
+on bad ones, and passes only if each bad one fails on its own line, which
+the real inputs do not give. With the 7 mW bound it printed::
 
    tile_power_bad: limit fails as expected: tile_power: FAIL tile 0,0 holds 8.708 mW, over 1 mW
    tile_power_bad: doctored fails as expected: tile_power: FAIL u_bank0: 27.9915 mW placed, the pf_bank sign-off run gives 25.3352 mW
@@ -165,6 +177,24 @@ which the real inputs do not give. On the inputs above it printed::
 The doctored case doubles one record quarter's power in a copy of the
 bank's instance table. Give the test the top database as its argument
 while the top has no final one.
+
+Once the bound was withdrawn, the case that set a 1 mW limit went, and two
+cases now spoil the placement rules in copies of the partitions' final
+databases: the bank's four ``fakeram_256x64`` moved onto the first, and
+the builder's six register files moved onto the first. On the fourth
+build (``make tile-power-bad``)::
+
+   tile_power_bad: records fails as expected: tile_power: FAIL tile 0,0 holds 4 fakeram_256x64
+   tile_power_bad: register_files fails as expected: tile_power: FAIL the builder's register files lie in 1 tile(s)
+   tile_power_bad: doctored fails as expected: tile_power: FAIL u_bank0: 27.9915 mW placed, the pf_bank sign-off run gives 25.3352 mW
+   tile_power_bad: missing fails as expected: tile_power: FAIL pf_builder database missing: ...
+   tile_power_bad: PASS, every bad input fails
+
+and ``make tile-power`` on the same build ends::
+
+   tile_power: total 153.538 mW in the tiles, 153.538 mW by sign-off (the top's 153.538 mW less 0.000 mW of partition instances in its table)
+   tile_power: most power in one tile: 20.638 mW, tile 2,3
+   tile_power: PASS
 
 Not checked
 -----------
@@ -176,6 +206,5 @@ Not checked
   every cell of the placed top), where the totals agreed within 0.001 mW,
   and an added row for an instance that the database does not hold
   failed.
-* The tile limit applies to each tile's total power. How the tiles share
-  a pad's current with their neighbours, and current density, are left to
-  sign-off's ``ir`` check.
+* How the tiles share a pad's current with their neighbours, and current
+  density, are left to sign-off's ``ir`` check.

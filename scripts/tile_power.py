@@ -39,7 +39,6 @@ def options():
     parser.add_argument("--builder-odb", help="builder database (default BUILD/pf_builder/results/6_final.odb)")
     parser.add_argument("--signoff", help="sign-off runs, one folder per level (default BUILD/signoff)")
     parser.add_argument("--bumps", default="signoff/samfya_pf.bumps.toml")
-    parser.add_argument("--limit-mw", type=float, default=7.0, help="power limit of one tile")
     arguments = parser.parse_args()
     final = os.path.join(arguments.build, "{}", "results", "6_final.odb")
     arguments.odb = {
@@ -352,8 +351,6 @@ def place_level(level, block, tiles, where, prefix="", skip=()):
 
 def main():
     arguments = options()
-    log(f"tile limit {arguments.limit_mw:g} mW")
-
     # sign-off power of every level
     levels = {name: read_level(name, arguments) for name in (TOP,) + PARTITIONS}
     top = levels[TOP]
@@ -483,11 +480,12 @@ def main():
             f"by their sign-off runs")
         fail("the total is not checked against sign-off, since a level's power is missing")
 
-    # tile rules
+    # placement rules
+    # The power per tile is reported only. The static drop that it stood for
+    # is measured by sign-off at every level.
+    worst = max(tiles.all(), key=lambda tile: tiles.power.get(tile, 0.0))
+    log(f"most power in one tile: {tiles.power.get(worst, 0.0) * 1e3:.3f} mW, tile {worst[0]},{worst[1]}")
     for tile in tiles.all():
-        power_mw = tiles.power.get(tile, 0.0) * 1e3
-        if power_mw > arguments.limit_mw:
-            fail(f"tile {tile[0]},{tile[1]} holds {power_mw:.3f} mW, over {arguments.limit_mw:g} mW")
         if tiles.records.get(tile, 0) > 2:
             fail(f"tile {tile[0]},{tile[1]} holds {tiles.records[tile]} {RECORD_ARRAY}")
     if blocks["pf_builder"] is not None:

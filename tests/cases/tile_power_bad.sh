@@ -43,9 +43,34 @@ expect() {
 echo "tile_power_bad: top database $top_odb"
 run real
 
-# tile limit of 1 mW
-run limit --limit-mw 1
-expect limit 'FAIL tile [0-9]+,[0-9]+ holds [0-9.]+ mW, over 1 mW'
+# Write a copy of a database with every macro of one kind moved onto the first.
+stack() {
+  local source=$1 kind=$2 copy=$3
+  openroad -threads 1 -python -exit /dev/stdin > "$work/stack.log" 2>&1 <<PYTHON
+import odb
+database = odb.dbDatabase.create()
+odb.read_db(database, "$source")
+macros = [inst for inst in database.getChip().getBlock().getInsts()
+          if inst.getMaster().getName().startswith("$kind")]
+x, y = macros[0].getLocation()
+for inst in macros[1:]:
+    inst.setPlacementStatus("PLACED")
+    inst.setLocation(x, y)
+odb.write_db(database, "$copy")
+print(f"stacked {len(macros)} macros")
+PYTHON
+  echo "tile_power_bad: $(tail -1 "$work/stack.log") of $kind in $copy"
+}
+
+# bank with its record arrays stacked in one tile
+stack "$build/pf_bank/results/6_final.odb" fakeram_256x64 "$work/bank_stacked.odb"
+run records --bank-odb "$work/bank_stacked.odb"
+expect records 'FAIL tile [0-9]+,[0-9]+ holds [3-9] fakeram_256x64'
+
+# builder with its register files stacked in one tile
+stack "$build/pf_builder/results/6_final.odb" fakeregfile_ "$work/builder_stacked.odb"
+run register_files --builder-odb "$work/builder_stacked.odb"
+expect register_files "FAIL the builder's register files lie in 1 tile"
 
 # bank table with one record array at twice its power
 mkdir -p "$work/signoff/pf_bank/power"

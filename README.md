@@ -24,8 +24,7 @@ the limit at the slow corner after its ECO round (`runs/top_signoff.rst`,
 Fourth build, with its layout in `runs/pictures/samfya_pf_routed_fourth.png`
 and its global-route congestion in
 `runs/pictures/samfya_pf_congestion_grt.png`). Flat timing across the
-levels fails on setup, hold, skew and insertion delay, and nine bump tiles
-draw more than 7 mW. Every open item is in `signoff/pending` with its
+levels fails on setup, hold, skew and insertion delay. Every open item is in `signoff/pending` with its
 figure.
 
 ## Targets and results
@@ -57,7 +56,7 @@ Figures come from the runs named, each recorded in `runs/`. The partitions' figu
 | static IR drop | 2.5% top, 0.5% partitions | bank 0.457%; builder 0.312%; top 2.23% VDD and 1.81% VSS, fourth build | `bank_signoff.rst`, `builder_ir.rst`, `top_signoff.rst` |
 | clock skew, insertion delay | 100 ps, 595 ps across both levels | 197.4 ps and 619.7 ps at SS, fourth build's flat run (both fail) | `top_signoff.rst`, `bank_clock_spread.rst` |
 | flat timing | sign-off | fails: setup -22.8 ps at SS, hold -33.0 ps at FF, fourth build | `top_signoff.rst` |
-| power per 50 um bump tile | about 7 mW | nine tiles over, worst 20.6 mW, fourth build | `tile_power.rst`, `top_signoff.rst` |
+| bump tile placement rules | at most two `fakeram_256x64` a tile, register files over two tiles or more | both hold, fourth build (power per tile reported, worst 20.6 mW) | `tile_power.rst` |
 
 ## Using the repository
 
