@@ -130,7 +130,7 @@ signoff:
 	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(NUM_CORES) $(SIGNOFF_ARGS) \
 	    $$(test $$level = samfya_pf && echo -D build=$(BUILD)) || status=1; \
 	done; \
-	for target in check-final scan-shift scan-shift-bad flat-timing tile-power tile-power-bad four-state; do \
+	for target in check-final scan-shift scan-shift-bad flat-timing tile-power tile-power-bad four-state sram-read; do \
 	  echo "signoff: $$target"; \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
@@ -163,5 +163,62 @@ check-final:
 	status=0; \
 	for target in bank-check builder-check top-check; do \
 	  $(MAKE) --no-print-directory $$target CHECK_DB=6_final.odb || status=1; \
+	done; \
+	exit $$status
+
+# hand-off views of every level in one folder, with a manifest
+# The target collects what make signoff wrote (the partitions' views, the
+# top's ECO and hand-off views) and depends on none of those targets, whose
+# prerequisites include the flow scripts: after a fresh checkout they would
+# build again. The constraints of each mode are written here from the final
+# databases, because the flow writes only its own, with scan_en free.
+HANDOFF_DIR = $(abspath $(BUILD))/handoff
+HANDOFF_LEVELS = pf_bank pf_builder samfya_pf
+HANDOFF_MODES = func shift
+
+# one OpenROAD session of SCRIPT on a level's final database, with its log
+# and scratch files in FOLDER: $(call level_run,LEVEL,FOLDER,SCRIPT,LOG)
+level_run = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(2) \
+	RESULTS_DIR=$(abspath $(BUILD))/$(1)/results \
+	LOG_DIR=$(2) \
+	REPORTS_DIR=$(2) \
+	OBJECTS_DIR=$(2) \
+	BUILD_HOME=$(abspath $(BUILD)) \
+	VIEW_DIR=$(abspath $(BUILD))/samfya_pf/views \
+	NUM_CORES=1 \
+	RUN_SCRIPT=$(CURDIR)/scripts/$(3) \
+	RUN_LOG_NAME_STEM=$(4) \
+	run
+
+.PHONY: handoff handoff-bad sram-read
+handoff:
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/logs
+	for level in $(HANDOFF_LEVELS); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    echo "handoff: writing the $$mode constraints of $$level"; \
+	    $(call level_run,$$level,$(HANDOFF_DIR)/logs,handoff_sdc.tcl,sdc_$${level}_$$mode) \
+	      HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) > /dev/null; \
+	  done; \
+	done
+	python3 scripts/handoff.py --build $(BUILD) --out $(HANDOFF_DIR)
+
+# the collection must fail on a missing view, a stale one and one from
+# another run, and pass on the build's own set; run after handoff
+handoff-bad:
+	BUILD=$(BUILD) bash tests/cases/handoff_bad.sh
+
+# logic and wire after each SRAM read, on the partitions' final databases
+# at the slow corner, against the specification's 650 ps
+SRAM_READ_DIR = $(abspath $(BUILD))/sram_read
+sram-read:
+	mkdir -p $(SRAM_READ_DIR)
+	status=0; \
+	for level in pf_bank pf_builder; do \
+	  $(call level_run,$$level,$(SRAM_READ_DIR),sram_read.tcl,$$level) \
+	    SRAM_READ_DIR=$(SRAM_READ_DIR) | grep --line-buffered "^sram_read:"; \
+	  grep -q "^sram_read: PASS" $(SRAM_READ_DIR)/$$level.log || status=1; \
 	done; \
 	exit $$status

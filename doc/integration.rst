@@ -1,74 +1,218 @@
 Integration notes
 =================
 
-Samfya-PF is placed once beside each of the 64 LLC slices. Its long north
-edge abuts the slice, and every signal pin lies on that edge in the slice's
-bit order: the event channel, the burst channel, ``clk`` and ``rst_n``, the
-register port, and then the scan pins. The ports, formats and cycle rules
-are in the Samfya-PF interface. This page covers what you need to place and
-connect the block.
+Samfya-PF is placed once beside each of the 64 LLC slices. It is a hard
+block of 393.768 by 196.830 um whose long north edge abuts the slice, and
+every signal pin lies on that edge in the slice's bit order. Inside it,
+the epoch builder lies under the pins and the four metadata banks lie
+behind it, two by two, each a hardened partition of its own. You place and
+connect the block as one macro. The ports, formats and cycle rules are in
+the Samfya-PF interface, and the structure behind them in the Samfya-PF
+specification.
+
+The figures on this page come from the fourth top build, recorded in "Top
+to GDS and its first whole sign-off run" (section Fourth build), and from
+the partitions' sign-off runs, recorded in "Bank to GDS and its first whole
+sign-off run" and "Builder to GDS and its first whole sign-off run". The
+block is not signed off, see Status below.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views of every level into ``build/handoff``,
+after ``make signoff`` has built them. It rebuilds nothing, and it fails,
+naming the file, when a view is missing or was not written from its
+level's final database. ``manifest.txt`` in the same folder gives each
+file's size and SHA-256, the commit of the checkout, the date, and the
+final database of each level with the sign-off verdict recorded for it.
+
+============================== ======================================================
+File                           Contents
+============================== ======================================================
+``LEVEL.gds``                  layout; the top's holds both partitions' layouts
+``LEVEL.lef``                  abstract with pins, obstructions and supply straps
+``LEVEL_CORNER.lib``           timing model at the slow, typical and fast corner
+``LEVEL.v``                    routed netlist without fill and tap cells
+``LEVEL_CORNER.spef``          parasitics of the level's own wires, per corner
+``LEVEL_MODE.sdc``             constraints of the ``func`` and ``shift`` modes
+============================== ======================================================
+
+``LEVEL`` is ``samfya_pf`` for the block and ``pf_bank`` or ``pf_builder``
+for the partitions. You need the partitions' files only to time the block
+flat. Every abstract, model and netlist of the top treats the partitions
+as macros.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 393.768 by 196.830 um (the first placed top;
-the outline is frozen at RTL freeze). All 438 signal pins are on M5 on the
-north edge. Inside a channel the order is valid, ready, then data from bit
-0 up. ``clk`` lies within 0.03 um of the middle of the edge.
+The outline is a rectangle of 393.768 by 196.830 um (2.00 to 1, frozen at
+RTL freeze). Signals route on M2 to M7 inside the block, and M8 and M9
+carry power only. All 438 signal pins are on M5 on the north edge, 0.024 um
+wide and 0.084 um deep, three tracks (0.144 um) apart. Inside a channel the
+order is valid, ready, then data from bit 0 up.
 
-Clock and reset
----------------
+=============== ======================================================== ==== ===================
+Group           Ports, west to east                                      Pins x (um)
+=============== ======================================================== ==== ===================
+events          evt_valid, evt_ready, evt_data[0] to [47]                50   89.532 to 96.588
+burst           burst_valid, burst_ready, burst_data[0] to [255]         258  159.708 to 196.716
+clock and reset clk, rst_n                                               2    196.860, 197.004
+register port   reg_req, reg_we, reg_addr, reg_wdata, reg_ack, reg_rdata 79   297.324 to 308.556
+scan            scan_en, scan_in[0] to [23], scan_out[0] to [23]         49   312.540 to 319.452
+=============== ======================================================== ==== ===================
 
-``clk`` runs at 900 MHz (1.111 ns) in functional mode and at 10 ns in
-scan shift. The block's own tree is balanced from ``clk`` to every
-register of all its levels, with skew within 100 ps and insertion delay
-within 595 ps (the specification's limits; not measured yet).
+The x figures are pin centres, read from the block's abstract. ``clk``
+lies on the track at the middle of the edge.
 
-``rst_n`` is synchronous and active low. Hold it low for at least 2
-cycles. The block drops ``evt_ready`` three cycles after ``rst_n`` falls
-and raises it in the third cycle after ``rst_n`` rises. It never lowers
-``evt_ready`` outside reset, so you need no buffer in front of the event
-channel.
+Clock
+-----
 
-Port budgets
-------------
+``clk`` runs at 900 MHz (1.111 ns) in the ``func`` mode and at 100 MHz
+(10 ns) in the ``shift`` mode, with ``scan_en`` at 1. Its pin loads the
+driver with 4.93 fF at the slow corner. The block's own tree runs from
+``clk`` to every register of all its levels. The specification limits
+skew to 100 ps and insertion delay to 595 ps across both levels.
 
-============================== ================= =================
-Ports                          Input delay       Output delay
-============================== ================= =================
-``evt_*``                      440 ps            440 ps
-``burst_*``                    500 ps            500 ps
-``reg_*``                      555 ps            555 ps
-``rst_n``                      555 ps
-``scan_*``                     300 ps            300 ps
-============================== ================= =================
+================================================ ============ ============ ============
+Figure                                           SS           TT           FF
+================================================ ============ ============ ============
+mean clock arrival at the top's registers        451.8 ps     337.1 ps     273.1 ps
+insertion delay, latest register, all levels     619.7 ps     not timed    406.5 ps
+skew across all levels                           197.4 ps     not timed    165.7 ps
+skew at the top's port registers                 46.7 ps
+================================================ ============ ============ ============
 
-Delays count from the clock's mean arrival at the block's registers. Each
-input is taken as driven by a ``BUFx2_ASAP7_75t_R`` and each output loaded
-with 5 fF.
+The mean arrival and port skew come from the top's sign-off, and the
+insertion delay and skew across levels from the flat timing of the same
+build. Both flat figures are over the specification's limits. The bank's
+own tree spreads about 140 ps from its SRAMs to its latest flops, and the
+top balances its registers to the middle of each partition's tree.
+
+The Liberty views carry no source latency. Their clock pin holds the
+block's clock tree path, which the tool writes from the tree it times.
+
+============ ========================== ==========================
+View         min clock tree path (ps)   max clock tree path (ps)
+============ ========================== ==========================
+slow         360.2 rise, 368.9 fall     223.5 rise, 217.8 fall
+typical      262.9 rise, 268.9 fall     180.7 rise, 191.8 fall
+fast         208.6 rise, 214.2 fall     156.0 rise, 163.0 fall
+============ ========================== ==========================
+
+Note that the top's minimum lies above its maximum in every view, which
+has not been explained. Until it is, balance your tree against the mean
+arrival above, not against the views' clock tree path.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and resets the whole block, which
+has one clock domain. Hold it low for at least 2 cycles. The top registers
+it once and each level once more, so every level enters and leaves reset
+on the same edge. ``evt_ready`` falls in the third cycle after ``rst_n``
+falls and rises in the third cycle after ``rst_n`` rises, which is the
+first cycle in which an event or a register request is taken. Once it has
+risen, ``evt_ready`` never falls outside reset, so you need no buffer in
+front of the event channel. The Samfya-PF interface, section Reset, gives
+every port's behaviour.
 
 Scan
 ----
 
-The block has 24 scan chains of under 1,000 flops each, with their own
-``scan_in`` and ``scan_out`` pins and one ``scan_en``. Hold ``scan_en`` at
-0 in functional mode. Chains 0 to 2 are the top level's, 3 to 7 the
-builder's, and 8 to 23 the four banks', four each. Every clock gate's test
-enable is ``scan_en``, so all registers shift.
+Every flip-flop is a scan flip-flop, and every clock gate takes
+``scan_en`` as its test enable, so all registers shift. Hold ``scan_en``
+at 0 in the ``func`` mode. The chains were shifted through on the routed
+block of the fourth build (all 24 flushed).
 
-Power
------
+======= ====== ================================= =================
+Level   Chains Ports                             Flops per chain
+======= ====== ================================= =================
+top     3      scan_in[2:0], scan_out[2:0]       974 to 975
+builder 5      scan_in[7:3], scan_out[7:3]       789 to 790
+bank b  4      scan_in[11+4b:8+4b], same outputs 729 to 730
+======= ====== ================================= =================
 
-M8 and M9 carry power only, as a mesh. The static drop analysis assumes
-that the chip feeds each rail through 16 um bump pads on a 50 um pitch,
-with every M9 strap point under a pad fed. The 3% drop limit is shared as
-2.5% for the top grid and 0.5% inside each partition. The SRAM power
-assumptions at 900 MHz are 2.0 mW (256x64), 1.2 mW (256x34), 1.0 mW
-(64x64 two-port) and 1.4 mW (128x64 two-port), all estimates.
+Supplies
+--------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal and
+0.63 V at the slow corner. Both are pins on M9, as 2.0 um straps on a
+6.0 um pitch with the nets alternating every 3.0 um (64 VDD and 65 VSS
+straps). Connect them from your bumps or grid above M9. M8 holds the
+block's own mesh.
+
+The static drop was analysed with the chip feeding each net through 16 um
+bump pads on a 50 um pitch, with every M9 strap point under a pad fed
+(264 VDD and 162 VSS feed points). The 3% limit of the specification is
+shared as 2.5% for the top grid and 0.5% inside each partition, because
+the drops of the levels add.
+
+=============== ============= ================== =========================
+Level           Power         Static drop        Run
+=============== ============= ================== =========================
+samfya_pf       153.5 mW      2.23% VDD, 1.81%   fourth top build
+                              VSS (limit 2.5%)
+pf_bank         25.3 mW       0.457% (0.5%)      bank sign-off, second
+pf_builder      46.4 mW       0.312% (0.5%)      builder sign-off, second
+=============== ============= ================== =========================
+
+The block's power includes its five partitions. The SRAMs draw most of
+it, and their power rests on the specification's per-macro assumptions at
+900 MHz (2.0 mW for a 256x64, 1.2 mW for a 256x34, 1.0 mW for a 64x64
+two-port and 1.4 mW for a 128x64 two-port array) added to their Liberty
+power, so every figure in this table is an estimate. Nine 50 um bump
+tiles draw more than 7 mW, the worst 20.6 mW (fourth top build).
+
+Port budgets
+------------
+
+Each port's delay outside the block counts from the mean clock arrival at
+the top's registers (451.8 ps at SS, above). Each input is taken as driven
+by a ``BUFx2_ASAP7_75t_R`` and each output as loaded with 5 fF. The
+constraints of each mode in the hand-off hold these budgets with the
+reference register resolved.
+
+=============================== =========== ============ =================
+Ports                           Input (ps)  Output (ps)  Input load (fF)
+=============================== =========== ============ =================
+``evt_*``                       440         440          0.78 to 1.40
+``burst_*``                     500         500          2.33
+``reg_*``                       555         555          up to 12.64
+``rst_n``                       555                      1.91
+``scan_*``                      300         300          up to 5.72
+=============================== =========== ============ =================
+
+The input loads are those of the slow view. The budgets of the partitions,
+and their slack in each of the four bank places and in the builder, are in
+the Top floorplan, section Port budgets.
+
+Limits of the views
+-------------------
+
+* The SRAMs have one typical timing view, used at every corner with a
+  derate of 0.90 early and 1.10 late on their cell delay. Every figure that
+  rests on SRAM timing is therefore an estimate, the partitions' slack on
+  paths through an SRAM and the arcs of their Liberty views among them.
+* The SRAMs have no layout in the kit. The GDS refers to their structures
+  by name and holds no shapes for them, so you must merge the memories'
+  own layouts before a chip-level DRC or LVS.
+* The kit's extraction rules have one corner, so the three parasitics
+  files of a level hold the same values.
+* A level's parasitics cover its own wires only. To time the block flat,
+  read the top's parasitics first and then each partition's under its
+  instance, because a later file at the top would start each boundary net
+  afresh.
+* The typical corner was not timed flat, and the top's own sign-off times
+  it only for slack and slew.
 
 Status
 ------
 
-The block is not signed off. Its hand-off views (GDS, LEF, Liberty,
-netlist, SPEF and SDC) are not built yet. Until they are, integrate against
-the port list and budgets above only.
+The block is not signed off. Both partitions reach SIGNOFF PASS. The top
+reaches SIGNOFF OPEN, with setup +19.1 ps at SS and hold +4.2 ps at FF,
+and one open check: 13 pins over the 320 ps slew limit at SS and 5 at TT,
+on the request station's valid and clock enable inputs. Flat timing across
+the levels fails on setup (-22.8 ps at SS, on input ports into the top's
+clock gates), on hold (-33.0 ps at FF, on output ports), and on the skew
+and insertion delay in the clock table. Integrate against these views
+knowing that the port timing they give is not yet met in flat timing.
