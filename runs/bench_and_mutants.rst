@@ -179,3 +179,70 @@ its mutants now covers nothing and must be removed::
 Not run: the gate-level bench, the builder's draw, and other seeds of either
 draw. The write buffer case runs in bank 0 only, since the four banks are
 one module. The generation sweep covers all four.
+
+The generation reset and the empty context write
+-------------------------------------------------
+
+Two survivors were taken up again as gaps that a better test might close:
+a generation bit at one place and the context array written with an empty
+mask. Every other mutant of the generations in the present draws is
+caught, by test=review2 or by random and workload runs (bank 18, 20, 104
+and 108, top 27 and 99). The one generation survivor left is the bank's
+survivor 10, one generation reset to 2::
+
+   signoff run signoff/pf_bank.toml --only bench,mutants -j 2
+   note: survivor 10 (all): rtl/pf_bank_places.sv:78: bit 1 of a constant inverted in
+         'if (!rst_stage2) begin', in the logic of u_places.g_group[19].gen_held (Yosys's $mux, pin A, bit 1 of 2)
+   signoff run signoff/samfya_pf.toml --only bench,mutants -j 2
+   note: survivor 102 (control): rtl/pf_builder_context.sv:187: u_builder.u_context.write_append
+         stuck at 1 in 'write_open | write_append', in the logic of u_builder.u_context.array_write
+
+Each mutant was applied by hand to a copy of the RTL and the bench was
+built on the copy with Verilator. Survivor 10 resets the generation of place
+154 (group 19, place 2) to 2 in every bank, and survivor 102 becomes
+``array_write = write_valid``. All twelve runs passed on both copies, as on
+the real RTL. A probe in each copy showed that the mutated logic was
+exercised.
+
+Survivor 102 adds a write only for an event whose address is dropped from a
+full epoch, because opening and appending are the only other outcomes, and
+the mask of such an event is empty, so the array never changes. A read of
+the same core at the edge of that write returns the inverted word from the
+array model. That read belongs to the event accepted two cycles later, and
+its far bypass is set by exactly the same condition (intake valid, write
+valid, equal cores), or the near bypass takes precedence when the event in
+between has the same core. The wrong word therefore never reaches the epoch
+decision. The existing runs test=reset and test=random +seed=4 already make
+41 and 65 such reads. A stress copy of the random run (one to three cores,
+70% to 100% density, 20 rounds) made up to 2,318 in one run, and seeds 1 to
+60 all passed on the mutant.
+
+Survivor 10 shifts every generation of one place by 2. Generations are never
+seen at the pins. They are compared only for equality between the place's
+flops and copies taken from them (the lookup response, the filter entry and
+the queued update), and every write advances them by one modulo 4, so an
+offset present from reset cancels in every comparison. Reset clears the
+filter valid bits, the update queues and the request registers, so no copy
+taken before a reset is compared after it. The generation sweep of
+test=review2 writes place 154 of each bank 16 to 21 times, with a fresh and a
+stale raise, and passes on the mutant.
+
+Neither mutant changes a pin in any cycle, so no bench run can catch it, and
+no test was added for them. The check's own proof finds a difference in
+its third and sixth frames, because it sees the bank's ``rsp_gen`` as an
+output and cuts the context array out, which leaves its write enable as
+one. The reasons in the table of survivors above stand.
+
+==================== ============ ============ ===========================
+Draw                 general      control      check time
+==================== ============ ============ ===========================
+pf_bank              26 of 30     18 of 20     bench 86 s, mutants 208 s
+samfya_pf            29 of 30     18 of 20     bench 67 s, mutants 325 s
+==================== ============ ============ ===========================
+
+Both checks pass. In this bank run, survivor 100 was not proved equivalent
+and counts as a survivor, where an earlier run proved it, so the control
+draw shows 18 of 20 instead of 19 of 20. Not run: other seeds of either
+draw, the builder's draw, and the gate-level bench. The probes and the
+stress run were copies outside the repository and are not part of the
+bench.
