@@ -32,8 +32,16 @@ set memories [get_lib_cells {*/fakeram_256x64 */fakeram7_256x34 */fakeregfile_64
 set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late 1.10 -cell_delay $memories
 
-# port budgets, counted from the mean clock arrival at the registers
-set outside [at_mean_arrival clk]
+# port budgets, counted from the mean clock arrival at the top's registers
+# Timed flat, the partitions' registers are in the netlist as well and
+# would move that mean, so the flat constraints name the partitions and the
+# reference is taken from the top's registers alone, as in the top's own
+# sign-off.
+if {[info exists flat_partitions]} {
+  set outside [top_register_reference clk $flat_partitions]
+} else {
+  set outside [at_mean_arrival clk]
+}
 
 # event channel from the slice's tag pipeline
 set_input_delay {*}$outside -max 440 [get_ports {evt_valid evt_data*}]
@@ -58,8 +66,9 @@ set_output_delay {*}$outside -min 0 [get_ports {reg_ack reg_rdata*}]
 set_input_delay {*}$outside -max 555 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
-# Scan ports get 300 ps outside, so that with the top's wire to a
-# partition they stay within the partitions' own 500 ps scan budget.
+# Scan ports get 300 ps outside. The partitions' scan budgets add the
+# top's wire from these pins to their own (540 ps at the builder, 620 ps at
+# the banks).
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -max 300 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs

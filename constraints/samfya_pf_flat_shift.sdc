@@ -1,6 +1,8 @@
 # Samfya-PF flat timing, scan shift mode
 
 set clock_period 10000
+source [file join [file dirname [info script]] flat_reference.tcl]
+set flat_partitions {u_bank0 u_bank1 u_bank2 u_bank3 u_builder}
 source [file join [file dirname [info script]] samfya_pf.sdc]
 
 # scan enable

@@ -221,46 +221,11 @@ Port budgets
 
 Every partition port has an input or output delay in its constraints,
 counted from the mean clock arrival at the partition's registers
-(``at_mean_arrival``). Each port is driven by ``BUFx2_ASAP7_75t_R`` and
-loaded with 5 fF. The budgets come from the top floorplan: a pin strip
-about 10 um deep, the builder under it, an upper channel, and the banks
-two by two with a middle channel between the rows. The request stations
-stand in the upper channel and the response stations in the middle
-channel, one of each for every bank pair.
-
-======================================================== ===== ========== ==============================================
-Ports                                                    Dir   Delay (ps) Reason
-======================================================== ===== ========== ==============================================
-bank ``lkp_*``, ``wr_*``, ``upd_*``, ``cfg_threshold``   in    250        the pair's request station in the upper
-                                                                          channel, about 70 um away
-bank ``rsp_*``, ``ev_*``                                 out   300        wire to the pair's response station, its
-                                                                          merge and setup
-builder ``evt_*``, ``cfg_*``, ``bst_ready``              in    250        intake and output registers in the pin strip
-                                                                          just above the north edge
-builder ``rsp_*``                                        in    400        response stations in the middle channel,
-                                                                          up to about 140 um away, and their merge
-builder ``lkp_*``, ``wr_*``, ``upd_*``                   out   450        both request stations in the upper channel,
-                                                                          up to about 75 um along it, and the bank
-                                                                          decode
-builder ``bst_valid``, ``bst_data``                      out   250        output buffer in the pin strip
-builder ``ev_*``                                         out   450        counters in the register port beside the
-                                                                          builder
-``rst_n``                                                in    500        first reset stage, which also feeds the
-                                                                          other levels
-``scan_en``, ``scan_in``                                 in    500        top scan pins on the north edge
-``scan_out``                                             out   500        top scan pins on the north edge
-======================================================== ===== ========== ==============================================
-
-Every minimum delay is 0 ps, so no credit is taken for the clock-to-output
-of the register outside. The distances come from the top. Each bank pair's
-request station stands in the upper channel above the pair's pins, about
-70 um away on M7 over the north bank. Its response station stands in the
-middle channel within about 45 um of the pins, and the builder's south pins
-are about 76 um above it. A clock-to-output of about 85 ps at the slow
-corner and an allowance of about 1 ps per um of buffered wire leave each
-budget at least 80 ps for the top's own logic and margin. The bank's inputs
-may drive an SRAM address through a short decode, which is why their budget
-is the tightest.
+(``at_mean_arrival``). Each port is driven by ``BUFx2_ASAP7_75t_R``, and
+outputs are loaded with 5 fF unless a long top wire sets a larger load.
+The budgets are derived from the top floorplan and the routed top in
+Partition budgets, interface by interface, with the pins in front of clock
+gates apart.
 
 The flow's constraints (``constraints/NAME.sdc``) leave ``scan_en`` free,
 so that shift paths are timed and get hold repair. The sign-off modes

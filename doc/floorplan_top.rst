@@ -212,34 +212,17 @@ rst_n                                                    555
 scan_en, scan_in, scan_out                               300        300
 ======================================================== ========== ===========
 
-The scan budget is the top's own choice. The partitions allow 500 ps
-outside their scan ports, and 300 ps at the top's pins leaves about 200 ps
-for the top's wire to the farthest partition. ``constraints/samfya_pf.sdc``
+The scan budget is the top's own choice. The partitions' scan budgets
+add the top's wire from the scan pins to it (540 ps at the builder and
+620 ps at the banks). ``constraints/samfya_pf.sdc``
 leaves ``scan_en`` free for the flow, and the sign-off modes
 (``samfya_pf_func.sdc`` and ``samfya_pf_shift.sdc``) hold it at 0 and 1.
 
-Seen from the top, a partition's outside budget is the time that the top
-may spend between its own register and the partition pin, or between the
-pin and its own register. The last column is the worst setup slack of the
-top's paths through those pins at the slow corner after placement, on
-views of the placed partitions with ideal clocks.
-
-================================== =================== =========== ==========
-Interface                          Partition pins      Budget (ps) Slack (ps)
-================================== =================== =========== ==========
-request station to banks           lkp, wr, upd        250 in      97
-banks to response station          rsp                 300 out     207
-bank counter pulses to counters    ev                  300 out     295
-configuration to banks             cfg_threshold       250 in      321
-reset to partitions                rst_n               500 in      638
-builder to request station         lkp, wr, upd        450 out     509
-response station to builder        rsp                 400 in      223
-intake register to builder         evt                 250 in      451
-configuration to builder           cfg                 250 in      372
-builder bursts to burst buffer     bst_valid, bst_data 250 out     728
-burst buffer ready to builder      bst_ready           250 in      510
-builder counter pulses to counters ev                  450 out     727
-================================== =================== =========== ==========
+The partitions' own port budgets are derived from this floorplan in
+Partition budgets, with the measured wire, clock and load figures behind
+each one and the slack of every path across each partition edge in the
+flat run. They replace the table that stood here, which came from
+placement with ideal clocks.
 
 Results after placement
 -----------------------

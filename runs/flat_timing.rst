@@ -23,7 +23,7 @@ parasitics    ``build/NAME/views/NAME_CORNER.spef`` where it exists and is not
               older than the netlist, else ``build/NAME/results/6_final.spef``
 libraries     the platform's ``WC_NLDM_LIB_FILES`` or ``BC_NLDM_LIB_FILES`` and
               the top's memory views, as the flow's make files list them
-constraints   ``constraints/samfya_pf_func.sdc`` in ``func``,
+constraints   ``constraints/samfya_pf_flat_func.sdc`` in ``func``,
               ``constraints/samfya_pf_flat_shift.sdc`` in ``shift``
 ============= ================================================================
 
@@ -31,8 +31,9 @@ Every input is copied to ``build/flat_timing/MODE_CORNER/inputs`` before it
 is read, with its date and checksum in ``manifest.txt``, since other runs
 rebuild the originals. The reports in the same folder are the worst 20
 setup and hold paths, ``check_setup.rpt``, ``annotation.rpt``, every clock
-sink's arrival (``clock_arrivals.rpt``) and ``clock_skew.rpt``. The last
-line printed, also in ``summary.txt``, is the verdict with its figures.
+sink's arrival (``clock_arrivals.rpt``), ``clock_skew.rpt`` and the
+partition edges (``partition_edges.rpt``, below). The last line printed,
+also in ``summary.txt``, is the verdict with its figures.
 
 A run passes only when all of these hold:
 
@@ -197,6 +198,99 @@ An sta error also fails a run: an early version of the script stopped on
 rebuilt during the second round, a ``--placed`` run failed naming
 ``build/samfya_pf/results/3_place.odb``.
 
+Port budget reference
+---------------------
+
+The top's own sign-off sees the partitions as views, so its port budgets
+count from the mean clock arrival at the top's registers. Timed flat with
+the top's SDC, ``at_mean_arrival`` took every register of every level
+instead. On the fourth build that mean was 516.2 ps at SS against 451.8 ps
+for the top's registers (midway between early and late), because the
+partitions' sinks arrive later than the top's, and the reference register
+it chose sat at 555.4 ps (late). ``burst_ready`` and ``reg_req`` then
+failed into the top's own clock gates, with their 500 and 555 ps counted
+from a bank flop::
+
+     -22.8 ps  burst_ready
+               to u_regs.g_design_counter[1].u_counter.u_count_gate.u_icg/ENA
+     -21.8 ps  reg_req
+               to u_regs.u_stage_gate.u_icg/ENA
+
+The flat constraints (``constraints/samfya_pf_flat_func.sdc`` and
+``constraints/samfya_pf_flat_shift.sdc``) now name the partition
+instances, and ``constraints/samfya_pf.sdc`` then takes the reference from
+the top's registers alone (``constraints/flat_reference.tcl``), as the
+top's sign-off does. The run prints both means, and fails when the flat
+constraints set no such reference (seen with the top's own functional SDC
+read flat)::
+
+   flat_timing: port budgets count from the top's registers, mean 451.8 ps over 2924, reference u_regs.reg_rdata[5]$_SDFF_PN0_/CLK
+   flat_timing: mean over every level's registers 516.2 ps
+
+At FF the two means are 273.1 and 331.6 ps. Once the levels are balanced
+to the clock plan they should lie within a few ps. Until then the change
+moves every port budget of the top about 60 ps earlier, which eases setup
+at the inputs and hold at the outputs. The two port paths into the clock
+gates pass with it, but those gates are still clocked 200 to 250 ps ahead
+of the top's mean (194.4 and 254.4 ps), which the top's tree must fix.
+
+Partition edges
+---------------
+
+``partition_edges.rpt`` lists, for each of ``u_bank0`` to ``u_bank3`` and
+``u_builder``, the worst setup and hold slack of the paths that enter and
+leave the partition, by interface group. A group is a port prefix (``wr``,
+``rsp`` and so on), and ports that reach a clock gate's enable form groups
+of their own (``wr_gate``): the partition's own gates for inputs and the
+top's for outputs. Paths through a port's loads inside the partition enter
+it, and paths through its loads outside leave it. Each row also gives the
+partition's mean flop arrival, the clock at both ends of the group's worst
+setup path, and the arrival at the port after the mean (for an output, the
+latest arrival that the path outside allows). The last lines summarize
+each partition::
+
+   flat_timing: edge of u_bank0   entering setup   -11.0 hold    99.0, leaving setup   108.9 hold   141.3 ps (partition_edges.rpt)
+   flat_timing: edge of u_builder entering setup    -7.9 hold    87.0, leaving setup   329.8 hold    46.7 ps (partition_edges.rpt)
+
+``scripts/budget_table.py`` turns the reports of the functional runs at SS
+and FF into the slack columns of Partition budgets.
+
+Fourth build, before and after
+------------------------------
+
+The same netlists and SPEF of the fourth build were timed before and after
+the reference and the edge report were added, on two threads in a build
+folder of their own. The clock figures do not change.
+
+===== ====== ==================== ==================== ===================== ==================
+Mode  Corner Setup before (ps)    Setup after (ps)     Hold before (ps)      Hold after (ps)
+===== ====== ==================== ==================== ===================== ==================
+func  slow   -22.8 (16 endpoints) -11.0 (13 endpoints) +23.6                 +24.9
+func  fast   +212.8               +275.6               -33.0 (235 endpoints) -3.9 (4 endpoints)
+shift slow   +8,866.2             +8,878.0             +23.6                 +24.9
+shift fast   +9,101.8             +9,164.6             -33.0 (235 endpoints) -3.9 (4 endpoints)
+===== ====== ==================== ==================== ===================== ==================
+
+Every run still fails on skew (197.4 ps at SS, 165.7 ps at FF) and, at SS,
+on insertion (619.7 ps). What is left of setup is the request station's
+``wr_index_q`` into the banks' write buffer gates (-11.0 ps) and the
+response station's ``valid_q`` into the builder (-7.9 ps), both at the top's
+drivers (see Partition budgets). What is left of hold at FF is the
+configuration registers into the builder (-3.9 ps at
+``u_builder/u_filter.victim_age_limit[3]``), launched at 279.5 ps and
+captured at 374.7 ps, which is the top's tree running early. The output
+ports' hold misses before the change (``scan_out[0]``, ``burst_data``) are
+gone only because the reference moved. They must be measured again once
+the trees are balanced.
+
+Each run took about 90 s. The partition views' clock latency was checked
+on the way. The views are written from each partition's routed database
+with its own extracted parasitics, with the driving cell taken off the
+clock port (``flow/lib/views.tcl``). The bank's view gives 316.3 ps rise,
+which is its latest flop at SS without the 5% derate (332.1 ps derated,
+from 265.1 ps, mean 294.4 ps), so the top builds its tree against the
+partition's latest sink, not its mean.
+
 Not run
 -------
 
@@ -206,6 +300,5 @@ Not run
   views folder held the same extraction for each corner.
 * Gated and ungated sinks are judged together, as the limit asks, and
   are not reported apart.
-* The port budgets are measured, as the top's SDC defines them, from the
-  register nearest the mean clock arrival, which flat is the mean over all
-  levels' registers rather than the top's own.
+* The partition edges are reported but do not decide the verdict. Their
+  paths are among those that the setup and hold checks judge.

@@ -13,7 +13,7 @@ case "$option" in "" | --placed) ;; *) echo "$usage"; exit 2 ;; esac
 
 build=${BUILD:-build}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
-threads=4
+threads=${NUM_CORES:-4}
 run=$build/flat_timing/${mode}_$corner
 rm -rf "$run"
 mkdir -p "$run/inputs"
@@ -121,7 +121,7 @@ done
 sed 's/^/flat_timing: input /' "$run/inputs/manifest.txt"
 
 # time the flat design in one sta session
-sdc=constraints/samfya_pf_func.sdc
+sdc=constraints/samfya_pf_flat_func.sdc
 [ "$mode" = shift ] && sdc=constraints/samfya_pf_flat_shift.sdc
 FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_REPORTS=$run FLAT_THREADS=$threads \
   FLAT_LIBERTY="$cells $memories" \

@@ -143,6 +143,18 @@ puts "flat_timing: reading $::env(FLAT_SDC)"
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# show both means of the port budget reference
+# The top's sign-off counts port budgets from its own registers' mean, and
+# the flat constraints do the same. The mean over every level is printed
+# beside it.
+if {[info exists ::top_reference]} {
+  lassign $::top_reference top_mean reference count
+  puts [format "flat_timing: port budgets count from the top's registers, mean %.1f ps over %d, reference %s" $top_mean $count $reference]
+} else {
+  fail "the flat constraints set no port budget reference from the top's registers"
+}
+puts [format "flat_timing: mean over every level's registers %.1f ps" [mean_clock_arrival clk]]
+
 # check the constraints
 sta::redirect_string_begin
 check_setup -verbose -no_clock -unconstrained_endpoints -loops -generated_clocks
@@ -305,6 +317,152 @@ foreach {side label} {max setup min hold} {
     puts [format "               to %s" [get_full_name $end]]
     puts [format "               clock at launch %s ps, at capture %s ps" [clock_at $start] [clock_at $end]]
   }
+}
+
+# report every partition edge by interface
+# Paths through a port's loads inside the partition enter it, and paths
+# through its loads outside leave it. Ports that reach a clock gate's enable,
+# the partition's own gates for inputs and the top's for outputs, are
+# grouped apart, because a gate is clocked ahead of its flops.
+set top_enables {}
+set own_enables [dict create]
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"] {
+  set level [level_of [get_full_name $pin]]
+  if {$level eq "samfya_pf"} {
+    lappend top_enables $pin
+  } else {
+    dict lappend own_enables $level $pin
+  }
+}
+set before_top_gates [dict create]
+if {[llength $top_enables]} {
+  foreach pin [get_fanin -to $top_enables -flat] {
+    dict set before_top_gates [get_full_name $pin] 1
+  }
+}
+set edge_lines {}
+set edge_summary {}
+foreach {instance master} $partitions {
+  set prefix $instance/
+
+  # collect the pins in front of the partition's own gates
+  set before_gates [dict create]
+  if {[dict exists $own_enables $instance]} {
+    foreach pin [get_fanin -to [dict get $own_enables $instance] -flat] {
+      dict set before_gates [get_full_name $pin] 1
+    }
+  }
+
+  # take the mean late arrival at the partition's flops
+  set times {}
+  dict for {name time} $arrivals {
+    if {[string match $prefix* $name] && ![string match fake* [get_property [get_cells -of_objects [dict get $sinks $name]] ref_name]]} {
+      lappend times $time
+    }
+  }
+  if {![llength $times]} {
+    fail "$instance has no flop with a clock arrival for its edge report"
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+
+  # take each port's worst setup and hold slack at its loads
+  set groups [dict create]
+  foreach port [get_pins $prefix*] {
+    set name [string range [get_full_name $port] [string length $prefix] end]
+    if {$name eq "clk"} continue
+    set entering [expr {[get_property $port direction] eq "input"}]
+    regexp {^[a-z]+} $name group
+    set loads {}
+    set gate 0
+    set connected [[get_nets -of_objects $port] connected_pin_iterator]
+    while {[$connected has_next]} {
+      set pin [$connected next]
+      if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} continue
+      if {[string match $prefix* [get_full_name $pin]] != $entering} continue
+      lappend loads $pin
+      if {[dict exists [expr {$entering ? $before_gates : $before_top_gates}] [get_full_name $pin]]} {
+        set gate 1
+      }
+    }
+    $connected finish
+    if {$gate} {
+      append group _gate
+    }
+    set key [list [expr {$entering ? "in" : "out"}] $group]
+    if {![dict exists $groups $key]} {
+      dict set groups $key [dict create ports 0 setup Inf setup_pin "" hold Inf hold_pin ""]
+    }
+    dict set groups $key ports [expr {[dict get $groups $key ports] + 1}]
+    foreach pin $loads {
+      foreach {side property} {setup slack_max hold slack_min} {
+        set slack [get_property $pin $property]
+        if {[string is double -strict $slack] && abs($slack) < 1e6 && $slack < [dict get $groups $key $side]} {
+          dict set groups $key $side $slack
+          dict set groups $key ${side}_pin $pin
+        }
+      }
+    }
+  }
+
+  # describe each group's worst setup path
+  # For an input, the arrival at the port after the flops' mean; for an
+  # output, the latest arrival after the mean that the path outside allows.
+  foreach key [lsort [dict keys $groups]] {
+    set record [dict get $groups $key]
+    set launch -
+    set capture -
+    set boundary -
+    set after -
+    set start -
+    set end -
+    if {[dict get $record setup_pin] ne ""} {
+      set pin [dict get $record setup_pin]
+      set path [lindex [find_timing_paths -through $pin -path_delay max] 0]
+      set start [get_full_name [get_property $path startpoint]]
+      set end [get_full_name [get_property $path endpoint]]
+      set launch [clock_at [get_property $path startpoint]]
+      set capture [clock_at [get_property $path endpoint]]
+      foreach point [get_property $path points] {
+        if {[get_full_name [get_property $point pin]] eq [get_full_name $pin]} {
+          set boundary [get_property $point arrival]
+        }
+      }
+      if {$boundary ne "-"} {
+        set after [format %.1f [expr {$boundary - $mean + ([lindex $key 0] eq "out" ? [get_property $path slack] : 0)}]]
+        set boundary [format %.1f $boundary]
+      }
+    }
+    set setup [dict get $record setup]
+    set hold [dict get $record hold]
+    set setup [expr {$setup == Inf ? "-" : [format %.1f $setup]}]
+    set hold [expr {$hold == Inf ? "-" : [format %.1f $hold]}]
+    lappend edge_lines [format "%-9s %-3s %-10s %5d %8s %8s %8.1f %8s %8s %8s %8s  %s -> %s" $instance {*}$key [dict get $record ports] \
+      $setup $hold $mean $launch $capture $boundary $after $start $end]
+    dict lappend edge_summary "$instance [lindex $key 0] setup" $setup
+    dict lappend edge_summary "$instance [lindex $key 0] hold" $hold
+  }
+}
+set heading "instance  dir group      ports setup_ps  hold_ps  mean_ps launch_ps capture_ps port_ps after_ps  worst setup path"
+write_report partition_edges.rpt "$heading\n[join $edge_lines \n]\n"
+
+# summarize each partition edge
+foreach {instance master} $partitions {
+  set figures {}
+  foreach side {in out} {
+    foreach check {setup hold} {
+      set values {}
+      if {[dict exists $edge_summary "$instance $side $check"]} {
+        foreach value [dict get $edge_summary "$instance $side $check"] {
+          if {$value ne "-"} {
+            lappend values $value
+          }
+        }
+      }
+      lappend figures [expr {[llength $values] ? [format %.1f [tcl::mathfunc::min {*}$values]] : "-"}]
+    }
+  }
+  puts [format "flat_timing: edge of %-9s entering setup %7s hold %7s, leaving setup %7s hold %7s ps (partition_edges.rpt)" $instance {*}$figures]
 }
 
 # give the verdict

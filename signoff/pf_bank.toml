@@ -6,13 +6,60 @@ synth = "build/pf_bank/results/1_2_yosys.v"
 odb = "build/pf_bank/results/6_final.odb"
 gds = "build/pf_bank/results/6_final.gds"
 
-# partition port budgets, derived from the top floorplan (doc/floorplan.rst)
+# partition port budgets, derived from the top floorplan (see Partition budgets)
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.25]
-output_ns = [0.0, 0.3]
+input_ns = [0.0, 0.23]
+output_ns = [0.0, 0.14]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# threshold from the configuration registers in the east region
+[[timing.port]]
+name = "cfg_threshold*"
+input_ns = [0.0, 0.31]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# reset from the top's first reset stage
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.32]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# response valid into the station's gate, loaded by the whole station
+[[timing.port]]
+name = "rsp_valid"
+output_ns = [0.0, 0.39]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 30
+
+# counter pulses into the counter gates in the east region
+[[timing.port]]
+name = "ev_*"
+output_ns = [0.0, 0.51]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# scan ports from the top's north pins
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.62]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.62]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.62]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 35
 
 [[mode]]
 name = "func"

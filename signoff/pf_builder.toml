@@ -6,43 +6,133 @@ synth = "build/pf_builder/results/1_2_yosys.v"
 odb = "build/pf_builder/results/6_final.odb"
 gds = "build/pf_builder/results/6_final.gds"
 
-# partition port budgets, derived from the top floorplan (doc/floorplan.rst)
+# partition port budgets, derived from the top floorplan (see Partition budgets)
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.25]
-output_ns = [0.0, 0.25]
+input_ns = [0.0, 0.17]
+output_ns = [0.0, 0.14]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# responses come from the station at the hub, about 80 um away
+# configuration from the registers in the east region
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.23]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# merged responses, the merge included
 [[timing.port]]
 name = "rsp_*"
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.45]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# requests and counter pulses go to the hub and the east region
+# burst ready from the burst buffer
+[[timing.port]]
+name = "bst_ready"
+input_ns = [0.0, 0.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# reset from the top's first reset stage
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.19]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# scan ports from the top's north pins
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.54]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.54]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.54]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# requests into the request station's gates, then to its flops
+[[timing.port]]
+name = "lkp_valid"
+output_ns = [0.0, 0.33]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 35
+
+[[timing.port]]
+name = "lkp_bank*"
+output_ns = [0.0, 0.33]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 35
+
 [[timing.port]]
 name = "lkp_*"
-output_ns = [0.0, 0.45]
+output_ns = [0.0, 0.15]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
+load_ff = 35
 
 [[timing.port]]
-name = "wr_*"
-output_ns = [0.0, 0.45]
+name = "upd_valid"
+output_ns = [0.0, 0.33]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
+load_ff = 25
+
+[[timing.port]]
+name = "upd_bank*"
+output_ns = [0.0, 0.33]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 25
 
 [[timing.port]]
 name = "upd_*"
-output_ns = [0.0, 0.45]
+output_ns = [0.0, 0.15]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
+load_ff = 25
 
 [[timing.port]]
+name = "wr_valid"
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 45
+
+[[timing.port]]
+name = "wr_bank*"
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 45
+
+[[timing.port]]
+name = "wr_*"
+output_ns = [0.0, 0.15]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 45
+
+# bursts to the burst buffer in the pin strip
+[[timing.port]]
+name = "bst_valid"
+output_ns = [0.0, 0.36]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 20
+
+[[timing.port]]
+name = "bst_data*"
+output_ns = [0.0, 0.14]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 20
+
+# counter pulses into the counter gates beside the builder
+[[timing.port]]
 name = "ev_*"
-output_ns = [0.0, 0.45]
+output_ns = [0.0, 0.3]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
