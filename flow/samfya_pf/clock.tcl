@@ -39,7 +39,8 @@ puts "clock: [llength $partition_clocks] partition clock pins taken off the tree
 
 # The port's driver, a BUFx2 as the specification gives it, drove the wire
 # to the tree's root with 154 ps of slew, which cost every sink about 60 ps.
-# A BUFx24 stands under the pin instead and roots the top's tree. It is
+# A BUFx24 stands under the pin instead and roots the top's tree and the
+# partitions' trunk, so the BUFx2 drives that one buffer input. It is
 # marked as a netlist cell, since the tree builder skips a net that one of
 # its own buffers drives (CTS-0105).
 global port_buffer

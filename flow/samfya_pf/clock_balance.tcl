@@ -1,8 +1,24 @@
 # Clock balance across the levels
 
+# Return the late cell derate that the flow constraints give every cell.
+proc late_cell_derate {} {
+  set stream [open $::env(FLOW_SDC)]
+  set text [read $stream]
+  close $stream
+  if {![regexp -line {^\s*set_timing_derate\s+-late\s+([0-9.]+)\s+-cell_delay\s*$} $text -> derate]} {
+    error "clock balance: no late cell derate for every cell in $::env(FLOW_SDC)"
+  }
+  return $derate
+}
+
 # Return the clock tree path of a partition's clock pin in its Liberty view
-# for the corner, as {min max} in ps, each the mean of rise and fall. The
-# first value of a table is taken, which is the one at the sharpest edge.
+# for the corner, as {min max} in ps for the rising edge, which clocks every
+# register. The first value of a table is taken, which is the one at the
+# sharpest edge, so the top drives each partition pin with a sharp edge.
+# The view's paths carry no derate, and OpenSTA adds none to them, while
+# the partition's cells are derated when the levels are timed flat. Both
+# paths are therefore scaled by the late cell derate, to compare with the
+# top's own late arrivals.
 proc view_tree_path {master corner} {
   set library $::env(VIEW_DIR)/${master}_$corner.lib
   set stream [open $library]
@@ -17,13 +33,10 @@ proc view_tree_path {master corner} {
     if {$start < 0} {
       error "clock balance: no ${side}_clock_tree_path on clk in $library"
     }
-    set values [regexp -all -inline {values\("([^"]*)"\)} [string range $section $start end]]
-    if {[llength $values] < 4} {
-      error "clock balance: ${side}_clock_tree_path on clk in $library has no rise and fall"
+    if {![regexp {cell_rise\([^)]*\)\s*\{[^\}]*?values\("([^"]*)"\)} [string range $section $start end] -> values]} {
+      error "clock balance: ${side}_clock_tree_path on clk in $library has no rise value"
     }
-    set rise [lindex [split [lindex $values 1] ","] 0]
-    set fall [lindex [split [lindex $values 3] ","] 0]
-    lappend path [expr {($rise + $fall) / 2.0}]
+    lappend path [expr {[lindex [split $values ","] 0] * [late_cell_derate]}]
   }
   return $path
 }
@@ -52,11 +65,16 @@ proc clock_arrival {pin scene} {
   return $latest
 }
 
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
 # Write reports/STAGE_clock_balance.txt and print it. Each partition's own
 # registers are taken to lie between its pin's arrival plus the minimum and
-# plus the maximum clock tree path of its view, and the top's registers are
-# timed at their clock pins. Returns the slow corner's offset (ps) of the
-# top's mean register arrival from the mean of the partitions' midpoints.
+# plus the maximum clock tree path of its view. The top's registers and
+# clock gates are timed at their clock pins. Returns the slow corner's
+# offset (ps) of the top's mean register arrival from the partitions' mean
+# midpoint.
 proc report_clock_balance {stage} {
   set report [open $::env(REPORTS_DIR)/${stage}_clock_balance.txt w]
   set block [ord::get_db_block]
@@ -65,20 +83,29 @@ proc report_clock_balance {stage} {
   foreach corner {slow fast} {
     set line_head "clock balance $stage $corner:"
 
-    # top registers
+    # top registers and clock gates
     set times {}
-    foreach pin [all_registers -clock_pins] {
-      set inst [[sta::sta_to_db_pin $pin] getInst]
-      if {[[$inst getMaster] isBlock]} {
+    set gates {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || ![$master isSequential]} {
         continue
       }
-      lappend times [clock_arrival $pin $corner]
+      if {[string match ICG* [$master getName]]} {
+        lappend gates [clock_arrival [get_pins [$inst getName]/CLK] $corner]
+      } else {
+        lappend times [clock_arrival [get_pins [$inst getName]/CLK] $corner]
+      }
     }
-    set top_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set top_mean [mean $times]
     set top_min [tcl::mathfunc::min {*}$times]
     set top_max [tcl::mathfunc::max {*}$times]
     set lines [list [format "%s top registers %d, %.1f to %.1f ps, mean %.1f ps" \
       $line_head [llength $times] $top_min $top_max $top_mean]]
+    if {[llength $gates]} {
+      lappend lines [format "%s top clock gates %d, %.1f to %.1f ps, mean %.1f ps" $line_head [llength $gates] \
+        [tcl::mathfunc::min {*}$gates] [tcl::mathfunc::max {*}$gates] [mean $gates]]
+    }
 
     # partitions
     set earliest $top_min
@@ -91,18 +118,19 @@ proc report_clock_balance {stage} {
       }
       set pin [get_pins "[$inst getName]/clk"]
       set arrival [clock_arrival $pin $corner]
+      set slew [get_property $pin slew_max_rise]
       lassign [view_tree_path [$master getName] $corner] tree_min tree_max
       set first [expr {$arrival + $tree_min}]
       set last [expr {$arrival + $tree_max}]
       set earliest [expr {min($earliest, $first)}]
       set latest [expr {max($latest, $last)}]
       lappend middles [expr {($first + $last) / 2.0}]
-      lappend lines [format "%s %-9s pin %.1f ps, own tree %.1f to %.1f ps, registers %.1f to %.1f ps" \
-        $line_head [$inst getName] $arrival $tree_min $tree_max $first $last]
+      lappend lines [format "%s %-9s pin %.1f ps (slew %.1f ps), own tree %.1f to %.1f ps, registers %.1f to %.1f ps" \
+        $line_head [$inst getName] $arrival $slew $tree_min $tree_max $first $last]
     }
-    set middle [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
-    lappend lines [format "%s top mean %+.1f ps from the partitions' mean midpoint" \
-      $line_head [expr {$top_mean - $middle}]]
+    set middle [mean $middles]
+    lappend lines [format "%s partitions' mean midpoint %.1f ps, top mean %+.1f ps from it" \
+      $line_head $middle [expr {$top_mean - $middle}]]
     lappend lines [format "%s across levels, insertion %.1f ps (limit 595), skew %.1f ps (limit 100)" \
       $line_head $latest [expr {$latest - $earliest}]]
     if {$corner eq "slow"} {

@@ -67,9 +67,11 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 
 # clock tree
 # The tree builder times only the top's own registers and clock gates. The
-# partitions' clock pins are hung back after it on a branch of their own,
-# delayed to the clock tree path of their views, and the hook reports the
-# balance across the levels before and after repair.
+# hook after it hangs the partitions' clock pins on a trunk of their own,
+# one buffer at each pin, delays each pin so that the middle of its view's
+# clock tree path meets a common target, and moves the top's clock gates
+# and register groups to the partitions' mean. It reports the balance
+# across the levels before and after repair.
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 
 # The tree builder puts the top's 45 clock gates on a tree of their own.

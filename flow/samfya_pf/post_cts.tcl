@@ -1,7 +1,7 @@
 # Top clock tree balance and repair
 
 source $::env(LEVEL_DIR)/clock_balance.tcl
-global buffer_master chain_master branches delay_buffers
+global buffer_master chain_master delay_buffers
 set delay_buffers 0
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
@@ -29,6 +29,13 @@ proc clock_net {name} {
   return $net
 }
 
+# Return the centre of some pins as {x y} (dbu).
+proc pin_centre {iterms} {
+  set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
 # Return the half perimeter of the box around some pins (dbu).
 proc pin_spread {iterms} {
   set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
@@ -53,12 +60,72 @@ proc pin_groups {iterms limit} {
   concat [pin_groups $first $limit] [pin_groups $second $limit]
 }
 
+# Put a delay buffer in front of some clock pins that share a net, at their
+# centre. The other pins on that net keep their timing.
+proc delay_pins {iterms} {
+  set input [[lindex $iterms 0] getNet]
+  set name clock_delay_[incr ::delay_buffers]
+  set net [clock_net $name]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lassign [pin_centre $iterms] x y
+  clock_buffer $name $input $net $x $y $::chain_master
+}
+
+# Return the instance that drives a net, or "".
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Return the non-inverting buffer that drives the net of some clock pins,
+# or "" where it is the port buffer, a clock gate's own buffer or anything
+# else, so that no move hangs a load on the port or a gate output.
+proc driving_buffer {iterms} {
+  set inst [net_driver [[lindex $iterms 0] getNet]]
+  if {$inst eq "" || $inst eq [[ord::get_db_block] findInst $::port_buffer] \
+      || ![string match BUF* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  set feed [net_driver [[$inst findITerm A] getNet]]
+  if {$feed eq "" || $feed eq [[ord::get_db_block] findInst $::port_buffer] \
+      || [string match ICG* [[$feed getMaster] getName]]} {
+    return ""
+  }
+  return $inst
+}
+
+# Move some clock pins one buffer up the tree. A buffer left without a
+# load is taken out.
+proc lift_pins {iterms} {
+  set driver [driving_buffer $iterms]
+  set output [[lindex $iterms 0] getNet]
+  set input [[$driver findITerm A] getNet]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  if {[llength [$output getITerms]] == 1} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $output
+  }
+}
+
 # split clock nets that spread their registers too far
 # The tree builder left a first-level net of the register tree driving 15
 # registers over a box of 79 by 127 um, whose 7 farthest clock pins saw
 # 114 ps of slew at TT (limit 60 ps). The registers of each such net are
 # cut into groups of at most 80 um half perimeter, and each group gets a
-# buffer of its own at its centre.
+# buffer of its own at its centre. The group buffers are fed from the net
+# in front of the net's own buffer, which goes once it drives nothing,
+# because one more level put 11 of a gate's 26 registers 53 ps after the
+# others.
 set split_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set split_limit [ord::microns_to_dbu 80]
 set split_nets 0
@@ -74,137 +141,305 @@ foreach net [$block getNets] {
     continue
   }
   set groups [pin_groups $registers $split_limit]
+  set name [$net getName]
+  set driver [driving_buffer $registers]
+  set feed $net
+  if {$driver ne ""} {
+    set feed [[$driver findITerm A] getNet]
+  }
   set index 0
   foreach group $groups {
-    set group_net [clock_net "[$net getName]_group$index"]
-    set xs [lmap iterm $group {lindex [$iterm getAvgXY] 1}]
-    set ys [lmap iterm $group {lindex [$iterm getAvgXY] 2}]
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    clock_buffer [$group_net getName] $net $group_net $x $y $split_master
+    set group_net [clock_net ${name}_group$index]
+    lassign [pin_centre $group] x y
+    clock_buffer [$group_net getName] $feed $group_net $x $y $split_master
     foreach iterm $group {
       $iterm disconnect
       $iterm connect $group_net
     }
     incr index
   }
+  if {$feed ne $net && [llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
   incr split_nets
-  puts [format "clock: %s split, %d registers over %.1f um in %d groups" [$net getName] \
+  puts [format "clock: %s split, %d registers over %.1f um in %d groups" $name \
     [llength $registers] [ord::dbu_to_microns [pin_spread $registers]] [llength $groups]]
 }
 puts "clock: $split_nets clock nets split"
 
-# hang the partitions on a branch of their own
-# A trunk buffer beside the port buffer takes the port's net, so that the
-# BUFx2 at the port still drives two gates and no long wire, and feeds one
-# buffer for each partition master at the centre of that master's pins.
-set port_net [[$block findBTerm clk] getNet]
+# buffer every clock gate's output at the gate
+# An ICGx1 drove the wire to its gated tree's root, up to 21 fF, with up to
+# 328 ps of slew, and its delay followed that wire: its registers moved by
+# 70 ps between global and detailed routing. A BUFx12 beside the gate
+# takes that wire instead, so the gate drives one short net.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
+  set name "[$net getName]_gate"
+  set gated [clock_net $name]
+  $output disconnect
+  $output connect $gated
+  lassign [$inst getLocation] x y
+  clock_buffer $name $gated $net $x $y $split_master
+  incr gate_buffers
+}
+puts "clock: $gate_buffers clock gate outputs buffered at the gate"
+
+# hang the partitions on a trunk of their own
+# The trunk takes the port buffer's output, so that the outside driver of
+# clk sees a single buffer input. Each partition pin gets a buffer of its
+# own at the pin, so that it sees a sharp edge as its view assumes, and
+# the pins of a master placed more than once share a buffer at their
+# centre in front of those.
+set root_net [[[$block findInst $::port_buffer] findITerm Y] getNet]
 lassign [[$block findInst $::port_buffer] getLocation] port_x port_y
 set trunk_net [clock_net partition_clock_trunk]
-set trunk [clock_buffer partition_clock_trunk $port_net $trunk_net $port_x [expr {$port_y - 270}]]
+clock_buffer partition_clock_trunk $root_net $trunk_net $port_x [expr {$port_y - 270}]
 set pins [dict create]
 foreach entry $::partition_clocks {
   lassign $entry inst_name pin_name
   set inst [$block findInst $inst_name]
   dict lappend pins [[$inst getMaster] getName] [$inst findITerm $pin_name]
 }
-set branches [dict create]
+global pin_buffers
+set pin_buffers [dict create]
 dict for {master iterms} $pins {
-  set net [clock_net partition_clock_$master]
-  set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
-  set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set inst [clock_buffer partition_clock_$master $trunk_net $net $x $y]
+  set feed $trunk_net
+  if {[llength $iterms] > 1} {
+    set feed [clock_net partition_clock_$master]
+    lassign [pin_centre $iterms] x y
+    clock_buffer partition_clock_$master $trunk_net $feed $x $y
+    puts [format "clock: %d clock pins of %s fed from %.1f %.1f" [llength $iterms] $master \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
   foreach iterm $iterms {
+    set inst [$iterm getInst]
+    set net [clock_net partition_clock_[$inst getName]]
+    lassign [$iterm getAvgXY] -> x y
+    dict set pin_buffers [$inst getName] [clock_buffer partition_clock_[$inst getName] $feed $net $x $y]
     $iterm connect $net
   }
-  dict set branches $master [list $inst $iterms]
-  puts [format "clock: %d clock pins of %s on a branch buffer at %.1f %.1f" [llength $iterms] $master \
-    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 estimate_parasitics -placement
+sta::worst_slack_cmd max
 
-# Return the top's mean register arrival and, for each partition master, its
-# pins' mean arrival plus the midpoint of its view's clock tree path, all at
-# the slow corner.
-proc arrivals {} {
-  set times {}
-  foreach pin [all_registers -clock_pins] {
-    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-      lappend times [clock_arrival $pin slow]
+# Return the groups of the top's register tree as a dict from a name to
+# {pins registers}: the pins that a move shifts, and the register clock
+# pins that it moves. A clock gate's group is its CLK pin with every
+# register below the gate. The registers that a net reaches directly, away
+# from any gate, make a group of their own, moved by their net's buffer
+# where they are its only load.
+proc registers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
     }
-  }
-  set found [dict create top [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
-  dict for {master branch} $::branches {
-    lassign [view_tree_path $master slow] tree_min tree_max
-    set sum 0.0
-    foreach iterm [lindex $branch 1] {
-      set sum [expr {$sum + [clock_arrival [sta::find_pin [$iterm getName]] slow]}]
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      continue
+    } elseif {[string match ICG* [$master getName]]} {
+      lappend found {*}[registers_below [[[$iterm getInst] findITerm GCLK] getNet]]
+    } elseif {[$master isSequential]} {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found $iterm
+      }
+    } elseif {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[registers_below [$output getNet]]
+        }
+      }
     }
-    dict set found $master [expr {$sum / [llength [lindex $branch 1]] + ($tree_min + $tree_max) / 2.0}]
   }
   return $found
 }
 
-# Put a chain of buffers in front of a buffer's input, at that buffer. The
-# chain is built of BUFx4, a quarter of the width of a BUFx24, because the
-# bank buffer sits at the crossing of the column and the middle channel,
-# where five BUFx24 left two gcells of global-route overflow. At the far
-# end of the trunk instead, the last BUFx4 drove the 130 um down the
-# column, and the chain overshot its target by 43 ps.
-proc delay_chain {inst count} {
-  lassign [$inst getLocation] x y
-  for {set index 0} {$index < $count} {incr index} {
-    set name clock_delay_[incr ::delay_buffers]
-    set input [[$inst findITerm A] getNet]
-    set net [clock_net $name]
-    [$inst findITerm A] disconnect
-    [$inst findITerm A] connect $net
-    clock_buffer $name $input $net $x $y $::chain_master
+proc gated {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set net ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq ""} {
+      return 0
+    }
+  }
+  return 0
+}
+
+proc register_groups {} {
+  set groups [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [string match ICG* [$master getName]]} {
+      set registers [registers_below [[$inst findITerm GCLK] getNet]]
+      if {[llength $registers]} {
+        dict set groups [$inst getName] [list [list [$inst findITerm CLK]] $registers]
+      }
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [gated $net]} {
+      continue
+    }
+    set registers [lmap iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      expr {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock] \
+        && ![string match ICG* [$master getName]] ? $iterm : [continue]}
+    }]
+    if {![llength $registers]} {
+      continue
+    }
+    set driver [driving_buffer $registers]
+    if {$driver ne "" && [llength [$net getITerms]] == [llength $registers] + 1} {
+      dict set groups [$net getName] [list [list [$driver findITerm A]] $registers]
+    } else {
+      dict set groups [$net getName] [list $registers $registers]
+    }
+  }
+  return $groups
+}
+
+proc group_arrival {group} {
+  mean [lmap iterm [lindex $group 1] {clock_arrival [sta::find_pin [$iterm getName]] slow}]
+}
+
+# Return each partition's midpoint: its pin's slow arrival plus the middle
+# of its view's clock tree path.
+proc partition_midpoints {} {
+  set found [dict create]
+  dict for {name buffer} $::pin_buffers {
+    set inst [[ord::get_db_block] findInst $name]
+    lassign [view_tree_path [[$inst getMaster] getName] slow] tree_min tree_max
+    dict set found $name [expr {[clock_arrival [get_pins $name/clk] slow] + ($tree_min + $tree_max) / 2.0}]
+  }
+  return $found
+}
+
+# Pick the target at the slow corner. Each partition pin is delayed so that
+# its midpoint meets it, and the top's register groups are moved to it.
+# A partition pin can only be delayed, so the target is at least the
+# latest midpoint. Above that, the top's median register arrival is taken,
+# which moves the fewest registers.
+set groups [register_groups]
+set arrivals {}
+dict for {name group} $groups {
+  foreach iterm [lindex $group 1] {
+    lappend arrivals [clock_arrival [sta::find_pin [$iterm getName]] slow]
+  }
+}
+set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+set midpoints [partition_midpoints]
+set target [expr {max($median, [tcl::mathfunc::max {*}[dict values $midpoints]])}]
+puts [format "clock: %d register groups, median register %.1f ps, latest partition midpoint %.1f ps, target %.1f ps at slow" \
+  [dict size $groups] $median [tcl::mathfunc::max {*}[dict values $midpoints]] $target]
+
+# delay each partition pin to the target
+# The first delay buffer in front of a pin buffer also takes the wire to
+# it, so a chain that overshoots by more than half a step loses its last
+# buffer.
+dict for {name buffer} $pin_buffers {
+  set pin [$buffer findITerm A]
+  set added 0
+  set step 24.0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set before [dict get [partition_midpoints] $name]
+    set count [expr {round(($target - $before) / $step)}]
+    if {$count <= 0} {
+      break
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      delay_pins [list $pin]
+    }
+    incr added $count
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set after [dict get [partition_midpoints] $name]
+    if {$count == 1 && abs($after - $target) > abs($before - $target)} {
+      lift_pins [list $pin]
+      incr added -1
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      break
+    }
+    set step [expr {max(8.0, ($after - $before) / $count)}]
+  }
+  puts [format "clock: %s midpoint at %.1f ps against the target %.1f ps, %d delay buffers in front of its pin" \
+    $name [dict get [partition_midpoints] $name] $target $added]
+}
+
+# The partitions land within half a delay step of the target, so the top's
+# registers go to the mean of where they landed.
+set target [mean [dict values [partition_midpoints]]]
+puts [format "clock: partitions' mean midpoint %.1f ps, the top's target" $target]
+
+# balance the top's register groups
+# Each pass moves every group that lies more than the tolerance off the
+# target: a late group one buffer up the tree, an early one behind as many
+# delay buffers as it lacks, at the step that the last pass measured.
+# Lifts stop after the fourth pass, so that no group swings between them.
+set tolerance 12.0
+set step 24.0
+for {set pass 1} {$pass <= 6} {incr pass} {
+  set lifted 0
+  set delayed 0
+  set moved {}
+  set errors {}
+  dict for {name group} $groups {
+    set error [expr {[group_arrival $group] - $target}]
+    lappend errors $error
+    set pins [lindex $group 0]
+    if {$error > $tolerance && $pass <= 4 && [driving_buffer $pins] ne ""} {
+      lift_pins $pins
+      incr lifted
+    } elseif {$error < -$tolerance} {
+      set count [expr {max(1, round(-$error / $step))}]
+      for {set index 0} {$index < $count} {incr index} {
+        delay_pins $pins
+      }
+      incr delayed $count
+      lappend moved $name $error $count
+    }
+  }
+  puts [format "clock: pass %d, %d groups %+.1f to %+.1f ps off the target, %d lifted, %d delay buffers" \
+    $pass [dict size $groups] [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors] $lifted $delayed]
+  if {!$lifted && !$delayed} {
+    break
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set groups [register_groups]
+  set gains {}
+  foreach {name before count} $moved {
+    if {[dict exists $groups $name]} {
+      lappend gains [expr {([group_arrival [dict get $groups $name]] - $target - $before) / $count}]
+    }
+  }
+  if {[llength $gains]} {
+    set step [expr {max(8.0, [mean $gains])}]
   }
 }
 
-# Balance the levels at the slow corner. The top's registers are to arrive
-# with the middle of each partition's own registers, which keeps the spread
-# across the levels smallest. Where a partition's midpoint is later than
-# the top's registers, the top's branch is delayed in front of the port
-# buffer; every partition branch then gets the delay that it lacks. The
-# first step is taken as the trunk buffer's delay, and each later one as
-# the mean delay of the buffers just added, until the error is under half
-# a step.
-sta::worst_slack_cmd max
-set step [expr {[clock_arrival [get_pins "[$trunk getName]/Y"] slow] - [clock_arrival [get_pins "[$trunk getName]/A"] slow]}]
-set found [arrivals]
-set latest [tcl::mathfunc::max {*}[dict values [dict remove $found top]]]
-set top_steps [expr {max(0, round(($latest - [dict get $found top]) / $step))}]
-if {$top_steps} {
-  delay_chain [$block findInst $::port_buffer] $top_steps
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-}
-puts [format "clock: top registers at %.1f ps, partitions' midpoints up to %.1f ps, %d buffers in front of the top's tree" \
-  [dict get $found top] $latest $top_steps]
-set found [arrivals]
-set top [dict get $found top]
-dict for {master branch} $branches {
-  set added 0
-  for {set pass 0} {$pass < 4} {incr pass} {
-    set before [dict get $found $master]
-    set steps [expr {round(($top - $before) / $step)}]
-    if {$steps <= 0} {
-      break
-    }
-    delay_chain [lindex $branch 0] $steps
-    incr added $steps
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set found [arrivals]
-    set step [expr {max(5.0, ([dict get $found $master] - $before) / $steps)}]
-  }
-  puts [format "clock: %s midpoint at %.1f ps against the top's %.1f ps, %d buffers in front of its branch" \
-    $master [dict get $found $master] [dict get $found top] $added]
-}
 estimate_parasitics -placement
 
 # Return the clock pins of the top's registers on paths from an input or
@@ -240,66 +475,15 @@ proc port_register_clocks {} {
   return [dict values $clocks]
 }
 
-# Return the mean slow-corner arrival (ps) at some clock pins.
-proc mean_arrival {iterms} {
-  sta::worst_slack_cmd max
-  set sum 0.0
-  foreach iterm $iterms {
-    set sum [expr {$sum + [clock_arrival [sta::find_pin [$iterm getName]] slow]}]
-  }
-  expr {$sum / [llength $iterms]}
-}
-
-# bring the split groups' port registers back to the mean
+# report the port registers' spread
 # Sign-off holds every register on a port path within 5% of the period of
-# their mean arrival. The groups at the far end of a split net arrive up to
-# 78 ps late, since their buffer adds a stage behind the long wire. Such a
-# group's buffer is fed from further up the tree, one buffer level at a
-# time, and then delayed with a chain if it lands early.
-sta::worst_slack_cmd max
+# their mean arrival.
 set port_clocks [port_register_clocks]
-set port_mean [mean_arrival $port_clocks]
-set moved_groups 0
-foreach net [$block getNets] {
-  if {![string match *_group* [$net getName]] || [$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set members [lmap iterm [$net getITerms] {expr {[lsearch -exact $port_clocks $iterm] >= 0 ? $iterm : [continue]}}]
-  if {![llength $members]} {
-    continue
-  }
-  set group_buffer [$block findInst "[$net getName]_buffer"]
-  set before [expr {[mean_arrival $members] - $port_mean}]
-  set offset $before
-  for {set level 0} {$offset > 20.0 && $level < 4} {incr level} {
-    set feed [[$group_buffer findITerm A] getNet]
-    set driver [lmap iterm [$feed getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
-    if {[llength $driver] != 1 || [lindex $driver 0] eq [$block findInst $::port_buffer] \
-        || ![string match BUF* [[[lindex $driver 0] getMaster] getName]]} {
-      break
-    }
-    [$group_buffer findITerm A] disconnect
-    [$group_buffer findITerm A] connect [[[lindex $driver 0] findITerm A] getNet]
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set offset [expr {[mean_arrival $members] - $port_mean}]
-  }
-  set chained 0
-  while {$offset < -15.0 && $chained < 8} {
-    delay_chain $group_buffer 1
-    incr chained
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set offset [expr {[mean_arrival $members] - $port_mean}]
-  }
-  if {$offset != $before} {
-    incr moved_groups
-  }
-  puts [format "clock: %s, %d port registers at %+.1f ps from their mean, now %+.1f ps (%d levels up, %d delay buffers)" \
-    [$net getName] [llength $members] $before $offset $level $chained]
-}
-puts [format "clock: %d port registers, mean %.1f ps at slow, %d groups fed again" \
-  [llength $port_clocks] $port_mean $moved_groups]
+sta::worst_slack_cmd max
+set port_times [lmap iterm $port_clocks {clock_arrival [sta::find_pin [$iterm getName]] slow}]
+set port_mean [mean $port_times]
+puts [format "clock: %d port registers, mean %.1f ps at slow, %+.1f to %+.1f ps from it" [llength $port_times] \
+  $port_mean [expr {[tcl::mathfunc::min {*}$port_times] - $port_mean}] [expr {[tcl::mathfunc::max {*}$port_times] - $port_mean}]]
 report_clock_balance 4_1_tree
 
 source $::env(FLOW_LIB)/post_cts.tcl
