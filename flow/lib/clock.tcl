@@ -249,6 +249,8 @@ proc balance_macro_clocks {} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set target [flop_median_arrival]
+
+  # first guess of one BUFx4 with its wire at the slow corner
   set step 26.0
   set count 0
   foreach buffer [$block getInsts] {
@@ -264,6 +266,8 @@ proc balance_macro_clocks {} {
     set pin [sta::find_pin $sram_pin]
     set first [clock_arrival $pin slow]
     lassign [$buffer getLocation] x y
+
+    # add one delay buffer at a time, at most eight
     set added 0
     while {$target - [clock_arrival $pin slow] > $step / 2 && $added < 8} {
       set before [clock_arrival $pin slow]

@@ -2,7 +2,10 @@
 
 source $::env(FLOW_LIB)/slack.tcl
 
-# put the SRAM clock pins on the register tree
+# Put the SRAM clock pins on the register tree. A level that sets
+# ::balance_clock_sinks first takes out the tree's late gate delays, which
+# settles the flops' median arrival, and after hanging the SRAMs on the
+# tree delays each of them to that median.
 if {[info exists ::macro_clocks]} {
   if {[info exists ::balance_clock_sinks]} {
     remove_late_delay_buffers

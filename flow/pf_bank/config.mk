@@ -27,3 +27,8 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 # their leaves, and those flops spread 49 ps at the slow corner. The
 # buffers are now placed at the middle and legalized to the nearest row.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware
+
+# routing
+# The layer settings of the floorplan stay in the database, so the bank's
+# own are given at the global route, without changing the placement.
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
