@@ -290,3 +290,121 @@ proc balance_macro_clocks {} {
       $sram_pin $first [clock_arrival $pin slow] $target $added]
   }
 }
+
+# An SRAM hung on a leaf of a deep branch can be clocked later than every
+# flop, and a delay chain cannot pull it in. Its buffer is therefore fed one
+# tree level higher at a time until it is no later than the flops' median,
+# so that balance_macro_clocks can then delay it to the median.
+proc advance_late_macro_clocks {} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set median [flop_median_arrival]
+  foreach buffer [$block getInsts] {
+    if {![string match sram_clock_buffer_* [$buffer getName]]} {
+      continue
+    }
+    set sram_pin ""
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set sram_pin [$iterm getName]
+      }
+    }
+    set pin [sta::find_pin $sram_pin]
+    set first [clock_arrival $pin slow]
+    set feed [[$buffer findITerm A] getNet]
+    set levels 0
+    while {[clock_arrival $pin slow] > $median} {
+      set driver ""
+      foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|CLKBUF)} [[$driver getMaster] getName]]} {
+        break
+      }
+      set feed [[$driver findITerm A] getNet]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $feed
+      incr levels
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+    }
+    puts [format "clock: %s from %.1f to %.1f ps against the flops' median %.1f ps, fed %d levels higher from %s" \
+      $sram_pin $first [clock_arrival $pin slow] $median $levels [$feed getName]]
+  }
+}
+
+# The tree is built of BUFx24 alone. On a leaf that drives a few dozen
+# flops a smaller buffer is faster, because its own delay is shorter and
+# it loads the branch net less. Every clock buffer whose flops all land
+# after the median is therefore given a smaller drive, one size at a time
+# from the leaves up, for as long as its flops get earlier and stay within
+# the tolerance of the median.
+proc trim_late_clock_buffers {{tolerance 5.0}} {
+  set block [ord::get_db_block]
+  set sizes {BUFx24 BUFx16f BUFx12f BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f}
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set median [flop_median_arrival]
+
+  # deepest buffers first
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    lappend buffers [list [clock_arrival [sta::find_pin [$inst getName]/A] slow] $inst]
+  }
+
+  set trimmed 0
+  foreach entry [lsort -real -decreasing -index 0 $buffers] {
+    set inst [lindex $entry 1]
+    set output [[$inst findITerm Y] getNet]
+    set times [flop_arrivals_below $output]
+    if {![llength $times] || [tcl::mathfunc::min {*}$times] < $median} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$mean < $median + $tolerance} {
+      continue
+    }
+    if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_.*)$} [[$inst getMaster] getName] -> size library]} {
+      continue
+    }
+    set first $mean
+    set original [$inst getMaster]
+    set kept $original
+    foreach smaller [lrange $sizes [expr {[lsearch $sizes $size] + 1}] end] {
+      set master [[ord::get_db] findMaster $smaller$library]
+      if {$master eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $master
+      sta::worst_slack_cmd max
+      set times [flop_arrivals_below $output]
+      set trial [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      if {$trial >= $mean || [tcl::mathfunc::min {*}$times] < $median - $tolerance} {
+        $inst swapMaster $kept
+        sta::worst_slack_cmd max
+        break
+      }
+      set kept $master
+      set mean $trial
+      if {$mean <= $median + $tolerance} {
+        break
+      }
+    }
+    if {$kept ne $original} {
+      puts [format "clock: %s from %s to %s, its %d flops from %.1f to %.1f ps against the median %.1f ps" \
+        [$inst getName] [$original getName] [$kept getName] [llength $times] $first $mean $median]
+      incr trimmed
+    }
+  }
+  puts "clock: $trimmed clock buffers given a smaller drive"
+}

@@ -21,3 +21,15 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export IO_PLACER_V = M5
 export PIN_TRACKS = 1
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+
+# clock tree
+# The context flops sit at both ends of the partition, beside their arrays.
+# Avoiding the arrays, the tree builder put the west branch buffer of the
+# ungated tree about 20 um off the middle of its leaves, and the far leaves
+# were clocked 33 ps after the near ones. The buffers are now placed at the
+# middle and legalized to the nearest row.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware
+export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
