@@ -143,7 +143,13 @@ if {[env_var_exists_and_non_empty ECO_SIZING_ONLY]} {
     set text [sta::redirect_string_end]
     set drivers [dict create]
     foreach {-> pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
-      set iterm [$block findITerm $pin]
+      # Look the pin up through the timer, since the database spells a
+      # bracket in an instance name with a backslash.
+      set found [get_pins -quiet $pin]
+      if {$found eq ""} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $found]
       if {$iterm eq "NULL"} {
         continue
       }
@@ -174,6 +180,19 @@ if {[env_var_exists_and_non_empty ECO_SIZING_ONLY]} {
       break
     }
   }
+
+  # Buffer the nets that still miss. At the top these are long routed
+  # nets that cross a partition, which the router ran two to three times
+  # their placed length, so a larger driver is not enough. Every buffered
+  # net is routed again below, and its new route is judged by the next
+  # round.
+  source $::env(FLOW_LIB)/slew_buffers.tcl
+  set slow_nets [slew_nets]
+  set inserted 0
+  foreach net $slow_nets {
+    incr inserted [buffer_far_loads $net eco_slew]
+  }
+  puts "eco: [llength $slow_nets] nets still over the slew limit, $inserted buffers inserted"
 } else {
   # Repair the rest on global-route parasitics. On the extracted ones every
   # net that repair touched was timed without its wire (EST-0027), and a

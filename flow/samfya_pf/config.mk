@@ -111,9 +111,10 @@ export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_repair.tcl
 
 
 # ECO
-# The ECO rounds size cells on the extracted wires only. Repair on
-# global-route parasitics saw 102 of the routed top's 189 slew misses and
-# came back from routing with setup 13.5 ps worse.
+# The ECO rounds work on the extracted wires only. They size cells, then
+# buffer the nets that still miss the slew limit. Repair on global-route
+# parasitics saw 102 of the routed top's 189 slew misses and came back
+# from routing with setup 13.5 ps worse.
 export ECO_SIZING_ONLY = 1
 
 # final report and GDS

@@ -43,14 +43,38 @@ proc report_setup {step {full 0}} {
 # Slew and capacitance are repaired before the route, in grt_prepare.tcl.
 report_setup "design repair"
 
+# Buffer the nets that the route made slow. A net from the middle channel
+# to a register in the upper channel crosses a bank on M7, and the router
+# ran such nets two to three times their placed length, round the column's
+# congestion, which the placement estimate cannot see. On the route's own
+# wires each net over 240 ps gets buffers in the channels at both ends,
+# which leaves a quarter of the limit for detailed routing. Each insertion
+# routes its nets again at once.
+grt::set_allow_congestion 1
+source $::env(FLOW_LIB)/slew_buffers.tcl
+estimate_parasitics -global_routing
+set slow_nets [slew_nets 240]
+set slew_misses [sta::max_slew_violation_count]
+global_route -start_incremental
+set inserted 0
+foreach net $slow_nets {
+  incr inserted [buffer_far_loads $net grt_slew]
+}
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_buffers.rpt
+report_overflow $::env(REPORTS_DIR)/congestion_post_slew_buffers.rpt "slew buffers"
+estimate_parasitics -global_routing
+puts "grt: [llength $slow_nets] nets over 240 ps and $slew_misses pins over the limit, $inserted buffers,\
+  [llength [slew_nets 240]] nets over 240 ps and [sta::max_slew_violation_count] pins over the limit after them"
+
 # Repair setup with scan_en held at 0, as sign-off holds it in the
 # functional mode, and hold with it free. With scan_en free, the repair
 # spent itself on the scan enable paths (-93.6 ps, timed at the functional
 # period in no real mode) and left lkp_valid into the banks at -35.0 ps.
 # The repairs route every net they change as they go. Those routes stop on
 # congestion (GRT-0232) unless the router allows it, which global_route
-# sets only on its own calls, so it is set here for the repairs as well.
-grt::set_allow_congestion 1
+# sets only on its own calls, so it is set above for the repairs as well.
 estimate_parasitics -global_routing
 set scan_enable [get_ports scan_en]
 set_case_analysis 0 $scan_enable
