@@ -73,7 +73,7 @@ $(call work,$(2))/reports/eco.txt: $(call work,$(2))/results/6_final.gds
 	rm -f $(call work,$(2))/logs/7_eco_*.log
 	for round in 1 2 3; do \
 	  $(call orfs,$(2)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=7_eco_$$$$round; \
-	  if ! grep -q "^eco: \(no violation\|routed database written\)" $(call work,$(2))/logs/7_eco_$$$$round.log; then \
+	  if ! grep -q "^eco: \(no violation\|nothing left to repair\|routed database written\)" $(call work,$(2))/logs/7_eco_$$$$round.log; then \
 	    echo "eco: round $$$$round stopped without a database, the one before it stands" >> $(call work,$(2))/logs/7_eco_$$$$round.log; \
 	    break; \
 	  fi; \

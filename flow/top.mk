@@ -161,7 +161,7 @@ $(TOP_WORK)/reports/eco.txt: $(TOP_RESULTS)/6_final.gds $(CURDIR)/scripts/eco_ju
 	  fi; \
 	  log=$(TOP_WORK)/logs/7_eco_$$round.log; \
 	  $(call top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=7_eco_$$round; \
-	  if ! grep -q "^eco: \(no violation\|routed database written\)" $$log; then \
+	  if ! grep -q "^eco: \(no violation\|nothing left to repair\|routed database written\)" $$log; then \
 	    echo "eco: round $$round stopped without a database, the one before it stands" >> $$log; \
 	    break; \
 	  fi; \

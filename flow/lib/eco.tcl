@@ -251,6 +251,13 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $changed] cells new, resized or moved, $touched nets routed again"
 
+# Stop a round that changed nothing. Routing it again only repeats the
+# router's passes (about ten minutes on a partition) on the same wires.
+if {![dict size $changed] && !$renamed} {
+  puts [format "eco: nothing left to repair (setup %.1f ps, hold %.1f ps), routed database kept" $setup $hold]
+  exit
+}
+
 # route the touched nets
 global_route -end_incremental
 
