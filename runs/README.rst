@@ -29,6 +29,12 @@ Record                       Level                 Stage        WNS (ps)   TNS (
 ``top_signoff.rst``          samfya_pf, third      global route +12.1 (7)  not read  -105.4 (7)   0 (8)        not run    not read
 ``top_signoff.rst``          samfya_pf, fourth     GDS, ECO     -74.9 (9)  -3,443.0  -2.9 (10)    0            0          2,424.0
 ``bank_clock_spread.rst``    pf_bank, tree study   clock tree   +20.8 (2)  0         +4.6 (2)     not run      not run    not read
+``clock_levels.rst``         pf_bank, M6 at 0%     GDS          +5.0       0         +1.8         0            0          not read
+``clock_levels.rst``         pf_builder, new tree  global route +15.7 (2)  0         +9.3         0            not run    not read
+``top_slew.rst``             samfya_pf, slew bufs  global route +16.7 (11) not read  -11.3        0            not run    not read
+``fifth_build.rst``          pf_bank, fifth        GDS, ECO     +22.9 (12) 0         -6.8 (12)    0            0          not read
+``fifth_build.rst``          pf_builder, fifth     GDS, ECO     +18.8 (12) 0         +4.4 (12)    0            0          not read
+``fifth_build.rst``          samfya_pf, fifth      global route +39.4 (11) not read  +16.9        0            not run    not read
 ``bench_and_mutants.rst``    samfya_pf             RTL          n/a        n/a       n/a          n/a          n/a        n/a
 ``target_check_fails.rst``   pf_bank, spoiled      placement    n/a        n/a       n/a          n/a          n/a        n/a
 ============================ ===================== ============ ========== ========= ============ ============ ========== ===============
@@ -47,7 +53,8 @@ of the setup repair and where the hold repair was stopped; no stage
 report. (8) the main route, before the timing repairs. (9) with
 ``scan_en`` free, after the ECO round; functional paths +19.1 ps, and
 +19.1 ps at sign-off. (10) from the flow's final report; sign-off reads
-+4.2 ps.
++4.2 ps. (11) with ``scan_en`` at 0, after the repair at global
+route. (12) sign-off's figures.
 
 The four-state simulation of the top (``make four-state``, Icarus) passes:
 3,020 checks of ``evt_ready``, ``burst_valid``, ``reg_ack`` and, with an
