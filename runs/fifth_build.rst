@@ -78,6 +78,40 @@ over the limit, inserted 214 buffers and left 19 nets over 240 ps and 10
 pins over the limit. Functional setup after the repair was +39.4 ps (with
 ``scan_en`` at 0), and hold +16.9 ps at FF. Overflow was 0.
 
-Not run in this build: the top's detailed route was still running when
-this record was written, so the top's routed figures, its ECO, sign-off,
-flat timing and scan shift are not here.
+The top's detailed route ended with 0 violations. Its final report read
+setup +5.3 ps at SS and hold -10.0 ps at FF with the flow's constraints
+(``scan_en`` free). No ECO round was run on it in this build.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` on the routed fifth build, functional mode, 3
+threads, the top's register mean as the port-budget reference::
+
+   flat_timing: port budgets count from the top's registers, mean 460.0 ps over 2924, reference u_burst_buffer.skid_data[29]$_DFF_P_/CLK
+   flat_timing: mean over every level's registers 477.7 ps
+   flat_timing: 18573 clock sinks, insertion 547.7 ps at u_bank0/u_lookup.compare_core[3]$_DFF_P_/CLK, skew 91.4 ps (earliest u_regs.stage_wdata[6]$_DFF_P_/CLK)
+   flat_timing: FAIL func slow: setup -41.7 ps (16 failing), hold 10.0 ps (0 failing), insertion 547.7 ps, skew 91.4 ps, unconstrained 0: setup slack -41.7 ps
+   flat_timing: FAIL func fast: setup 271.7 ps (0 failing), hold -6.8 ps (33 failing), insertion 360.2 ps, skew 76.6 ps, unconstrained 0: hold slack -6.8 ps
+
+=================== ================= =================
+Figure              Fourth build      Fifth build
+=================== ================= =================
+skew, SS            197.4 ps          91.4 ps
+skew, FF            165.7 ps          76.6 ps
+insertion, SS       619.7 ps          547.7 ps
+setup, SS           -22.8 ps (16)     -41.7 ps (16)
+hold, FF            -33.0 ps (235)    -6.8 ps (33)
+=================== ================= =================
+
+The clock now meets the specification's 100 ps and 595 ps across both
+levels in both functional runs. The two means lie 17.7 ps apart at SS and
+21.8 ps at FF. Setup still fails on the same class of path as before: the
+request station's ``wr_index_q`` (an ``SDFHx1``) drives 25.6 fF of wire to
+the banks with 331 ps of slew and 186 ps of delay, into the write buffer's
+entry gates. The slew buffers at global route did not pick this net, since
+it read under their 240 ps target there. The hold misses at FF are the
+bank's own tag-array write-data pins (8 per bank) and one more.
+
+Not run in this build: the shift-mode flat runs, the top's ECO, scan shift
+at every level, check-final, the hand-off and the four-state simulation.

@@ -13,23 +13,23 @@ times), with 26 SRAM macros in all.
 ![Samfya-PF top level in its routing trial: the builder under the burst pins, four banks two by two, the crossbar on M7 over the north banks' inner ends](runs/pictures/samfya_pf_route_trial_small.png)
 
 **Status: not signed off.** The RTL is frozen (`doc/spec.rst`, RTL
-freeze). Both partitions are signed off: `pf_bank` and `pf_builder` each
-reach SIGNOFF PASS with their figures in `runs/signoff.csv`
-(`runs/bank_signoff.rst`, `runs/builder_route.rst`), and a rebuild from an
-empty build folder repeats those figures exactly. The top's fourth build
-routes with no violation and reaches SIGNOFF OPEN: 28 checks pass, setup
-and hold, clock skew at the ports, static IR drop, DRC, LVS and
-equivalence among them, and the one open check is slew, with 13 pins over
-the limit at the slow corner after its ECO round (`runs/top_signoff.rst`,
-Fourth build, with its layout in `runs/pictures/samfya_pf_routed_fourth.png`
-and its global-route congestion in
-`runs/pictures/samfya_pf_congestion_grt.png`). Flat timing across the
-levels fails on setup, hold, skew and insertion delay. Every open item is in `signoff/pending` with its
-figure.
+freeze). The fifth build (`runs/fifth_build.rst`) carries the new clock
+plan and the partition budgets (`doc/budgets.rst`). Its clock meets the
+specification across both levels in flat timing (skew 91.4 ps at SS and
+76.6 ps at FF, insertion 547.7 ps), against 197.4 ps and 619.7 ps before.
+Its partitions fail sign-off on one check each: the bank on hold
+(-6.8 ps at FF on the tag array's write-data pins) and the builder on
+slew (19 pins at SS, worst 333 ps). Flat timing fails on setup
+(-41.7 ps at SS, the request station's `wr_index_q` into the banks'
+write-buffer gates) and on the bank's hold. The fourth build's partitions
+passed sign-off and its top reached SIGNOFF OPEN on slew alone
+(`runs/top_signoff.rst`, Fourth build, with its layout in
+`runs/pictures/samfya_pf_routed_fourth.png`). Every open item is in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
-Figures come from the runs named, each recorded in `runs/`. The partitions' figures come from the flow of commit `b4ce158`, and were repeated by a rebuild with that of commit `d5c08f6`. The top's come from its fourth build, with the flow of commit `515868f`.
+Figures come from the runs named, each recorded in `runs/`. The partitions' figures come from the flow of commit `b4ce158`, and were repeated by a rebuild with that of commit `d5c08f6`. The top's come from its fourth build, with the flow of commit `515868f`, except where a row names the fifth build (flow of commit `82e8101`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -41,7 +41,7 @@ Figures come from the runs named, each recorded in `runs/`. The partitions' figu
 | mutants caught | the locked shares (85% of all) | top 96.7% and 90%; bank 86.7% and 90%; builder 86.7% and 85% | signoff mutants, `bench_and_mutants.rst` |
 | setup and hold at SS and FF, routed | no negative slack | bank +18.9 and +1.0 ps; builder +12.8 and +5.7 ps; top +19.1 and +4.2 ps | `bank_signoff.rst`, `builder_route.rst`, `top_signoff.rst` |
 | slew, routed | 320 ps at every corner | partitions clean; top 13 pins over at SS and 5 at TT, fourth build (open) | `top_signoff.rst` |
-| logic after an SRAM read | at most 650 ps | held by the bank's flow constraints (581 ps placed) | `crossbar.rst` |
+| logic after an SRAM read | at most 650 ps | routed at SS, fourth build: `fakeram_256x64` 307.5 ps, `fakeram7_256x34` 583.4 ps, `fakeregfile_64x64` 609.3 ps, `fakeregfile_128x64` 489.0 ps | `make sram-read` |
 | starting utilization | bank 52%, builder 54% | 51.9%, 54.0% | `make bank-check`, `make builder-check` |
 | outline | near 2:1 | 393.8 x 196.8 um (2.00), frozen | `doc/spec.rst`, RTL freeze |
 | plain top channels | at most 12 um | 11.88 um | `make top-check` |
@@ -54,8 +54,8 @@ Figures come from the runs named, each recorded in `runs/`. The partitions' figu
 | top detailed route | no violation | 0, fourth build | `top_signoff.rst` |
 | partition routing, DRC and LVS | clean | 0 router violations, DRC 0 and LVS pass in both | `bank_signoff.rst`, `builder_route.rst` |
 | static IR drop | 2.5% top, 0.5% partitions | bank 0.457%; builder 0.312%; top 2.23% VDD and 1.81% VSS, fourth build | `bank_signoff.rst`, `builder_ir.rst`, `top_signoff.rst` |
-| clock skew, insertion delay | 100 ps, 595 ps across both levels | 197.4 ps and 619.7 ps at SS, fourth build's flat run (both fail) | `top_signoff.rst`, `bank_clock_spread.rst` |
-| flat timing | sign-off | fails: setup -22.8 ps at SS, hold -33.0 ps at FF, fourth build | `top_signoff.rst` |
+| clock skew, insertion delay | 100 ps, 595 ps across both levels | 91.4 ps and 547.7 ps at SS, 76.6 ps at FF, fifth build's flat runs (197.4 ps and 619.7 ps on the fourth) | `fifth_build.rst`, `clock_levels.rst` |
+| flat timing | sign-off | fails: setup -41.7 ps at SS, hold -6.8 ps at FF, fifth build, functional mode | `fifth_build.rst`, `flat_timing.rst` |
 | bump tile placement rules | at most two `fakeram_256x64` a tile, register files over two tiles or more | both hold, fourth build (power per tile reported, worst 20.6 mW) | `tile_power.rst` |
 
 ## Using the repository
