@@ -113,5 +113,30 @@ entry gates. The slew buffers at global route did not pick this net, since
 it read under their 240 ps target there. The hold misses at FF are the
 bank's own tag-array write-data pins (8 per bank) and one more.
 
-Not run in this build: the shift-mode flat runs, the top's ECO, scan shift
+Top sign-off
+------------
+
+``signoff run signoff/samfya_pf.toml -D build=build -j 8 --record`` on the
+routed top before any ECO round::
+
+   SIGNOFF FAIL samfya_pf (not signed off): 25 passed; failed: slack, clocks, levels; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+DRC, LVS, routing, static IR drop and the outline goal pass. What fails:
+
+* Slew: 73 pins over 320 ps at SS and 8 at TT and FF, worst 686 ps at
+  ``grt_slew_06497/A``, which is the input of one of the buffers that the
+  global-route step inserted. A ``BUFx12f`` meant to stand beside its
+  driver loads that driver's wire with its large input, and where it was
+  legalized away from the driver, the wire to it is long. The step needs
+  a smaller first buffer and a check of where each buffer lands. Not yet
+  traced net by net.
+* Hold -1.0 ps at FF on one scan input path (``scan_in[2]`` to a response
+  station flop's SI).
+* Clock slew 75.3 ps at TT on two response station flops (limit 60 ps).
+* Levels: the partitions' own runs fail (above).
+
+The top's ECO round, which sizes and buffers on the extracted wires, was
+not run on this build.
+
+Not run in this build: the shift-mode flat runs, the top's ECO round, scan shift
 at every level, check-final, the hand-off and the four-state simulation.
