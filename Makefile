@@ -118,18 +118,30 @@ clean: bank-clean builder-clean
 # Every level to GDS and its views, sign-off of each level, then the
 # project's own scripts. All of them run even when one fails, and the
 # target fails if any did. SIGNOFF_ARGS = --record renews runs/signoff.csv.
+# The two partitions build side by side with NUM_CORES threads each, and
+# their sign-off runs (two threads each) go on while the top builds with
+# TOP_CORES threads; each writes its log to the build folder.
 SIGNOFF_ARGS ?=
+TOP_CORES ?= $(NUM_CORES)
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory bank-views builder-views
-	$(MAKE) --no-print-directory -f flow/top.mk top-eco
-	$(MAKE) --no-print-directory -f flow/top.mk top-handoff
+	$(MAKE) --no-print-directory -j 2 bank-views builder-views
 	status=0; \
-	for level in pf_bank pf_builder samfya_pf; do \
-	  echo "signoff: $$level"; \
-	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(NUM_CORES) $(SIGNOFF_ARGS) \
-	    $$(test $$level = samfya_pf && echo -D build=$(BUILD)) || status=1; \
+	for level in pf_bank pf_builder; do \
+	  ( signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j 2 $(SIGNOFF_ARGS) \
+	      > $(BUILD)/signoff_$$level.log 2>&1; echo $$? > $(BUILD)/signoff_$$level.status ) & \
 	done; \
+	$(MAKE) --no-print-directory -f flow/top.mk top-eco NUM_CORES=$(TOP_CORES) || status=1; \
+	$(MAKE) --no-print-directory -f flow/top.mk top-handoff NUM_CORES=$(TOP_CORES) || status=1; \
+	wait; \
+	for level in pf_bank pf_builder; do \
+	  echo "signoff: $$level"; \
+	  tail -n 3 $(BUILD)/signoff_$$level.log; \
+	  test "$$(cat $(BUILD)/signoff_$$level.status 2>/dev/null)" = 0 || status=1; \
+	done; \
+	echo "signoff: samfya_pf"; \
+	signoff run signoff/samfya_pf.toml --out $(BUILD)/signoff/samfya_pf -j $(TOP_CORES) $(SIGNOFF_ARGS) \
+	  -D build=$(BUILD) || status=1; \
 	for target in check-final scan-shift scan-shift-bad flat-timing tile-power tile-power-bad four-state sram-read; do \
 	  echo "signoff: $$target"; \
 	  $(MAKE) --no-print-directory $$target || status=1; \

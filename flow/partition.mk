@@ -66,6 +66,9 @@ export PRE_CTS_TCL = $(LEVEL_DIR)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_LIB)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# The ECO rounds buffer hold misses on the extracted wires, whose figure
+# equalled sign-off's, so their margin is smaller (flow/lib/eco.tcl).
+export ECO_HOLD_MARGIN = 5
 export SKIP_REPORT_METRICS = 1
 
 # routing

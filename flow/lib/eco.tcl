@@ -133,78 +133,104 @@ proc next_size {inst} {
   return $best
 }
 
-if {[env_var_exists_and_non_empty ECO_SIZING_ONLY]} {
-  # Upsize the driver of every slew miss, one size a pass, on the extracted
-  # wires. The top's repair on global-route parasitics saw 102 of its 189
-  # misses and came back from routing with setup 13.5 ps worse.
-  for {set pass 1} {$pass <= 3} {incr pass} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators
-    set text [sta::redirect_string_end]
-    set drivers [dict create]
-    foreach {-> pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
-      # Look the pin up through the timer, since the database spells a
-      # bracket in an instance name with a backslash.
-      set found [get_pins -quiet $pin]
-      if {$found eq ""} {
-        continue
+# Upsize the driver of every slew miss, one size a pass, on the extracted
+# wires, at every level. The top's repair on global-route parasitics saw
+# 102 of its 189 misses and came back from routing with setup 13.5 ps
+# worse, and the fifth builder's saw 5 of its 26 (the 98 loads of one
+# BUFx10 among them).
+for {set pass 1} {$pass <= 3} {incr pass} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach {-> pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+    # Look the pin up through the timer, since the database spells a
+    # bracket in an instance name with a backslash.
+    set found [get_pins -quiet $pin]
+    if {$found eq ""} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $found]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    if {![$iterm isOutputSignal]} {
+      set load $iterm
+      set iterm NULL
+      foreach term [[$load getNet] getITerms] {
+        if {[$term isOutputSignal]} {
+          set iterm $term
+        }
       }
-      set iterm [sta::sta_to_db_pin $found]
       if {$iterm eq "NULL"} {
         continue
       }
-      if {![$iterm isOutputSignal]} {
-        set load $iterm
-        set iterm NULL
-        foreach term [[$load getNet] getITerms] {
-          if {[$term isOutputSignal]} {
-            set iterm $term
-          }
-        }
-        if {$iterm eq "NULL"} {
-          continue
-        }
-      }
-      dict set drivers [[$iterm getInst] getName] 1
     }
-    set sized 0
-    foreach name [dict keys $drivers] {
-      set bigger [next_size [$block findInst $name]]
-      if {$bigger ne ""} {
-        replace_cell $name $bigger
-        incr sized
-      }
-    }
-    puts "eco: slew pass $pass, [dict size $drivers] drivers, $sized upsized, [sta::max_slew_violation_count] slew violations left"
-    if {!$sized} {
-      break
+    dict set drivers [[$iterm getInst] getName] 1
+  }
+  set sized 0
+  foreach name [dict keys $drivers] {
+    set bigger [next_size [$block findInst $name]]
+    if {$bigger ne ""} {
+      replace_cell $name $bigger
+      incr sized
     }
   }
+  puts "eco: slew pass $pass, [dict size $drivers] drivers, $sized upsized, [sta::max_slew_violation_count] slew violations left"
+  if {!$sized} {
+    break
+  }
+}
 
-  # Buffer the nets that still miss. At the top these are long routed
-  # nets that cross a partition, which the router ran two to three times
-  # their placed length, so a larger driver is not enough. Every buffered
-  # net is routed again below, and its new route is judged by the next
-  # round.
-  source $::env(FLOW_LIB)/slew_buffers.tcl
-  set slow_nets [slew_nets]
-  set inserted 0
-  foreach net $slow_nets {
-    incr inserted [buffer_far_loads $net eco_slew]
-  }
-  puts "eco: [llength $slow_nets] nets still over the slew limit, $inserted buffers inserted"
-} else {
+if {![env_var_exists_and_non_empty ECO_SIZING_ONLY]} {
   # Repair the rest on global-route parasitics. On the extracted ones every
   # net that repair touched was timed without its wire (EST-0027), and a
   # top round that judged itself at +15.9 ps came back from routing at
-  # -201.6 ps.
+  # -201.6 ps. The top skips this step.
   estimate_parasitics -global_routing
   repair_design_helper
   set_case_analysis 0 $scan_enable
   repair_timing_helper -setup
   unset_case_analysis $scan_enable
   repair_timing_helper -hold
+  # Go back to the extracted wires for the steps below. A net that the
+  # repair made has none, and is timed without its wire.
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
 }
+
+# The steps below make new nets, which have no global route, so they come
+# after any timing on global-route parasitics (which stopped on RSZ-0074
+# for the first hold buffer's net).
+
+# Put a buffer in front of every endpoint that misses hold on the extracted
+# wires, at every level, with scan_en free so that both modes count. The
+# margin is small, since the extracted figure here equalled sign-off's on
+# the fifth bank build (-6.8 ps at the fast corner both), and each buffer
+# costs its endpoint about 20 ps of setup at the slow corner, which the
+# guard of 25 ps keeps.
+source $::env(FLOW_LIB)/hold_buffers.tcl
+set hold_buffers [buffer_hold_misses BUFx2_ASAP7_75t_R eco_hold $::env(ECO_HOLD_MARGIN) \
+  $::env(SETUP_SLACK_MARGIN) 25 3]
+puts "eco: $hold_buffers hold buffers inserted on the extracted wires"
+
+# Buffer the nets that still miss the slew limit. A net with many loads
+# has them split among buffers. At the top the rest are long routed nets
+# that cross a partition, which the router ran two to three times their
+# placed length, so a larger driver is not enough: they get buffers at
+# both ends and on the way. Every buffered net is routed again below, and
+# its new route is judged by the next round.
+set slow_nets [slew_nets]
+set inserted 0
+foreach net $slow_nets {
+  if {[llength [get_pins -of_objects $net]] > 25} {
+    incr inserted [split_loads $net eco_slew]
+  } else {
+    incr inserted [buffer_far_loads $net eco_slew]
+  }
+}
+puts "eco: [llength $slow_nets] nets still over the slew limit, $inserted buffers inserted"
 
 # Lock the cells that repair left alone, so that legalizing moves only the
 # new and resized ones.

@@ -116,6 +116,9 @@ export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_repair.tcl
 # parasitics saw 102 of the routed top's 189 slew misses and came back
 # from routing with setup 13.5 ps worse.
 export ECO_SIZING_ONLY = 1
+# Hold misses are buffered on the extracted wires too, with the partitions'
+# margin (flow/lib/eco.tcl).
+export ECO_HOLD_MARGIN = 5
 
 # final report and GDS
 # The partitions' own layouts are merged into the top's GDS; their

@@ -10,9 +10,10 @@ source $::env(LEVEL_DIR)/fastroute.tcl
 # on a segmentation fault in the router's net update. The margin is twice
 # the partitions', since after repair at 20% the routed top still had 184
 # pins over the library's 320 ps at the slow corner, on the long crossbar
-# nets.
+# nets. No wire runs over 150 um: routed, a 270 um stretch from a BUFx12f
+# read 686 ps at the slow corner on the fifth build.
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
-repair_design -verbose -slew_margin 40 -cap_margin $::env(CAP_MARGIN)
+repair_design -verbose -slew_margin 40 -cap_margin $::env(CAP_MARGIN) -max_wire_length 150
 detailed_placement
 check_placement -verbose

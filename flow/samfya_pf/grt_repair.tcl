@@ -47,26 +47,36 @@ report_setup "design repair"
 # to a register in the upper channel crosses a bank on M7, and the router
 # ran such nets two to three times their placed length, round the column's
 # congestion, which the placement estimate cannot see. On the route's own
-# wires each net over 240 ps gets buffers in the channels at both ends,
-# which leaves a quarter of the limit for detailed routing. Each insertion
-# routes its nets again at once.
+# wires each net over 200 ps gets buffers in the channels at both ends and
+# a repeater every 120 um or less on the way, and a net of many loads has
+# them split among buffers. The fourth build's target of 240 ps left 73
+# pins over the limit after detailed routing on the fifth: the station's
+# SDFHx1 outputs came back at up to 393 ps, and a 270 um stretch between
+# two of these buffers at 686 ps. A second pass takes the nets that the
+# first left over the target. Each insertion routes its nets again at once.
 grt::set_allow_congestion 1
 source $::env(FLOW_LIB)/slew_buffers.tcl
-estimate_parasitics -global_routing
-set slow_nets [slew_nets 240]
-set slew_misses [sta::max_slew_violation_count]
-global_route -start_incremental
-set inserted 0
-foreach net $slow_nets {
-  incr inserted [buffer_far_loads $net grt_slew]
+for {set pass 1} {$pass <= 2} {incr pass} {
+  estimate_parasitics -global_routing
+  set slow_nets [slew_nets 200]
+  set slew_misses [sta::max_slew_violation_count]
+  global_route -start_incremental
+  set inserted 0
+  foreach net $slow_nets {
+    if {[llength [get_pins -of_objects $net]] > 25} {
+      incr inserted [split_loads $net grt_slew]
+    } else {
+      incr inserted [buffer_far_loads $net grt_slew]
+    }
+  }
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_buffers_$pass.rpt
+  report_overflow $::env(REPORTS_DIR)/congestion_post_slew_buffers_$pass.rpt "slew buffers"
+  estimate_parasitics -global_routing
+  puts "grt: pass $pass, [llength $slow_nets] nets over 200 ps and $slew_misses pins over the limit, $inserted buffers,\
+    [llength [slew_nets 200]] nets over 200 ps and [sta::max_slew_violation_count] pins over the limit after them"
 }
-detailed_placement
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_buffers.rpt
-report_overflow $::env(REPORTS_DIR)/congestion_post_slew_buffers.rpt "slew buffers"
-estimate_parasitics -global_routing
-puts "grt: [llength $slow_nets] nets over 240 ps and $slew_misses pins over the limit, $inserted buffers,\
-  [llength [slew_nets 240]] nets over 240 ps and [sta::max_slew_violation_count] pins over the limit after them"
 
 # Repair setup with scan_en held at 0, as sign-off holds it in the
 # functional mode, and hold with it free. With scan_en free, the repair
