@@ -35,6 +35,9 @@ Record                       Level                 Stage        WNS (ps)   TNS (
 ``fifth_build.rst``          pf_bank, fifth        GDS, ECO     +22.9 (12) 0         -6.8 (12)    0            0          not read
 ``fifth_build.rst``          pf_builder, fifth     GDS, ECO     +18.8 (12) 0         +4.4 (12)    0            0          not read
 ``fifth_build.rst``          samfya_pf, fifth      global route +39.4 (11) not read  +16.9        0            not run    not read
+``eco_slew_hold.rst``        pf_bank, ECO trial    GDS, ECO     +22.9 (12) 0         +2.6 (12)    0            0          not read
+``eco_slew_hold.rst``        pf_builder, ECO trial GDS, ECO     +20.0 (12) 0         +5.2 (12)    0            0          not read
+``eco_slew_hold.rst``        samfya_pf, slew trial GDS          +41.8 (12) not read  +0.8 (12)    0            0          not read
 ``bench_and_mutants.rst``    samfya_pf             RTL          n/a        n/a       n/a          n/a          n/a        n/a
 ``target_check_fails.rst``   pf_bank, spoiled      placement    n/a        n/a       n/a          n/a          n/a        n/a
 ============================ ===================== ============ ========== ========= ============ ============ ========== ===============

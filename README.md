@@ -10,7 +10,7 @@ burst per cycle at 900 MHz. The design is built in ASAP7 as a top level
 (`pf_builder`, placed once) and the metadata bank (`pf_bank`, placed four
 times), with 26 SRAM macros in all.
 
-![Samfya-PF top level in its routing trial: the builder under the burst pins, four banks two by two, the crossbar on M7 over the north banks' inner ends](runs/pictures/samfya_pf_route_trial_small.png)
+![Samfya-PF top level, routed in the slew trial on the fifth build's clock tree (runs/eco_slew_hold.rst): the builder under the burst pins, four banks two by two, the crossbar on M7 over the banks' inner ends](runs/pictures/samfya_pf_routed_slew_trial.png)
 
 **Status: not signed off.** The RTL is frozen (`doc/spec.rst`, RTL
 freeze). The fifth build (`runs/fifth_build.rst`) carries the new clock
@@ -24,8 +24,17 @@ slew (19 pins at SS, worst 333 ps). Flat timing fails on setup
 write-buffer gates) and on the bank's hold. The fourth build's partitions
 passed sign-off and its top reached SIGNOFF OPEN on slew alone
 (`runs/top_signoff.rst`, Fourth build, with its layout in
-`runs/pictures/samfya_pf_routed_fourth.png`). Every open item is in
-`signoff/pending` with its figure.
+`runs/pictures/samfya_pf_routed_fourth.png`). On the flow of commit
+`b57938c`, trials on copies of the fifth build's databases
+(`runs/eco_slew_hold.rst`) closed the partitions' misses: the bank's ECO
+round buffered its hold misses (+2.6 ps at FF) and the builder's split its
+wide net (no slew pin over), and each whole sign-off run then failed only
+on the pending row that it no longer needed. The top, routed again on
+that flow, read 3 slew pins over the limit at SS (worst 345.5 ps, against
+73 and 686 ps), hold +0.8 ps and clock slew 35.0 ps. No make signoff run
+from an empty build folder has been made on that flow, so these are
+trials, not a signed-off build. Every open item is in `signoff/pending`
+with its figure.
 
 ## Targets and results
 
@@ -40,7 +49,7 @@ Figures come from the runs named, each recorded in `runs/`. The partitions' figu
 | coverage, lines and branches | 90% | 100%, 100% | signoff coverage, top |
 | mutants caught | the locked shares (85% of all) | top 96.7% and 90%; bank 86.7% and 90%; builder 86.7% and 85% | signoff mutants, `bench_and_mutants.rst` |
 | setup and hold at SS and FF, routed | no negative slack | bank +18.9 and +1.0 ps; builder +12.8 and +5.7 ps; top +19.1 and +4.2 ps | `bank_signoff.rst`, `builder_route.rst`, `top_signoff.rst` |
-| slew, routed | 320 ps at every corner | partitions clean; top 13 pins over at SS and 5 at TT, fourth build (open) | `top_signoff.rst` |
+| slew, routed | 320 ps at every corner | partitions clean; top 13 pins over at SS and 5 at TT, fourth build (open); trial on the fifth build's tree with the flow of `b57938c`: builder clean, top 3 pins over at SS, worst 345.5 ps, before its ECO round | `top_signoff.rst`, `eco_slew_hold.rst` |
 | logic after an SRAM read | at most 650 ps | routed at SS, fourth build: `fakeram_256x64` 307.5 ps, `fakeram7_256x34` 583.4 ps, `fakeregfile_64x64` 609.3 ps, `fakeregfile_128x64` 489.0 ps | `make sram-read` |
 | starting utilization | bank 52%, builder 54% | 51.9%, 54.0% | `make bank-check`, `make builder-check` |
 | outline | near 2:1 | 393.8 x 196.8 um (2.00), frozen | `doc/spec.rst`, RTL freeze |
@@ -82,7 +91,7 @@ sign-off: only its SIGNOFF PASS at every level counts as signed off. The ASAP7 k
 | `make flat-timing` | flat timing of all levels in sta, both modes, slow and fast corners, with skew and insertion delay |
 | `make -f flow/top.mk top-eco`, `make -f flow/top.mk top-handoff` | ECO rounds on the routed top, each kept only if the next round's timing shows it no worse; the top's hand-off views (LEF, netlist, SDC, Liberty and SPEF per corner) |
 | `make -f flow/top.mk top-congestion CONGESTION_STAGE=5_1_grt` | the congestion map of a global route of the top, from the placed or the global-route stage's database |
-| `make signoff` | every level from a clean checkout to GDS and hand-off views, sign-off of each level, then the project's own scripts (outside CI, hours) |
+| `make signoff NUM_CORES=7 TOP_CORES=11` | every level from a clean checkout to GDS and hand-off views (the two partitions side by side with NUM_CORES threads each, the top with TOP_CORES), sign-off of each level, then the project's own scripts (outside CI; about three and a half hours, estimated from the fifth build's stage times, since no whole run has been made on this target) |
 | `make tile-power` | power per 50 um bump tile across the levels, from the final databases and sign-off runs |
 | `make check-final` | floorplan, scan and SLVT targets of every level on the final databases |
 | `signoff run signoff/samfya_pf.toml --only lock,design,bench` | the bench on the RTL |
