@@ -150,7 +150,28 @@ on a short leaf net (9 pins within 21 by 9 um, driven by a ``BUFx24``);
 why its route read 75.3 ps was not found, and this route does not show
 it.
 
-TOP_ECO_PENDING
+The top's ECO round then ran on a copy of the routed trial (6 threads):
+it sized the one driver of the 3 slew pins, put 3 hold buffers in front
+of one endpoint (-7.7 ps in the flow's view), routed 9 nets to 0
+violations (329 for four passes of the router, about 25 minutes), and
+the judge round kept it ("setup 41.8 to 44.3 ps, hold -7.7 to 7.4 ps,
+slew violations 3 to 0"). ``signoff run signoff/samfya_pf.toml --only
+parasitics,slack,clocks,electrical`` on it (own ``--out``):
+
+=================================== ==========================
+Figure                              top after its ECO round
+=================================== ==========================
+setup, worst over modes and corners +44.3 ps
+hold, worst over modes and corners  +7.4 ps
+slew pins over 320 ps               0
+clock skew, latency SS              59.7 ps, 460.9 ps
+clock slew                          35.0 ps
+=================================== ==========================
+
+Slack and clocks passed, and electrical failed only on its pending row
+("nothing fails under the pending row samfya_pf:electrical"), which is now
+off ``signoff/pending``. The other checks of the top (DRC, LVS, IR,
+routing, the function checks) were not run on this trial.
 
 What was not run
 ----------------
@@ -158,4 +179,6 @@ What was not run
 The make signoff run from an empty build folder was started on this flow
 and stopped within a minute: it takes about three and a half hours, and
 could not end before this work had to land. The four-state, scan shift,
-check-final and flat timing scripts were not run on these trials.
+check-final and flat timing scripts were not run on these trials, nor the
+top's DRC, LVS, IR and routing checks. The top trial is timed against the
+fifth build's partition views, not against the trial partitions'.

@@ -31,7 +31,9 @@ round buffered its hold misses (+2.6 ps at FF) and the builder's split its
 wide net (no slew pin over), and each whole sign-off run then failed only
 on the pending row that it no longer needed. The top, routed again on
 that flow, read 3 slew pins over the limit at SS (worst 345.5 ps, against
-73 and 686 ps), hold +0.8 ps and clock slew 35.0 ps. No make signoff run
+73 and 686 ps), hold +0.8 ps and clock slew 35.0 ps; after its ECO round,
+no slew pin over, setup +44.3 ps and hold +7.4 ps, with slack, clocks and
+electrical passing in a timing-only sign-off run. No make signoff run
 from an empty build folder has been made on that flow, so these are
 trials, not a signed-off build. Every open item is in `signoff/pending`
 with its figure.
@@ -49,7 +51,7 @@ Figures come from the runs named, each recorded in `runs/`. The partitions' figu
 | coverage, lines and branches | 90% | 100%, 100% | signoff coverage, top |
 | mutants caught | the locked shares (85% of all) | top 96.7% and 90%; bank 86.7% and 90%; builder 86.7% and 85% | signoff mutants, `bench_and_mutants.rst` |
 | setup and hold at SS and FF, routed | no negative slack | bank +18.9 and +1.0 ps; builder +12.8 and +5.7 ps; top +19.1 and +4.2 ps | `bank_signoff.rst`, `builder_route.rst`, `top_signoff.rst` |
-| slew, routed | 320 ps at every corner | partitions clean; top 13 pins over at SS and 5 at TT, fourth build (open); trial on the fifth build's tree with the flow of `b57938c`: builder clean, top 3 pins over at SS, worst 345.5 ps, before its ECO round | `top_signoff.rst`, `eco_slew_hold.rst` |
+| slew, routed | 320 ps at every corner | partitions clean; top 13 pins over at SS and 5 at TT, fourth build (open); trial on the fifth build's tree with the flow of `b57938c`: builder clean, top 3 pins over at SS, worst 345.5 ps, before its ECO round, 0 after it | `top_signoff.rst`, `eco_slew_hold.rst` |
 | logic after an SRAM read | at most 650 ps | routed at SS, fourth build: `fakeram_256x64` 307.5 ps, `fakeram7_256x34` 583.4 ps, `fakeregfile_64x64` 609.3 ps, `fakeregfile_128x64` 489.0 ps | `make sram-read` |
 | starting utilization | bank 52%, builder 54% | 51.9%, 54.0% | `make bank-check`, `make builder-check` |
 | outline | near 2:1 | 393.8 x 196.8 um (2.00), frozen | `doc/spec.rst`, RTL freeze |
