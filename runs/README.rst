@@ -38,7 +38,7 @@ Record                       Level                 Stage        WNS (ps)   TNS (
 ``eco_slew_hold.rst``        pf_bank, ECO trial    GDS, ECO     +22.9 (12) 0         +2.6 (12)    0            0          not read
 ``eco_slew_hold.rst``        pf_builder, ECO trial GDS, ECO     +20.0 (12) 0         +5.2 (12)    0            0          not read
 ``eco_slew_hold.rst``        samfya_pf, slew trial GDS          +41.8 (12) not read  +0.8 (12)    0            0          not read
-eco_slew_hold.rst        samfya_pf, slew ECO   GDS, ECO     +44.3 (12) not read  +7.4 (12)    0            0          not read
+``eco_slew_hold.rst``        samfya_pf, slew ECO   GDS, ECO     +44.3 (12) not read  +7.4 (12)    0            0          not read
 ``bench_and_mutants.rst``    samfya_pf             RTL          n/a        n/a       n/a          n/a          n/a        n/a
 ``target_check_fails.rst``   pf_bank, spoiled      placement    n/a        n/a       n/a          n/a          n/a        n/a
 ============================ ===================== ============ ========== ========= ============ ============ ========== ===============

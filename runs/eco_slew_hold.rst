@@ -89,10 +89,11 @@ ECO round 1, changes                   30 hold buffers       BUFx10 to BUFx24,
                                                              1 hold buffer,
                                                              5 load buffers
 ECO round 1, detailed routing          0 violations (22 for  0 violations
-                                       three passes, then 11)
+                                       three passes, then
+                                       11)
 ECO round 2, judged                    setup +18.1, hold     setup +17.7, hold
                                        +3.3 ps, no violation +5.2 ps, no violation
-sign-off verdict                       FAIL, pending row only          FAIL, pending row only
+sign-off verdict                       FAIL (pending row)    FAIL (pending row)
 ====================================== ===================== =====================
 
 ====================================== ===================== =====================
