@@ -174,12 +174,38 @@ Slack and clocks passed, and electrical failed only on its pending row
 off ``signoff/pending``. The other checks of the top (DRC, LVS, IR,
 routing, the function checks) were not run on this trial.
 
+Flat timing on the trials
+-------------------------
+
+``scripts/flat_timing.sh`` (4 threads a run) on a folder that held the
+ECO-trial partitions and the top after its ECO round; the top was built
+against the fifth build's partition views, whose interfaces the trials
+left as they were.
+
+============ ============================ ============ ========= =========
+Mode, corner Verdict                      Hold         Insertion Skew
+============ ============================ ============ ========= =========
+func, SS     FAIL, setup -0.4 ps (2)      +21.4 ps     548.2 ps  94.6 ps
+func, FF     PASS, setup +272.2 ps        +3.3 ps      359.3 ps  78.1 ps
+shift, SS    PASS, setup +8,888.6 ps      +21.4 ps     548.2 ps  94.6 ps
+shift, FF    PASS, setup +9,161.2 ps      +3.3 ps      359.3 ps  78.1 ps
+============ ============================ ============ ========= =========
+
+Worst paths entering each bank at SS: -0.2, -0.4, +12.3 and +11.7 ps
+(``u_bank0`` to ``u_bank3``), the builder +85.9 ps; at FF the least hold
+across an edge is +17.5 ps (builder, leaving). The two failing endpoints
+are the request station's ``wr_index_q[3]`` (``SDFHx1``, QN driving
+18.1 fF at 233.5 ps, 154.3 ps) into ``u_bank1/u_wbuf.g_entry[2].u_gate``
+ENA: against -41.7 ps on the fifth build, but still the station's weak
+flop driving a bank pin across the channel. Its net was under the 200 ps
+target at global route, so the slew step left it. Not yet fixed.
+
 What was not run
 ----------------
 
 The make signoff run from an empty build folder was started on this flow
 and stopped within a minute: it takes about three and a half hours, and
-could not end before this work had to land. The four-state, scan shift,
-check-final and flat timing scripts were not run on these trials, nor the
+could not end before this work had to land. The four-state, scan shift and
+check-final scripts were not run on these trials, nor the
 top's DRC, LVS, IR and routing checks. The top trial is timed against the
 fifth build's partition views, not against the trial partitions'.

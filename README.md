@@ -66,7 +66,7 @@ Figures come from the runs named, each recorded in `runs/`. The partitions' figu
 | partition routing, DRC and LVS | clean | 0 router violations, DRC 0 and LVS pass in both | `bank_signoff.rst`, `builder_route.rst` |
 | static IR drop | 2.5% top, 0.5% partitions | bank 0.457%; builder 0.312%; top 2.23% VDD and 1.81% VSS, fourth build | `bank_signoff.rst`, `builder_ir.rst`, `top_signoff.rst` |
 | clock skew, insertion delay | 100 ps, 595 ps across both levels | 91.4 ps and 547.7 ps at SS, 76.6 ps at FF, fifth build's flat runs (197.4 ps and 619.7 ps on the fourth) | `fifth_build.rst`, `clock_levels.rst` |
-| flat timing | sign-off | fails: setup -41.7 ps at SS, hold -6.8 ps at FF, fifth build, functional mode | `fifth_build.rst`, `flat_timing.rst` |
+| flat timing | sign-off | fails: setup -41.7 ps at SS, hold -6.8 ps at FF, fifth build, functional mode; trial on the flow of `b57938c`: setup -0.4 ps at SS (2 endpoints), hold +3.3 ps at FF, shift mode passes | `fifth_build.rst`, `flat_timing.rst`, `eco_slew_hold.rst` |
 | bump tile placement rules | at most two `fakeram_256x64` a tile, register files over two tiles or more | both hold, fourth build (power per tile reported, worst 20.6 mW) | `tile_power.rst` |
 
 ## Using the repository
