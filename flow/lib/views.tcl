@@ -18,14 +18,13 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 
 # The flow constraints drive every input from BUFx2, the clock too.
 # write_timing_model would count that buffer into every arc (about 25 ps),
-# so the clock port is left undriven here.
+# so the clock port is left undriven here. Inputs in front of a clock gate
+# are taken at the views' slew limit at the slow corner (view_checks.tcl).
+source $::env(FLOW_LIB)/view_checks.tcl
+set gate_inputs [gate_inputs]
 set stream [open $::env(FLOW_SDC)]
-set text [read $stream]
+set text [view_constraints [read $stream] $corner $gate_inputs]
 close $stream
-regsub -all {(set_driving_cell[^\n]*)\[all_inputs\]} $text {\1[all_inputs -no_clocks]} text
-if {[regexp {set_driving_cell[^\n]*(\[all_inputs\]|clk)} $text]} {
-  error "views: cannot take the driving cell off the clock port in $::env(FLOW_SDC)"
-}
 set constraints $::env(OBJECTS_DIR)/views_$corner.sdc
 set stream [open $constraints w]
 puts -nonewline $stream $text
@@ -47,6 +46,7 @@ puts "views: $parasitics"
 set_clock_latency -source 0 [all_clocks]
 set library $views/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner $library
+limit_gate_slew $library $gate_inputs
 puts "views: $library"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -57,3 +57,7 @@ if {$corner eq "slow"} {
   write_sdc -no_timestamp $views/$design.sdc
   puts "views: $views/$design.sdc"
 }
+
+# The model's input checks leave the derates out: time them again with them
+# (view_checks.tcl). This changes the constraints, so it comes last.
+derated_checks $library
