@@ -89,7 +89,7 @@ $(call work,$(2))/reports/eco.txt: $(call work,$(2))/results/6_final.gds
 $(1)-views: $(1)-eco
 	$(MAKE) --no-print-directory $(call views,$(2))
 
-$(call work,$(2))/views/$(2)_%.lib: $(call work,$(2))/reports/eco.txt $(CURDIR)/flow/lib/views.tcl
+$(call work,$(2))/views/$(2)_%.lib: $(call work,$(2))/reports/eco.txt $(CURDIR)/flow/lib/views.tcl $(CURDIR)/flow/lib/view_checks.tcl
 	$(call orfs,$(2)) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=8_views_$$* VIEW_CORNER=$$*
 	test -f $$@ -a -f $(call work,$(2))/views/$(2)_$$*.spef
 

@@ -51,7 +51,7 @@ TOP_VIEW_SOURCE ?= routed
 
 ifeq ($(TOP_VIEW_SOURCE),placed)
 define partition_views
-$(VIEW_DIR)/$(1)_%.lib: $(call partition_odb,$(1)) $(CURDIR)/constraints/$(1).sdc $(CURDIR)/flow/samfya_pf/views.tcl
+$(VIEW_DIR)/$(1)_%.lib: $(call partition_odb,$(1)) $(CURDIR)/constraints/$(1).sdc $(CURDIR)/flow/samfya_pf/views.tcl $(CURDIR)/flow/lib/view_checks.tcl
 	$(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
 		DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 		WORK_HOME=$(TOP_WORK)/views_work/$(1) \
@@ -181,7 +181,7 @@ TOP_HANDOFF = $(TOP_WORK)/handoff
 top-handoff: top-final $(foreach corner,$(VIEW_CORNERS),$(TOP_HANDOFF)/samfya_pf_$(corner).lib)
 	test -f $(TOP_HANDOFF)/samfya_pf.lef -a -f $(TOP_HANDOFF)/samfya_pf.v -a -f $(TOP_HANDOFF)/samfya_pf.sdc
 
-$(TOP_HANDOFF)/samfya_pf_%.lib: $(TOP_RESULTS)/6_final.odb $(CURDIR)/flow/samfya_pf/handoff.tcl
+$(TOP_HANDOFF)/samfya_pf_%.lib: $(TOP_RESULTS)/6_final.odb $(CURDIR)/flow/samfya_pf/handoff.tcl $(CURDIR)/flow/lib/view_checks.tcl
 	$(call top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/samfya_pf/handoff.tcl RUN_LOG_NAME_STEM=8_handoff_$* \
 		HANDOFF_CORNER=$* HANDOFF_DIR=$(TOP_HANDOFF)
 	test -f $@ -a -f $(TOP_HANDOFF)/samfya_pf_$*.spef

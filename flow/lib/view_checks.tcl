@@ -1,35 +1,11 @@
-# Input checks of the partitions' timing views
-#
-# Two corrections to what write_timing_model gives, each found on the sixth
-# build, where the top read setup +29.6 ps at u_bank3/lkp_valid and flat
-# timing -10.6 ps on the same path into a write-buffer clock gate.
-#
-# 1. Derates. write_timing_model leaves the constraints' timing derates out
-# of its input checks: with and without them the bank's model was the same
-# (lkp_valid setup 464.6 ps), while the bank's own timing with them needs
-# 495.5 ps. The top's derates reach a view's arcs as a cell's delays, but not
-# its checks, so every setup and hold check at a partition input was read
-# without the partition's own 5% on the cells and wires behind the pin. Each
-# check is therefore timed again with the derates, and written into the view
-# (derated_checks below), once the same timing without them has given the
-# model's own values to 0.05 ps.
-#
-# 2. Slew in front of a clock gate.
-# write_timing_model gives each input check as one value, taken at the slew
-# that the view's constraints give the pin: BUFx2 beside the pin, about
-# 12 ps at SS. The top drives a partition's pins over long wires with slews
-# of 40 to 110 ps, and the cells behind the pin are then slower than the
-# view says. Where the pin leads to a flop the port budget leaves room for
-# that, but a clock gate is clocked about 180 ps ahead of its flops, so
-# these paths have none: u_bank3/lkp_valid had 86 ps there, and its first
-# cell took 50 ps against 39 ps at 50 ps of slew.
-#
-# So each view carries a slew limit on every input in front of a clock gate
-# (max_transition on the pin), which the top's repair and sign-off then hold,
-# and the slow view's checks on those inputs are taken at that limit, which
-# makes the top's setup on them pessimistic rather than optimistic. The fast
-# and typical views keep the driver beside the pin, so that hold on these
-# inputs is not read better than it is.
+# Input checks of the timing views
+
+# write_timing_model leaves the derates out of its input checks, and takes
+# each check at the slew of the driver beside the pin. Both made the top
+# read the bank's lkp_valid 40 ps better than flat timing did
+# (runs/view_checks.rst). Every check is therefore timed again with the
+# derates, and inputs in front of a clock gate carry a slew limit at which
+# the slow view takes their checks.
 
 # the limit, in ps
 set ::gate_slew_limit 50
@@ -116,12 +92,11 @@ proc limit_gate_slew {library gate_inputs} {
   puts "views: slew limit $::gate_slew_limit ps on $limited inputs in front of a clock gate: $gate_inputs"
 }
 
-# Time each input check of the view again with the constraints' derates,
-# and write the values into the view. Called last in the session, since it
-# changes the constraints: no uncertainty, every input at 0 ps from the clock
-# and nothing timed to the outputs, so that the worst path from an input is
-# that of its check. A check is then the period less the setup slack, or the
-# negative hold slack, as write_timing_model takes it without derates.
+# Time the view's input checks again with the derates. Call it last, since
+# it changes the constraints: with no uncertainty, every input at 0 ps and
+# no output timed, a check is the period less the worst setup slack from
+# its input, or the negative hold slack. The same timing without derates
+# must give the model's own values first.
 proc derated_checks {library} {
   set stream [open $library]
   set lines [split [read $stream] "\n"]

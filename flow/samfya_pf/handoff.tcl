@@ -21,14 +21,14 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 
 # The flow constraints drive every input from BUFx2, the clock too, and
 # write_timing_model would count that buffer into every arc, so the clock
-# port is left undriven here.
+# port is left undriven here. Inputs in front of a clock gate are taken at
+# the views' slew limit at the slow corner, as in the partitions' views
+# (flow/lib/view_checks.tcl).
+source $::env(FLOW_LIB)/view_checks.tcl
+set gate_inputs [gate_inputs]
 set stream [open $::env(FLOW_SDC)]
-set text [read $stream]
+set text [view_constraints [read $stream] $corner $gate_inputs]
 close $stream
-regsub -all {(set_driving_cell[^\n]*)\[all_inputs\]} $text {\1[all_inputs -no_clocks]} text
-if {[regexp {set_driving_cell[^\n]*(\[all_inputs\]|clk)} $text]} {
-  error "handoff: cannot take the driving cell off the clock port in $::env(FLOW_SDC)"
-}
 set constraints $::env(OBJECTS_DIR)/handoff_$corner.sdc
 set stream [open $constraints w]
 puts -nonewline $stream $text
@@ -53,6 +53,7 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 set library $handoff/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner $library
+limit_gate_slew $library $gate_inputs
 puts "handoff: $library"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -68,3 +69,7 @@ if {$corner eq "slow"} {
   write_verilog -remove_cells [find_physical_only_masters] $handoff/$design.v
   puts "handoff: $handoff/$design.v"
 }
+
+# The model's input checks leave the derates out: time them again with them
+# (flow/lib/view_checks.tcl). This changes the constraints, so it comes last.
+derated_checks $library

@@ -20,14 +20,14 @@ read_db $::env(VIEW_SOURCE)
 
 # The partition's flow constraints drive every input from BUFx2, the clock
 # too. write_timing_model would count that buffer into every arc (about
-# 25 ps), so the clock port is left undriven here.
+# 25 ps), so the clock port is left undriven here. Inputs in front of a
+# clock gate are taken at the views' slew limit at the slow corner
+# (flow/lib/view_checks.tcl).
+source $::env(FLOW_LIB)/view_checks.tcl
+set gate_inputs [gate_inputs]
 set stream [open $::env(SDC_FILE)]
-set text [read $stream]
+set text [view_constraints [read $stream] $corner $gate_inputs]
 close $stream
-regsub -all {(set_driving_cell[^\n]*)\[all_inputs\]} $text {\1[all_inputs -no_clocks]} text
-if {[regexp {set_driving_cell[^\n]*(\[all_inputs\]|clk)} $text]} {
-  error "views: cannot take the driving cell off the clock port in $::env(SDC_FILE)"
-}
 set constraints $views/${design}_$corner.sdc
 set stream [open $constraints w]
 puts -nonewline $stream $text
@@ -54,6 +54,7 @@ if {$tree_built} {
 
 set library $views/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner $library
+limit_gate_slew $library $gate_inputs
 
 # A placed partition has no clock tree yet. Its model's clock tree path is
 # then the delay of one unbuffered net to every flop (about a nanosecond),
@@ -76,6 +77,9 @@ if {!$tree_built} {
   close $stream
   puts "views: $clock_loads loads on the clock port, clock tree path set to zero"
 }
+
+# time the model's input checks again with the derates
+derated_checks $library
 puts "views: $library"
 
 # The abstract is the same at every corner.
