@@ -76,6 +76,32 @@ flops until the tree is built, because a clock latency on the gate would
 reach its flops as well. The figures are in the tables below as "before
 the tree".
 
+Slew at gate inputs
+-------------------
+
+The budgets above assume a sharp edge at the pin, and a pin that leads to
+flops has room in its budget for a slow one. A pin in front of a clock gate
+has none, because of the gate's advance. Every partition view therefore
+holds a 50 ps limit (``max_transition``) on each input from which a path
+reaches a clock gate's enable, and the top's repairs and sign-off keep the
+slew there below it. The slow view takes the checks of those inputs at
+50 ps, so the top reads their setup slightly pessimistic. The inputs are
+found from the netlist when the views are written.
+
+=========== =================================================================
+Partition   Inputs with the 50 ps limit
+=========== =================================================================
+pf_bank     ``lkp_valid``, ``wr_valid``, ``wr_index``, ``upd_valid``
+pf_builder  ``bst_ready``, ``evt_valid``, ``rsp_valid``, ``rsp_burst``,
+            ``rsp_core``
+=========== =================================================================
+
+The views' input checks include the partitions' own derates (0.95 early
+and 1.05 late, 0.90 and 1.10 on the SRAMs). The tool that writes the views
+leaves them out, so each check is timed again with them when the view is
+written. Before this, the top read the bank's ``lkp_valid`` 40 ps better
+than flat timing did (``runs/view_checks.rst``).
+
 Hold and loads
 --------------
 

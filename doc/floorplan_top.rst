@@ -279,7 +279,10 @@ Target             Result
 
 Each Liberty view is written in an OpenROAD session of its own with one
 corner loaded, from the partition's flow constraints with the driving cell
-taken off its clock port. A placed partition has no clock tree, so its
+taken off its clock port. Its input checks are then timed again with the
+partition's derates, and inputs in front of a clock gate get the views'
+50 ps slew limit (Partition budgets, section Slew at gate inputs). A
+placed partition has no clock tree, so its
 view is given no clock tree path. Its clock pin still carries the load of
 the unbuffered clock net (229 fF on the bank, 719 fF on the builder), so
 views of the partitions after their clock tree must replace these before

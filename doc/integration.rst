@@ -192,6 +192,13 @@ Limits of the views
   derate of 0.90 early and 1.10 late on their cell delay. Every figure that
   rests on SRAM timing is therefore an estimate, the partitions' slack on
   paths through an SRAM and the arcs of their Liberty views among them.
+* The input checks of every view include the level's own derates, which
+  the tool that writes the models leaves out, and were timed again with
+  them when the view was written. Inputs in front of a clock gate carry a
+  50 ps slew limit (``max_transition``), at which the slow view takes
+  their checks. At the top these are ``burst_ready``, ``evt_valid`` and
+  ``reg_req``. Keep the slew at those pins below the limit, or the views'
+  setup checks on them no longer hold.
 * The SRAMs have no layout in the kit. The GDS refers to their structures
   by name and holds no shapes for them, so you must merge the memories'
   own layouts before a chip-level DRC or LVS.

@@ -251,3 +251,9 @@ scan-shift-bad: scan-shift-bank
 flat-timing:
 	status=0; for mode in func shift; do for corner in slow fast; do \
 	  bash scripts/flat_timing.sh $$mode $$corner || status=1; done; done; exit $$status
+
+# the same at the typical corner, as a report beside the sign-off corners
+.PHONY: flat-timing-typical
+flat-timing-typical:
+	status=0; for mode in func shift; do \
+	  bash scripts/flat_timing.sh $$mode typical || status=1; done; exit $$status

@@ -6,9 +6,9 @@ cd "$(dirname "$0")/.."
 mode=${1:-}
 corner=${2:-}
 option=${3:-}
-usage="usage: bash scripts/flat_timing.sh func|shift slow|fast [--placed]"
+usage="usage: bash scripts/flat_timing.sh func|shift slow|typical|fast [--placed]"
 case "$mode" in func | shift) ;; *) echo "$usage"; exit 2 ;; esac
-case "$corner" in slow | fast) ;; *) echo "$usage"; exit 2 ;; esac
+case "$corner" in slow | typical | fast) ;; *) echo "$usage"; exit 2 ;; esac
 case "$option" in "" | --placed) ;; *) echo "$usage"; exit 2 ;; esac
 
 build=${BUILD:-build}
@@ -26,8 +26,9 @@ verdict() {
 
 # take the corner's libraries from the platform, with the SRAM views
 libraries=$(make --no-print-directory -C "$flow_home" DESIGN_CONFIG="$PWD/flow/samfya_pf/config.mk" \
-  PROJECT_ROOT="$PWD" print-WC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES print-ADDITIONAL_LIBS)
-cells=$(echo "$libraries" | sed -n "s/^$([ "$corner" = slow ] && echo WC || echo BC)_NLDM_LIB_FILES *[:=] *//p")
+  PROJECT_ROOT="$PWD" print-WC_NLDM_LIB_FILES print-TC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES print-ADDITIONAL_LIBS)
+prefix=$(case "$corner" in slow) echo WC ;; typical) echo TC ;; fast) echo BC ;; esac)
+cells=$(echo "$libraries" | sed -n "s/^${prefix}_NLDM_LIB_FILES *[:=] *//p")
 memories=$(echo "$libraries" | sed -n 's/^ADDITIONAL_LIBS *[:=] *//p')
 if [ -z "$cells" ] || [ -z "$memories" ]; then
   verdict "flat_timing: FAIL $mode $corner: no library list from the platform"

@@ -86,6 +86,7 @@ sign-off: only its SIGNOFF PASS at every level counts as signed off. The ASAP7 k
 | `make scan-shift` | the scan shift simulation through every chain at every level |
 | `make -f flow/top.mk top-grid-drop` | an estimate of the top grid's static drop on the floorplan, with the partitions' sign-off power (not a sign-off check) |
 | `make flat-timing` | flat timing of all levels in sta, both modes, slow and fast corners, with skew and insertion delay |
+| `make -f flow/top.mk flat-timing-typical` | the same at the typical corner, as a report (outside `make signoff`) |
 | `make -f flow/top.mk top-eco`, `make -f flow/top.mk top-handoff` | ECO rounds on the routed top, each kept only if the next round's timing shows it no worse; the top's hand-off views (LEF, netlist, SDC, Liberty and SPEF per corner) |
 | `make -f flow/top.mk top-congestion CONGESTION_STAGE=5_1_grt` | the congestion map of a global route of the top, from the placed or the global-route stage's database |
 | `make signoff NUM_CORES=7 TOP_CORES=11` | every level from a clean checkout to GDS and hand-off views (the two partitions side by side with NUM_CORES threads each, the top with TOP_CORES), sign-off of each level, then the project's own scripts (outside CI; in the sixth build the partitions took 1 h 15 min to their views, their sign-off runs about 20 min beside the top, and the top about 85 min from synthesis to its sign-off) |
