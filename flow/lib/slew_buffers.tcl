@@ -160,7 +160,16 @@ proc buffer_far_loads {net prefix} {
   }
   # repeaters from the far end back towards the driver, each driving the
   # one after it
-  foreach point [lreverse [repeater_points $driver_x $driver_y $far_x $far_y $stretch]] {
+  set points [repeater_points $driver_x $driver_y $far_x $far_y $stretch]
+
+  # Split a net halfway when it already has this shape and still misses
+  # the limit, because its route then runs far beyond its length (the
+  # seventh top build: BUFx12f to BUFx4f over 90 um, 58 fF of wire and
+  # 385 ps at the slow corner).
+  if {!$inserted && ![llength $points] && $distance > 2 * $near} {
+    set points [repeater_points $driver_x $driver_y $far_x $far_y [expr {$distance / 2 + 1}]]
+  }
+  foreach point [lreverse $points] {
     lassign $point x y
     set name [slew_buffer $prefix BUFx12f_ASAP7_75t_L $end_pins $x $y]
     set end_pins [get_pins $name/A]
