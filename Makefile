@@ -72,8 +72,11 @@ $(1)-eco: $(1)-final
 # the final report, which is then run again with the GDS. Rounds stop when
 # one finds nothing to repair. A round whose routing stops writes nothing,
 # so the database of the round before stands; its log then has no closing
-# line, and the stop is put on record in eco.txt.
-$(call work,$(2))/reports/eco.txt: $(call work,$(2))/results/6_final.gds
+# line, and the stop is put on record in eco.txt. The rounds follow the
+# routed database, not the GDS: the flow scripts write the GDS again
+# whenever their layer file is newer, which made a second make redo every
+# round, the views and the top.
+$(call work,$(2))/reports/eco.txt: $(call work,$(2))/results/6_final.odb
 	rm -f $(call work,$(2))/logs/7_eco_*.log
 	for round in 1 2 3; do \
 	  $(call orfs,$(2)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=7_eco_$$$$round; \

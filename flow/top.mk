@@ -145,7 +145,7 @@ TOP_ECO_FILES = 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.v 6_fi
 top-eco: top-final
 	$(MAKE) --no-print-directory -f $(CURDIR)/flow/top.mk $(TOP_WORK)/reports/eco.txt
 
-$(TOP_WORK)/reports/eco.txt: $(TOP_RESULTS)/6_final.gds $(CURDIR)/scripts/eco_judge.py
+$(TOP_WORK)/reports/eco.txt: $(TOP_RESULTS)/6_final.odb $(CURDIR)/scripts/eco_judge.py
 	rm -f $(TOP_WORK)/logs/7_eco_*.log
 	last=$$(($(TOP_ECO_ROUNDS) + 1)); \
 	for round in $$(seq 1 $$last); do \
