@@ -145,14 +145,12 @@ after a flat run, you run::
 
 .. include:: budget_tables.rst
 
-The slack columns are from the sixth build's flat runs
-(``runs/sixth_build.rst``), whose partitions were built against these
-budgets. One set of bank budgets holds in all four bank places but one
-row: the requests into the write buffer's gates read -10.6 ps in
-``u_bank3`` (3.5, 28.6 and 53.7 ps in the other three). There the
-request station's ``bank_lkp_valid[3]`` runs through two of the top's
-hold buffers (90 ps) before the pin and misses the gate by 10.6 ps,
-while the top's own timing against the bank's view passes. Every builder row passes.
+The slack columns are from the seventh build's flat runs
+(``runs/seventh_build.rst``), whose partitions were built against these
+budgets. One set of bank budgets holds in all four bank places: every row
+passes in ``u_bank0`` to ``u_bank3``, and the requests into the write
+buffer's gates, which missed by 10.6 ps in ``u_bank3`` in the sixth build,
+now have 26.4 ps or more. Every builder row passes.
 
 The distances, wire terms and gate advances are typed into the script
 from the fourth build's measurements and are not measured again when the

@@ -363,3 +363,68 @@ slack per interface and per bank place.
 
 Not timed: the typical corner, and the shift mode's edges per partition,
 which the script reports but this record leaves out.
+
+Seventh build
+-------------
+
+This is the flat timing of the seventh build (``seventh_build.rst``), read
+from ``make flat-timing`` in its ``make signoff`` run, on the final routed
+databases of all three levels. The views that the top was built against
+now carry the partitions' derates in their input checks
+(``view_checks.rst``). All four runs pass::
+
+   flat_timing: port budgets count from the top's registers, mean 471.6 ps over 2924, reference u_regs.g_bank_counters[1].u_wb_drops.count[1]$_SDFF_PP0_/CLK
+   flat_timing: mean over every level's registers 495.4 ps
+
+At FF the two means are 293.5 and 317.5 ps.
+
+========== ========== ============ ========== ============ ========== ==========
+Mode       Corner     Setup WNS    Failing    Hold WNS     Insertion  Skew
+========== ========== ============ ========== ============ ========== ==========
+func       SS         +23.0 ps     0          +21.5 ps     569.1 ps   95.6 ps
+func       FF         +283.2 ps    0          +3.3 ps      369.0 ps   78.7 ps
+shift      SS         +8,912.0 ps  0          +21.5 ps     569.1 ps   95.6 ps
+shift      FF         +9,172.2 ps  0          +3.3 ps      369.0 ps   78.7 ps
+func       TT         +210.3 ps    0          +12.5 ps     440.5 ps   83.4 ps
+shift      TT         +9,099.3 ps  0          +12.5 ps     440.5 ps   83.4 ps
+========== ========== ============ ========== ============ ========== ==========
+
+The typical corner was run after the sign-off run, on the same databases,
+with ``make -f flow/top.mk flat-timing-typical``. The worst setup path at
+SS (+23.0 ps) lies inside a bank, as in the bank's own sign-off.
+
+Clock sinks per level (late arrival, ps):
+
+============================ ====== ================ ================
+Sinks                        Count  SS               FF
+============================ ====== ================ ================
+``samfya_pf`` flops          2,924  473.5 to 529.8   290.3 to 334.6
+``u_bank0`` to ``u_bank3``   5 each 538.5 to 555.5   346.2 to 360.1
+SRAMs
+``u_bank0`` to ``u_bank3``   2,917  512.5 to 569.1   328.8 to 369.0
+flops                        each
+``u_builder`` SRAMs          12     521.1 to 545.9   325.6 to 345.9
+``u_builder`` flops          3,949  495.8 to 549.2   307.8 to 357.0
+============================ ====== ================ ================
+
+Insertion delay rose from 544.7 to 569.1 ps at SS against the sixth build,
+within the 595 ps limit, and skew stays within 100 ps at 95.6 ps. Both rest
+on the top's tree, which this build rebuilt from synthesis.
+
+Worst slack of the paths across each partition's edge, functional mode
+(setup at SS, hold at FF, ps):
+
+============= ================ =============== ================ ===============
+Partition     Entering, setup  Entering, hold  Leaving, setup   Leaving, hold
+============= ================ =============== ================ ===============
+``u_bank0``   +69.0            +49.2           +267.5           +35.7
+``u_bank1``   +26.4            +49.0           +184.7           +32.0
+``u_bank2``   +76.6            +50.2           +333.6           +33.4
+``u_bank3``   +57.7            +55.0           +293.8           +34.3
+``u_builder`` +109.2           +20.1           +349.8           +15.1
+============= ================ =============== ================ ===============
+
+The sixth build's two failing paths, from ``bank_lkp_valid[3]`` into
+``u_bank3``'s write-buffer gates, now have +57.7 ps. The partition budget
+tables ("Partition budgets", section Budgets and flat slack) carry the
+same slack per interface and per bank place.

@@ -136,7 +136,26 @@ and with an input name that the view does not hold::
 Result
 ------
 
-RESULT_PLACEHOLDER
+The seventh build (``seventh_build.rst``) was built from an empty folder
+with these views. Its partitions came out identical to the sixth build's,
+and the top was built against the corrected views.
+
+================================== ================ ================
+Figure                             Sixth build      Seventh build
+================================== ================ ================
+top sign-off, setup at SS          +29.6 ps         +14.5 ps
+flat timing, setup at SS           -10.6 ps         +23.0 ps
+flat, worst into a bank's gates    -10.6 ps         +26.4 ps
+flat timing, hold at FF            +3.3 ps          +3.3 ps
+slew at ``u_bank3/lkp_valid``, SS  86.1 ps          18.8 ps
+gate inputs over 50 ps             45 of 54         0 of 54
+================================== ================ ================
+
+The top's worst setup is now at a bank gate input, ``u_bank1/lkp_valid``,
+at +14.5 ps, where flat timing reads +26.4 ps. The top now reads these
+paths as no better than flat timing does, which the sixth build's views
+did not. The difference of 12 ps was not traced path by path. The slow
+view's checks at 50 ps of slew are one part of it.
 
 What was not checked
 --------------------

@@ -91,12 +91,13 @@ run stale
 expect stale 'FAIL pf_bank: Liberty slow .* is older than the final database'
 
 # Top parasitics of another run with a fresh date: those of the routed
-# database before the ECO round where the build kept one, else the final
-# ones with one capacitance changed.
+# database before the ECO round where the build kept one that differs,
+# else the final ones with one capacitance changed. An undone round leaves
+# a kept copy equal to the final files.
 mirror other_run
 spef=$work/other_run/samfya_pf/handoff/samfya_pf_slow.spef
 before=$build/samfya_pf/eco_before_round/6_final.spef
-if [ -f "$before" ]; then
+if [ -f "$before" ] && ! cmp -s "$before" "$build/samfya_pf/results/6_final.spef"; then
   echo "handoff_bad: other_run takes $before"
   replace "$spef" "$before" now
 else
