@@ -10,11 +10,10 @@ connect the block as one macro. The ports, formats and cycle rules are in
 the Samfya-PF interface, and the structure behind them in the Samfya-PF
 specification.
 
-The figures on this page come from the sixth build, the ``make signoff``
-run recorded in "Sixth build: make signoff from an empty build folder",
-except the views' clock tree path, which is the fourth build's. Every
-level reached SIGNOFF PASS there; the block is not signed off as a whole,
-see Status below.
+The figures on this page come from the seventh build, the ``make
+signoff`` run recorded in "Seventh build: corrected views, make signoff
+from an empty build folder". The block is not signed off, see Status
+below.
 
 Hand-off views
 --------------
@@ -76,10 +75,10 @@ skew to 100 ps and insertion delay to 595 ps across both levels.
 ================================================ ============ ============ ============
 Figure                                           SS           TT           FF
 ================================================ ============ ============ ============
-mean clock arrival at the top's registers        456.2 ps     348.8 ps     287.2 ps
-insertion delay, latest register, all levels     544.7 ps     not timed    357.1 ps
-skew across all levels                           96.4 ps      not timed    81.3 ps
-skew at the top's port registers                 41.5 ps      38.6 ps      36.2 ps
+mean clock arrival at the top's registers        471.6 ps     358.2 ps     293.5 ps
+insertion delay, latest register, all levels     569.1 ps     440.5 ps     369.0 ps
+skew across all levels                           95.6 ps      83.4 ps      78.7 ps
+skew at the top's port registers                 29.3 ps      24.0 ps      21.5 ps
 ================================================ ============ ============ ============
 
 The mean arrival and port skew come from the top's sign-off, and the
@@ -93,13 +92,13 @@ block's clock tree path, which the tool writes from the tree it times.
 ============ ========================== ==========================
 View         min clock tree path (ps)   max clock tree path (ps)
 ============ ========================== ==========================
-slow         360.2 rise, 368.9 fall     223.5 rise, 217.8 fall
-typical      262.9 rise, 268.9 fall     180.7 rise, 191.8 fall
-fast         208.6 rise, 214.2 fall     156.0 rise, 163.0 fall
+slow         418.4 rise, 467.6 fall     213.5 rise, 235.3 fall
+typical      318.0 rise, 337.9 fall     169.5 rise, 182.9 fall
+fast         260.3 rise, 269.2 fall     143.6 rise, 153.0 fall
 ============ ========================== ==========================
 
-These figures are the fourth build's. The top's minimum lies above its
-maximum in every view, which has not been explained. Until it is, balance your tree against the mean
+The top's minimum lies above its maximum in every view, as in the fourth
+build, which has not been explained. Until it is, balance your tree against the mean
 arrival above, not against the views' clock tree path.
 
 Reset
@@ -121,7 +120,7 @@ Scan
 Every flip-flop is a scan flip-flop, and every clock gate takes
 ``scan_en`` as its test enable, so all registers shift. Hold ``scan_en``
 at 0 in the ``func`` mode. The chains were shifted through on the routed
-block of the sixth build (all 24 flushed).
+block of the seventh build (all 24 flushed).
 
 ======= ====== ================================= =================
 Level   Chains Ports                             Flops per chain
@@ -149,10 +148,10 @@ the drops of the levels add.
 =============== ============= ================== =========================
 Level           Power         Static drop        Run
 =============== ============= ================== =========================
-samfya_pf       154.3 mW      2.24% VDD, 1.82%   sixth build
+samfya_pf       154.4 mW      2.24% VDD, 1.82%   seventh build
                               VSS (limit 2.5%)
-pf_bank         25.4 mW       0.465% (0.5%)      sixth build
-pf_builder      46.6 mW       0.316% (0.5%)      sixth build
+pf_bank         25.4 mW       0.465% (0.5%)      seventh build
+pf_builder      46.6 mW       0.316% (0.5%)      seventh build
 =============== ============= ================== =========================
 
 The block's power includes its five partitions. The SRAMs draw most of
@@ -160,13 +159,13 @@ it, and their power rests on the specification's per-macro assumptions at
 900 MHz (2.0 mW for a 256x64, 1.2 mW for a 256x34, 1.0 mW for a 64x64
 two-port and 1.4 mW for a 128x64 two-port array) added to their Liberty
 power, so every figure in this table is an estimate. The most power in one
-50 um bump tile is 20.6 mW (sixth build).
+50 um bump tile is 20.5 mW (seventh build).
 
 Port budgets
 ------------
 
 Each port's delay outside the block counts from the mean clock arrival at
-the top's registers (456.2 ps at SS, above). Each input is taken as driven
+the top's registers (471.6 ps at SS, above). Each input is taken as driven
 by a ``BUFx2_ASAP7_75t_R`` and each output as loaded with 5 fF. The
 constraints of each mode in the hand-off hold these budgets with the
 reference register resolved.
@@ -214,13 +213,13 @@ Limits of the views
 Status
 ------
 
-Every level reaches SIGNOFF PASS in the sixth build: ``pf_bank`` (setup
-+23.0 ps at SS, hold +2.5 ps at FF), ``pf_builder`` (+18.8 ps, +5.2 ps)
-and ``samfya_pf`` (+29.6 ps, +14.3 ps), the last with the partitions'
-layouts checked against their own sign-off. The block is not signed off
-as a whole: flat timing across the levels fails setup at SS by 10.6 ps on
-two paths, from the request station's ``bank_lkp_valid[3]`` into
-``u_bank3``'s write-buffer gates, which the top's timing against the
-bank's view does not see. Hold at FF passes with 3.3 ps, and the shift
-mode passes at both corners. Integrate against these views knowing that
-this one crossing is not met in flat timing.
+``pf_bank`` (setup +23.0 ps at SS, hold +2.5 ps at FF) and ``pf_builder``
+(+18.8 ps, +5.2 ps) reach SIGNOFF PASS in the seventh build, and flat
+timing across the levels passes in both modes at SS, FF and TT (setup
++23.0 ps at SS, hold +3.3 ps at FF). The top's sign-off passes setup
+(+14.5 ps) and hold (+19.5 ps) and fails on slew at three pins inside the
+block, ``grt_slew_06612/A``, ``grt_slew_06610/A`` and ``grt_slew_06713/A``
+(up to 385.4 ps against 320 ps), on repeater nets that the router took
+round the middle of the die. None of them is a port, and their timing is
+counted in the figures above. The block is not signed off until they are
+mended.

@@ -1,11 +1,10 @@
 Release 1.0
 ===========
 
-Release 1.0 of Samfya-PF is the sixth build of the design, made by
+Release 1.0 of Samfya-PF is the seventh build of the design, made by
 ``make signoff NUM_CORES=7 TOP_CORES=11 SIGNOFF_ARGS=--record`` from an
-empty build folder (the partitions at commit ``ae1778f``, the top at
-commit ``5a029ca``). Its run is recorded in ``runs/release_1_0.rst``
-and, in full, in ``runs/sixth_build.rst``.
+empty build folder at commit ``62646d1``. Its run is recorded in
+``runs/release_1_0.rst`` and, in full, in ``runs/seventh_build.rst``.
 
 What is delivered
 -----------------
@@ -29,20 +28,22 @@ What is delivered
 Signed-off state
 ----------------
 
-Every level reaches SIGNOFF PASS with the machine's ``signoff`` command:
+The machine's ``signoff`` command gives these verdicts:
 
 ============== ======================= ================= ============ ===========
 Level          Verdict                 Setup SS, hold FF Static drop  Power
 ============== ======================= ================= ============ ===========
 ``pf_bank``    PASS, 28 checks         +23.0, +2.5 ps    0.465%       25.4 mW
 ``pf_builder`` PASS, 28 checks         +18.8, +5.2 ps    0.316%       46.6 mW
-``samfya_pf``  PASS, 29 checks         +29.6, +14.3 ps   2.24% VDD    154.3 mW
+``samfya_pf``  FAIL, 28 checks pass,   +14.5, +19.5 ps   2.24% VDD    154.4 mW
+               electrical fails
 ============== ======================= ================= ============ ===========
 
-The block is not signed off as a whole, because the project's flat
-timing across the levels fails (below). The sign-off command's release
-runs were therefore not made. Scan shift at every level, the four-state
-simulation, check-final, tile power and the SRAM read check pass.
+The block is not signed off, because the top's sign-off fails on three
+slew pins (below). The sign-off command's release runs were therefore not
+made. The project's flat timing across the levels passes in both modes at
+SS, FF and TT, and so do scan shift at every level, the four-state
+simulation, check-final, tile power and the SRAM read check.
 
 Open items
 ----------
@@ -50,16 +51,18 @@ Open items
 ============================ ============================ ===================================================
 Item                         Figure                       Cause
 ============================ ============================ ===================================================
-flat timing, functional      setup -10.6 ps on 2          The request station's ``bank_lkp_valid[3]`` runs
-mode, SS                     endpoints                    through two of the top's hold buffers (90 ps) into
-                                                          ``u_bank3``'s write-buffer entry gates, whose clock
-                                                          arrives early. The top's own timing against the
-                                                          bank's view passes the path, so no repair sees it.
+top slew                     3 pins over 320 ps at every  Three repeater nets from a BUFx12f to one BUFx4f,
+                             corner, worst 385.4 ps at    about 90 um apart, were routed round the middle of
+                             SS (``grt_slew_06612/A``)    the die with 53 to 58 fF of wire. An ECO round that
+                                                          split each net halfway met the limit in its own
+                                                          timing, but its detailed route stopped on DRT-1231
+                                                          at a pin that it had not touched and left 339
+                                                          violations, so the round was undone.
 ============================ ============================ ===================================================
 
-Hold at FF passes in flat timing with 3.3 ps, and the shift mode passes
-at both corners. Clock skew across the levels is 96.4 ps at SS (limit
-100 ps) and insertion delay 544.7 ps (limit 595 ps).
+Flat timing passes with setup +23.0 ps at SS and hold +3.3 ps at FF.
+Clock skew across the levels is 95.6 ps at SS (limit 100 ps) and
+insertion delay 569.1 ps (limit 595 ps).
 
 Known limits
 ------------
@@ -70,12 +73,16 @@ Known limits
   assumptions.
 * The SRAMs have no layout in the kit; the GDS refers to them by name.
 * The kit's extraction rules have one corner.
-* The typical corner is not timed flat.
+* The typical corner is timed flat as a report, outside ``make signoff``.
+* The partition views take the input checks of the inputs in front of a
+  clock gate at 50 ps of slew, and carry that limit. Their checks are
+  timed again with the partitions' derates, which the tool that writes
+  the models leaves out (``runs/view_checks.rst``).
 * The top's clock tree is built and balanced on placement estimates, and
-  checked on the route only afterwards; the sixth build's first global
+  checked on the route only afterwards. The sixth build's first global
   route lost 250 ps of hold to one detoured clock net before the fix in
   the flow (``runs/sixth_build.rst``). A new placement may meet a new
-  detour.
+  detour, and the seventh build's slew misses are detours of signal nets.
 * Six mutants of the bank's draw and three of the top's survive: they
   change no pin, or only after more cycles than a bench run takes. Their
   reasons are in ``runs/bench_and_mutants.rst``.

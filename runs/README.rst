@@ -43,6 +43,10 @@ Record                       Level                 Stage        WNS (ps)   TNS (
 ``sixth_build.rst``          pf_builder, sixth     GDS, ECO     +18.8 (12) 0         +5.2 (12)    0            0          3,404.3
 ``sixth_build.rst``          samfya_pf, sixth      global route -6,349.8   -544,235  -205.3 (13)  0 (8)        not run    not read
 ``sixth_build.rst``          samfya_pf, second try GDS, ECO     +29.6 (12) not read  +14.3 (12)   0            0          2,610.7
+``seventh_build.rst``        pf_bank, seventh      GDS, ECO     +23.0 (12) 0         +2.5 (12)    0            0          2,645.8
+``seventh_build.rst``        pf_builder, seventh   GDS, ECO     +18.8 (12) 0         +5.2 (12)    0            0          3,404.3
+``seventh_build.rst``        samfya_pf, seventh    GDS          +14.5 (12) not read  +19.5 (12)   0            0          2,583.9
+``seventh_build.rst``        samfya_pf, ECO split  GDS, ECO     +45.3 (14) not read  +16.7 (14)   not run      339 (15)   not read
 ``bench_and_mutants.rst``    samfya_pf             RTL          n/a        n/a       n/a          n/a          n/a        n/a
 ``target_check_fails.rst``   pf_bank, spoiled      placement    n/a        n/a       n/a          n/a          n/a        n/a
 ============================ ===================== ============ ========== ========= ============ ============ ========== ===============
@@ -64,7 +68,10 @@ report. (8) the main route, before the timing repairs. (9) with
 +4.2 ps. (11) with ``scan_en`` at 0, after the repair at global
 route. (12) sign-off's figures. (13) from the stage report, after the
 hold repair's buffers and their incremental routes; the setup repair
-before them had reached +25.4 ps with ``scan_en`` at 0.
+before them had reached +25.4 ps with ``scan_en`` at 0. (14) the ECO
+round's own timing on extracted wires, before its detailed route; the
+round was undone. (15) detailed-route violations left when the route
+stopped on DRT-1231; not a DRC deck count.
 
 The four-state simulation of the top (``make four-state``, Icarus) passes:
 3,020 checks of ``evt_ready``, ``burst_valid``, ``reg_ack`` and, with an

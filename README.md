@@ -10,32 +10,30 @@ burst per cycle at 900 MHz. The design is built in ASAP7 as a top level
 (`pf_builder`, placed once) and the metadata bank (`pf_bank`, placed four
 times), with 26 SRAM macros in all.
 
-![Samfya-PF top level, sixth build, routed (runs/sixth_build.rst): the builder under the pins, four banks two by two, the crossbar on M7 over the banks' inner ends](runs/pictures/samfya_pf_routed_sixth.png)
+![Samfya-PF top level, seventh build, routed (runs/seventh_build.rst): the builder under the pins, four banks two by two, the crossbar on M7 over the banks' inner ends](runs/pictures/samfya_pf_routed_seventh.png)
 
-**Status: every level reaches SIGNOFF PASS; the block is not signed off
-as a whole, because flat timing across the levels fails setup at SS by
-10.6 ps on two paths.** The sixth build (`runs/sixth_build.rst`) is a
+**Status: not signed off. `pf_bank` and `pf_builder` reach SIGNOFF PASS,
+flat timing across the levels passes, and `samfya_pf` fails its sign-off
+on three slew pins.** The seventh build (`runs/seventh_build.rst`) is a
 `make signoff NUM_CORES=7 TOP_CORES=11 SIGNOFF_ARGS=--record` run from an
-empty build folder. Its partitions were built and signed off at commit
-`ae1778f`: `pf_bank` SIGNOFF PASS (setup +23.0 ps, hold +2.5 ps) and
-`pf_builder` SIGNOFF PASS (+18.8 ps, +5.2 ps). The top's first global
-route failed on its clock (a delay net routed round the crossbar
-junction, hold -248.5 ps), so the flow was mended (commit `5a029ca`:
-delay buffers at their loads, resistance-aware route) and the same
-command was run again in the same build folder: the partitions had
-nothing to rebuild and were signed off again (PASS, 28 checks each), and
-the top was built again from its placement and reached SIGNOFF PASS
-(29 checks: setup +29.6 ps, hold +14.3 ps, levels included). Flat
-timing: functional mode at SS, setup -10.6 ps from the request station's
-`bank_lkp_valid[3]` through two top hold buffers into `u_bank3`'s
-write-buffer entry gate; the rest is in `signoff/pending` and the record.
-Release 1.0 is taken from this build with that miss stated
-(`doc/release_notes.rst`, `runs/release_1_0.rst`); the sign-off command's
-release runs were not made, since an item is open.
+empty build folder at commit `62646d1`, whose partition views now carry
+the partitions' derates in their input checks and a slew limit on inputs
+in front of a clock gate (`runs/view_checks.rst`). `pf_bank` SIGNOFF PASS
+(setup +23.0 ps, hold +2.5 ps) and `pf_builder` SIGNOFF PASS (+18.8 ps,
++5.2 ps), as in the sixth build. Flat timing passes in both modes at SS,
+FF and TT (setup +23.0 ps at SS, hold +3.3 ps at FF, skew 95.6 ps,
+insertion 569.1 ps). The top's sign-off passes 28 checks (setup +14.5 ps,
+hold +19.5 ps) and fails electrical: three repeater nets routed round the
+middle of the die read up to 385.4 ps of slew against 320 ps. An ECO round
+that split them cleared the slew, but its detailed route stopped on
+DRT-1231 and it was undone; the item is in `signoff/pending`. No release
+run of the sign-off command was made, since an item is open. Release 1.0
+is taken from this build with that item stated (`doc/release_notes.rst`,
+`runs/release_1_0.rst`).
 
 ## Targets and results
 
-Figures come from the runs named, each recorded in `runs/`. Rows that name the sixth build come from the `make signoff` run of `runs/sixth_build.rst` (partitions at commit `ae1778f`, top at commit `5a029ca`). Older rows name their build: the fourth (flow of commit `515868f`) or the fifth (flow of commit `82e8101`).
+Figures come from the runs named, each recorded in `runs/`. Rows that name the seventh build come from the `make signoff` run of `runs/seventh_build.rst` (commit `62646d1`). Older rows name their build: the fourth (flow of commit `515868f`), the fifth (flow of commit `82e8101`) or the sixth (`runs/sixth_build.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -44,25 +42,25 @@ Figures come from the runs named, each recorded in `runs/`. Rows that name the s
 | event to burst latency, uncontended | at most 11 cycles | 9 | bench `test=latency` |
 | bench runs | all pass | 12 of 12 | `bench_and_mutants.rst` |
 | coverage, lines and branches | 90% | 100%, 100% | signoff coverage, top |
-| mutants caught | the locked shares (85% of all) | sixth build: top 96.7% and 90%, bank 86.7% and 90%, builder 86.7% and 85% | signoff mutants, `sixth_build.rst`, `bench_and_mutants.rst` |
-| setup and hold at SS and FF, routed | no negative slack | sixth build, sign-off: bank +23.0 and +2.5 ps, builder +18.8 and +5.2 ps, top +29.6 and +14.3 ps | `sixth_build.rst` |
-| slew, routed | 320 ps at every corner | sixth build: no pin over at any level (worst at SS 287.8, 288.9 and 314.4 ps) | `sixth_build.rst` |
-| logic after an SRAM read | at most 650 ps | routed at SS, sixth build: `fakeram_256x64` 260.8 ps, `fakeram7_256x34` 514.7 ps, `fakeregfile_64x64` 600.7 ps, `fakeregfile_128x64` 480.5 ps | `make sram-read`, `sixth_build.rst` |
+| mutants caught | the locked shares (85% of all) | seventh build: top 96.7% and 90%, bank 86.7% and 90%, builder 86.7% and 85% | signoff mutants, `seventh_build.rst`, `bench_and_mutants.rst` |
+| setup and hold at SS and FF, routed | no negative slack | seventh build, sign-off: bank +23.0 and +2.5 ps, builder +18.8 and +5.2 ps, top +14.5 and +19.5 ps | `seventh_build.rst` |
+| slew, routed | 320 ps at every corner | seventh build: no pin over in the partitions; 3 pins over at the top at every corner, worst 385.4 ps at SS (open) | `seventh_build.rst`, `signoff/pending` |
+| logic after an SRAM read | at most 650 ps | routed at SS, seventh build: `fakeram_256x64` 260.8 ps, `fakeram7_256x34` 514.7 ps, `fakeregfile_64x64` 600.7 ps, `fakeregfile_128x64` 480.5 ps | `make sram-read`, `seventh_build.rst` |
 | starting utilization | bank 52%, builder 54% | 51.9%, 54.0% | `make bank-check`, `make builder-check` |
 | outline | near 2:1 | 393.8 x 196.8 um (2.00), frozen | `doc/spec.rst`, RTL freeze |
 | plain top channels | at most 12 um | 11.88 um | `make top-check` |
 | pin edge and order | north edge, slice order | 438 of 438 | `make top-check` |
-| SLVT share | at most 25% | 0.0% bank, 0.1% top, placed; 0.7% bank, 0.4% builder, 1.1% top, final, sixth build | `make bank-check`, `make top-check`, `make check-final` |
-| control outputs after reset, four-state | never unknown | 0 of 3,020 checks unknown, sixth build | `make four-state` |
-| scan chains shifted | every chain, every level | 4, 5 and 24 chains flush on the routed levels, sixth build | `make scan-shift`, `sixth_build.rst` |
+| SLVT share | at most 25% | 0.0% bank, 0.1% top, placed; 0.7% bank, 0.4% builder, 1.2% top, final, seventh build | `make bank-check`, `make top-check`, `make check-final` |
+| control outputs after reset, four-state | never unknown | 0 of 3,020 checks unknown, seventh build | `make four-state` |
+| scan chains shifted | every chain, every level | 4, 5 and 24 chains flush on the routed levels, seventh build | `make scan-shift`, `seventh_build.rst` |
 | cells | about 113,000 | 88,590 synthesized, `WB_DEPTH` 6 | `doc/spec.rst`, Size |
-| top global route | no overflow | 0, sixth build (9.38%) | `sixth_build.rst` |
-| top detailed route | no violation | 0, sixth build, and 0 after its ECO round | `sixth_build.rst` |
-| routing, DRC and LVS | clean | 0 router violations, DRC 0 and LVS pass at every level, sixth build | `sixth_build.rst` |
-| static IR drop | 2.5% top, 0.5% partitions | sixth build: bank 0.465%, builder 0.316%, top 2.24% VDD and 1.82% VSS | `sixth_build.rst` |
-| clock skew, insertion delay | 100 ps, 595 ps across both levels | 96.4 ps and 544.7 ps at SS, 81.3 ps and 357.1 ps at FF, sixth build's flat runs | `sixth_build.rst` |
-| flat timing | sign-off | fails: functional mode at SS, setup -10.6 ps (2 endpoints, a station output through two top hold buffers into a bank's write-buffer gate); hold +3.3 ps at FF; shift mode passes at SS and FF; sixth build | `sixth_build.rst` |
-| bump tile placement rules | at most two `fakeram_256x64` a tile, register files over two tiles or more | both hold, sixth build (power per tile reported, worst 20.6 mW) | `make tile-power`, `sixth_build.rst` |
+| top global route | no overflow | 0, seventh build | `seventh_build.rst` |
+| top detailed route | no violation | 0, seventh build (both ECO rounds were undone after their routes stopped) | `seventh_build.rst` |
+| routing, DRC and LVS | clean | 0 router violations, DRC 0 and LVS pass at every level, seventh build | `seventh_build.rst` |
+| static IR drop | 2.5% top, 0.5% partitions | seventh build: bank 0.465%, builder 0.316%, top 2.24% VDD | `seventh_build.rst` |
+| clock skew, insertion delay | 100 ps, 595 ps across both levels | 95.6 ps and 569.1 ps at SS, 78.7 ps and 369.0 ps at FF, seventh build's flat runs | `seventh_build.rst`, `flat_timing.rst` |
+| flat timing | sign-off | passes: functional and shift mode at SS, FF and TT; setup +23.0 ps at SS, hold +3.3 ps at FF; seventh build | `seventh_build.rst`, `flat_timing.rst` |
+| bump tile placement rules | at most two `fakeram_256x64` a tile, register files over two tiles or more | both hold, seventh build | `make tile-power`, `seventh_build.rst` |
 
 ## Using the repository
 
@@ -89,7 +87,7 @@ sign-off: only its SIGNOFF PASS at every level counts as signed off. The ASAP7 k
 | `make -f flow/top.mk flat-timing-typical` | the same at the typical corner, as a report (outside `make signoff`) |
 | `make -f flow/top.mk top-eco`, `make -f flow/top.mk top-handoff` | ECO rounds on the routed top, each kept only if the next round's timing shows it no worse; the top's hand-off views (LEF, netlist, SDC, Liberty and SPEF per corner) |
 | `make -f flow/top.mk top-congestion CONGESTION_STAGE=5_1_grt` | the congestion map of a global route of the top, from the placed or the global-route stage's database |
-| `make signoff NUM_CORES=7 TOP_CORES=11` | every level from a clean checkout to GDS and hand-off views (the two partitions side by side with NUM_CORES threads each, the top with TOP_CORES), sign-off of each level, then the project's own scripts (outside CI; in the sixth build the partitions took 1 h 15 min to their views, their sign-off runs about 20 min beside the top, and the top about 85 min from synthesis to its sign-off) |
+| `make signoff NUM_CORES=7 TOP_CORES=11` | every level from a clean checkout to GDS and hand-off views (the two partitions side by side with NUM_CORES threads each, the top with TOP_CORES), sign-off of each level, then the project's own scripts (outside CI; in the seventh build the partitions took 1 h 9 min to their views, their sign-off runs about 20 min beside the top, and the top about 1 h 52 min from synthesis to its sign-off) |
 | `make handoff`, `make handoff-bad` | every level's views gathered into `build/handoff` with a manifest of sizes, checksums and the commit; the same collection on views missing or not written from the final databases, each of which must fail |
 | `make tile-power` | power per 50 um bump tile across the levels, from the final databases and sign-off runs |
 | `make check-final` | floorplan, scan and SLVT targets of every level on the final databases |
