@@ -97,9 +97,15 @@ typical      318.0 rise, 337.9 fall     169.5 rise, 182.9 fall
 fast         260.3 rise, 269.2 fall     143.6 rise, 153.0 fall
 ============ ========================== ==========================
 
-The top's minimum lies above its maximum in every view, as in the fourth
-build, which has not been explained. Until it is, balance your tree against the mean
-arrival above, not against the views' clock tree path.
+The top's minimum lies above its maximum in every view. The timing model
+takes the sink of least and of greatest latency with the partitions'
+internal latency counted, and writes only the top's own part of each,
+without derates. The earliest sink is a top register, and the latest a
+bank's clock pin, whose 310 ps inside the bank (slow view) is left out.
+The record of the views' input checks, section "Clock tree path of the
+top's views", shows this at each corner. The two arcs are therefore no
+range of insertion delay: balance your tree against the mean arrival and
+the insertion delay above, not against the views' clock tree path.
 
 Reset
 -----

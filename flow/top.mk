@@ -186,6 +186,16 @@ $(TOP_HANDOFF)/samfya_pf_%.lib: $(TOP_RESULTS)/6_final.odb $(CURDIR)/flow/samfya
 		HANDOFF_CORNER=$* HANDOFF_DIR=$(TOP_HANDOFF)
 	test -f $@ -a -f $(TOP_HANDOFF)/samfya_pf_$*.spef
 
+# clock latency of the top as each hand-off view is timed, with and
+# without the partitions' internal latency, in reports/view_latency_CORNER.txt
+.PHONY: top-view-latency
+top-view-latency: $(foreach corner,$(VIEW_CORNERS),$(TOP_WORK)/reports/view_latency_$(corner).txt)
+$(TOP_WORK)/reports/view_latency_%.txt: $(TOP_HANDOFF)/samfya_pf_%.lib $(CURDIR)/flow/samfya_pf/view_latency.tcl
+	$(call top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/samfya_pf/view_latency.tcl RUN_LOG_NAME_STEM=8_view_latency_$* \
+		HANDOFF_CORNER=$* HANDOFF_DIR=$(TOP_HANDOFF)
+	grep -q "^view_latency: with the partitions' internal latency" $(TOP_WORK)/logs/8_view_latency_$*.log
+	sed -n '/^view_latency:/,$$p' $(TOP_WORK)/logs/8_view_latency_$*.log > $@
+
 top-signoff: top-eco
 	signoff run signoff/samfya_pf.toml -D build=$(BUILD) --out $(BUILD)/signoff/samfya_pf -j $(NUM_CORES) $(SIGNOFF_ARGS)
 

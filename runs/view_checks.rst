@@ -169,3 +169,43 @@ What was not checked
 * The correction covers the input checks. The output arcs keep the
   model's values and take the top's derates as cell delays, which was not
   compared path by path with flat timing.
+
+Clock tree path of the top's views
+----------------------------------
+
+In every hand-off view of the top, the minimum clock tree path on ``clk``
+lies above the maximum (slow view: 418.4 ps rise against 213.5 ps). This
+was traced on the seventh build's routed top and views with the report
+target ``make -f flow/top.mk top-view-latency``
+(``flow/samfya_pf/view_latency.tcl``). It reads what each view was written
+from and reports the clock latency with and without the partitions'
+internal latency, the clock tree path of their own views. Its lines at the
+slow corner, with the internal latency counted::
+
+    397.5         network latency u_regs.stage_wdata[6]$_DFF_P_/CLK
+            224.1 network latency u_bank1/clk
+      0.0   309.7 internal clock latency
+    397.5   533.8 latency
+
+With the internal latency counted, the sink of least latency is a top
+flop (397.5 ps) and the sink of greatest latency is a bank's clock pin
+(224.1 ps at the pin plus 309.7 ps inside the bank). The view holds the
+top's own part of each, the network latency alone, without the
+constraints' derates (0.95 early, 1.05 late). This is how OpenSTA's timing
+model is built (``MakeTimingModel::makeClkTreePaths`` takes the delay part
+of the sinks that ``findClkDelays`` picks by total latency). The figures
+match at every corner:
+
+======== ============== ========== ============ =========== ============
+Corner   top flop,      / 0.95     bank pin,    / 1.05      view, min /
+         early (ps)                late (ps)                max (ps)
+======== ============== ========== ============ =========== ============
+slow     397.5          418.4      224.1        213.4       418.4 / 213.5
+typical  302.1          318.0      177.9        169.4       318.0 / 169.5
+fast     247.3          260.3      150.7        143.5       260.3 / 143.6
+======== ============== ========== ============ =========== ============
+
+So the two arcs are not a range of insertion delay. The latest sink
+inside a partition and the earliest top register set them, and the
+partitions' internal latency is left out. The integration notes give the
+insertion delay and skew across both levels from flat timing instead.
