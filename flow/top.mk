@@ -137,9 +137,12 @@ top-final: top-route
 # it, and two shorts. Each round's results are therefore judged by the
 # next round's own timing (the last only judges), and a round that made
 # anything worse is undone from the copy taken before it. Each round costs
-# about 40 minutes of detailed routing, and one round of sizing alone took
-# the fourth build from 189 slew misses to 13, so one round is the default.
-TOP_ECO_ROUNDS ?= 1
+# about 45 minutes, most of it the whole level's detailed routing. One
+# round of sizing alone took the fourth build from 189 slew misses to 13.
+# A second round runs only when the first leaves a violation, since a
+# round that finds none stops before routing; the seventh build's first
+# round routed again left three pins 1 to 2.2 ps over the slew limit.
+TOP_ECO_ROUNDS ?= 2
 TOP_ECO_KEPT = $(TOP_WORK)/eco_before_round
 TOP_ECO_FILES = 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.v 6_final.spef 6_final.def 6_final.gds
 top-eco: top-final

@@ -138,10 +138,27 @@ proc next_size {inst} {
 # 102 of its 189 misses and came back from routing with setup 13.5 ps
 # worse, and the fifth builder's saw 5 of its 26 (the 98 loads of one
 # BUFx10 among them).
+#
+# With ECO_SLEW_TARGET (ps), a driver is sized up as long as its net's
+# slew is over that target, below the library's limit. A round that routes
+# the whole level again (ECO_ROUTE_ALL) moves slews elsewhere too: on the
+# seventh top build such a route took _09501_/A from 309.5 to 322.2 ps and
+# two more pins over the 320 ps limit by up to 12.7 ps.
+set slew_target ""
+if {[env_var_exists_and_non_empty ECO_SLEW_TARGET]} {
+  set slew_target $::env(ECO_SLEW_TARGET)
+}
 for {set pass 1} {$pass <= 3} {incr pass} {
+  if {$slew_target ne ""} {
+    set_max_transition $slew_target [current_design]
+  }
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]
+  if {$slew_target ne ""} {
+    set over [sta::max_slew_violation_count]
+    set_max_transition 1e6 [current_design]
+  }
   set drivers [dict create]
   foreach {-> pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
     # Look the pin up through the timer, since the database spells a
@@ -176,7 +193,11 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       incr sized
     }
   }
-  puts "eco: slew pass $pass, [dict size $drivers] drivers, $sized upsized, [sta::max_slew_violation_count] slew violations left"
+  if {$slew_target ne ""} {
+    puts "eco: slew pass $pass, $over pins over $slew_target ps, [dict size $drivers] drivers, $sized upsized, [sta::max_slew_violation_count] slew violations left"
+  } else {
+    puts "eco: slew pass $pass, [dict size $drivers] drivers, $sized upsized, [sta::max_slew_violation_count] slew violations left"
+  }
   if {!$sized} {
     break
   }
@@ -286,6 +307,25 @@ if {![dict size $changed] && !$renamed} {
 
 # route the touched nets
 global_route -end_incremental
+
+# With ECO_ROUTE_ALL = 1 the wires of every signal net are destroyed and
+# the router routes the whole level from the guides of the global route
+# above, as the flow's route stage did. On the seventh top build every
+# round that kept the old wires (a sizing round of 4 cells, and a round of
+# 52) stopped in the router's third pass with DRT-1231 on the same
+# untouched scan flop input in the counter rows along the top edge, and
+# the retry in that session left 306 and 339 violations that no later pass
+# changed. A whole route of that level took 37 minutes at 11 threads.
+if {[env_var_exists_and_non_empty ECO_ROUTE_ALL] && $::env(ECO_ROUTE_ALL)} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: wires of all $destroyed routed nets destroyed, the level is routed again from its guides"
+}
 
 # The router can stop on a pin that the repair never touched, when a new
 # or moved neighbour takes its last access point (DRT-1231). The wires of

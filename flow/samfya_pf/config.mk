@@ -119,6 +119,13 @@ export ECO_SIZING_ONLY = 1
 # Hold misses are buffered on the extracted wires too, with the partitions'
 # margin (flow/lib/eco.tcl).
 export ECO_HOLD_MARGIN = 5
+# The top's rounds route the whole level again from the guides, since
+# every round that kept its routed wires stopped on DRT-1231 at an
+# untouched pin (flow/lib/eco.tcl).
+export ECO_ROUTE_ALL = 1
+# Drivers are sized up to 300 ps of slew, 20 ps below the library's limit,
+# since that whole route moves slews on other nets by up to 12.7 ps.
+export ECO_SLEW_TARGET = 300
 
 # final report and GDS
 # The partitions' own layouts are merged into the top's GDS; their
