@@ -112,6 +112,11 @@ top-report:
 top-picture:
 	$(call top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/lib/picture.tcl RUN_LOG_NAME_STEM=picture
 
+# routed picture of the final top, in build/samfya_pf/samfya_pf_routed.png
+.PHONY: top-routed-picture
+top-routed-picture:
+	QT_QPA_PLATFORM=offscreen $(call top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/lib/routed_picture.tcl RUN_LOG_NAME_STEM=routed_picture
+
 # clock tree, routing and GDS, each stage restarting from the last database
 top-cts: top-place
 	$(call top_orfs) cts

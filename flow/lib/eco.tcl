@@ -143,7 +143,7 @@ proc next_size {inst} {
 # slew is over that target, below the library's limit. A round that routes
 # the whole level again (ECO_ROUTE_ALL) moves slews elsewhere too: on the
 # seventh top build such a route took _09501_/A from 309.5 to 322.2 ps and
-# two more pins over the 320 ps limit by up to 12.7 ps.
+# two more pins over the 320 ps limit (rises of 12.6 and 12.8 ps).
 set slew_target ""
 if {[env_var_exists_and_non_empty ECO_SLEW_TARGET]} {
   set slew_target $::env(ECO_SLEW_TARGET)

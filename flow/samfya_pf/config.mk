@@ -124,7 +124,7 @@ export ECO_HOLD_MARGIN = 5
 # untouched pin (flow/lib/eco.tcl).
 export ECO_ROUTE_ALL = 1
 # Drivers are sized up to 300 ps of slew, 20 ps below the library's limit,
-# since that whole route moves slews on other nets by up to 12.7 ps.
+# since that whole route moves slews on other nets by up to 12.8 ps.
 export ECO_SLEW_TARGET = 300
 
 # final report and GDS
