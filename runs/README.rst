@@ -47,6 +47,8 @@ Record                       Level                 Stage        WNS (ps)   TNS (
 ``seventh_build.rst``        pf_builder, seventh   GDS, ECO     +18.8 (12) 0         +5.2 (12)    0            0          3,404.3
 ``seventh_build.rst``        samfya_pf, seventh    GDS          +14.5 (12) not read  +19.5 (12)   0            0          2,583.9
 ``seventh_build.rst``        samfya_pf, ECO split  GDS, ECO     +45.3 (14) not read  +16.7 (14)   not run      339 (15)   not read
+``top_eco_route.rst``        samfya_pf, ECO whole  GDS, ECO     +40.6 (16) not read  +18.7 (16)   not run      0 (15)     not read
+``top_eco_route.rst``        samfya_pf, ECO target GDS, ECO     +36.9 (12) not read  +20.4 (12)   not run      0          2,585.5
 ``bench_and_mutants.rst``    samfya_pf             RTL          n/a        n/a       n/a          n/a          n/a        n/a
 ``target_check_fails.rst``   pf_bank, spoiled      placement    n/a        n/a       n/a          n/a          n/a        n/a
 ============================ ===================== ============ ========== ========= ============ ============ ========== ===============
@@ -71,7 +73,8 @@ hold repair's buffers and their incremental routes; the setup repair
 before them had reached +25.4 ps with ``scan_en`` at 0. (14) the ECO
 round's own timing on extracted wires, before its detailed route; the
 round was undone. (15) detailed-route violations left when the route
-stopped on DRT-1231; not a DRC deck count.
+stopped on DRT-1231, or where it ended; not a DRC deck count. (16) the
+ECO judge's own timing of the routed round on extracted wires.
 
 The four-state simulation of the top (``make four-state``, Icarus) passes:
 3,020 checks of ``evt_ready``, ``burst_valid``, ``reg_ack`` and, with an
