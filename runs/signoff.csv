@@ -32,15 +32,15 @@ pf_builder,wire_length_um,170172
 samfya_pf,bench_burst_rate_pct,100
 samfya_pf,bench_event_rate_pct,100
 samfya_pf,bench_trigger_latency_cycles,9
-samfya_pf,cell_area_um2,2583.85
+samfya_pf,cell_area_um2,2583.5
 samfya_pf,core_area_um2,74972.6
 samfya_pf,die_area_um2,77505.4
 samfya_pf,excepted_endpoints,0
 samfya_pf,exceptions,1
-samfya_pf,hold_slack_ns,0.019471
+samfya_pf,hold_slack_ns,0.018007
 samfya_pf,period_ns,1.111
-samfya_pf,power_mw,154.382
-samfya_pf,setup_slack_ns,0.014516
+samfya_pf,power_mw,154.369
+samfya_pf,setup_slack_ns,0.037663
 samfya_pf,synth_cells,10883
 samfya_pf,timed_endpoints,16062
-samfya_pf,wire_length_um,253847
+samfya_pf,wire_length_um,252613
