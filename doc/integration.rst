@@ -10,9 +10,10 @@ connect the block as one macro. The ports, formats and cycle rules are in
 the Samfya-PF interface, and the structure behind them in the Samfya-PF
 specification.
 
-The figures on this page come from the seventh build, the ``make
-signoff`` run recorded in "Seventh build: corrected views, make signoff
-from an empty build folder". The block is not signed off, see Status
+The figures on this page come from the eighth build, the ``make
+signoff`` run recorded in "Eighth build: make signoff from an empty build
+folder with the whole-level ECO route", and from the release runs of the
+sign-off command on its databases. The block is signed off, see Status
 below.
 
 Hand-off views
@@ -75,10 +76,10 @@ skew to 100 ps and insertion delay to 595 ps across both levels.
 ================================================ ============ ============ ============
 Figure                                           SS           TT           FF
 ================================================ ============ ============ ============
-mean clock arrival at the top's registers        471.6 ps     358.2 ps     293.5 ps
-insertion delay, latest register, all levels     569.1 ps     440.5 ps     369.0 ps
-skew across all levels                           95.6 ps      83.4 ps      78.7 ps
-skew at the top's port registers                 29.3 ps      24.0 ps      21.5 ps
+mean clock arrival at the top's registers        471.9 ps     358.4 ps     293.7 ps
+insertion delay, latest register, all levels     569.6 ps     441.1 ps     369.6 ps
+skew across all levels                           97.2 ps      84.7 ps      79.8 ps
+skew at the top's port registers                 30.6 ps      25.0 ps      22.2 ps
 ================================================ ============ ============ ============
 
 The mean arrival and port skew come from the top's sign-off, and the
@@ -92,9 +93,9 @@ block's clock tree path, which the tool writes from the tree it times.
 ============ ========================== ==========================
 View         min clock tree path (ps)   max clock tree path (ps)
 ============ ========================== ==========================
-slow         418.4 rise, 467.6 fall     213.5 rise, 235.3 fall
-typical      318.0 rise, 337.9 fall     169.5 rise, 182.9 fall
-fast         260.3 rise, 269.2 fall     143.6 rise, 153.0 fall
+slow         417.5 rise, 466.7 fall     214.2 rise, 236.0 fall
+typical      317.3 rise, 337.1 fall     170.1 rise, 183.6 fall
+fast         259.8 rise, 268.6 fall     144.1 rise, 153.6 fall
 ============ ========================== ==========================
 
 The top's minimum lies above its maximum in every view. The timing model
@@ -126,7 +127,7 @@ Scan
 Every flip-flop is a scan flip-flop, and every clock gate takes
 ``scan_en`` as its test enable, so all registers shift. Hold ``scan_en``
 at 0 in the ``func`` mode. The chains were shifted through on the routed
-block of the seventh build (all 24 flushed).
+block of the eighth build (all 24 flushed).
 
 ======= ====== ================================= =================
 Level   Chains Ports                             Flops per chain
@@ -154,10 +155,10 @@ the drops of the levels add.
 =============== ============= ================== =========================
 Level           Power         Static drop        Run
 =============== ============= ================== =========================
-samfya_pf       154.4 mW      2.24% VDD, 1.82%   seventh build
+samfya_pf       154.4 mW      2.24% VDD, 1.82%   eighth build
                               VSS (limit 2.5%)
-pf_bank         25.4 mW       0.465% (0.5%)      seventh build
-pf_builder      46.6 mW       0.316% (0.5%)      seventh build
+pf_bank         25.4 mW       0.465% (0.5%)      eighth build
+pf_builder      46.6 mW       0.316% (0.5%)      eighth build
 =============== ============= ================== =========================
 
 The block's power includes its five partitions. The SRAMs draw most of
@@ -165,13 +166,13 @@ it, and their power rests on the specification's per-macro assumptions at
 900 MHz (2.0 mW for a 256x64, 1.2 mW for a 256x34, 1.0 mW for a 64x64
 two-port and 1.4 mW for a 128x64 two-port array) added to their Liberty
 power, so every figure in this table is an estimate. The most power in one
-50 um bump tile is 20.5 mW (seventh build).
+50 um bump tile is 20.5 mW (eighth build).
 
 Port budgets
 ------------
 
 Each port's delay outside the block counts from the mean clock arrival at
-the top's registers (471.6 ps at SS, above). Each input is taken as driven
+the top's registers (471.9 ps at SS, above). Each input is taken as driven
 by a ``BUFx2_ASAP7_75t_R`` and each output as loaded with 5 fF. The
 constraints of each mode in the hand-off hold these budgets with the
 reference register resolved.
@@ -213,19 +214,17 @@ Limits of the views
   read the top's parasitics first and then each partition's under its
   instance, because a later file at the top would start each boundary net
   afresh.
-* The typical corner was not timed flat, and the top's own sign-off times
-  it only for slack and slew.
+* The typical corner is timed flat only as a report outside ``make
+  signoff`` (``make -f flow/top.mk flat-timing-typical``), and the top's
+  own sign-off times it only for slack and slew.
 
 Status
 ------
 
-``pf_bank`` (setup +23.0 ps at SS, hold +2.5 ps at FF) and ``pf_builder``
-(+18.8 ps, +5.2 ps) reach SIGNOFF PASS in the seventh build, and flat
+Every level reaches SIGNOFF PASS in the release runs of the sign-off
+command on the eighth build's databases: ``pf_bank`` (setup +23.0 ps at
+SS, hold +2.5 ps at FF), ``pf_builder`` (+18.8 ps, +5.2 ps) and
+``samfya_pf`` (+37.7 ps, +18.0 ps, no pin over the slew limit). Flat
 timing across the levels passes in both modes at SS, FF and TT (setup
-+23.0 ps at SS, hold +3.3 ps at FF). The top's sign-off passes setup
-(+14.5 ps) and hold (+19.5 ps) and fails on slew at three pins inside the
-block, ``grt_slew_06612/A``, ``grt_slew_06610/A`` and ``grt_slew_06713/A``
-(up to 385.4 ps against 320 ps), on repeater nets that the router took
-round the middle of the die. None of them is a port, and their timing is
-counted in the figures above. The block is not signed off until they are
-mended.
++23.0 ps at SS, hold +3.3 ps at FF), with skew 97.2 ps and insertion
+delay 569.6 ps at SS. The release notes list the known limits.

@@ -1,10 +1,11 @@
 Release 1.0
 ===========
 
-Release 1.0 of Samfya-PF is the seventh build of the design, made by
+Release 1.0 of Samfya-PF is the eighth build of the design, made by
 ``make signoff NUM_CORES=7 TOP_CORES=11 SIGNOFF_ARGS=--record`` from an
-empty build folder at commit ``62646d1``. Its run is recorded in
-``runs/release_1_0.rst`` and, in full, in ``runs/seventh_build.rst``.
+empty build folder at commit ``d9c7afc``, with the sign-off command's
+release runs on its databases at commit ``b57fb0e``. Its runs are recorded
+in ``runs/release_1_0.rst`` and, in full, in ``runs/eighth_build.rst``.
 
 What is delivered
 -----------------
@@ -28,41 +29,34 @@ What is delivered
 Signed-off state
 ----------------
 
-The machine's ``signoff`` command gives these verdicts:
+The machine's ``signoff`` command gives these verdicts in its release
+runs (``--release``):
 
 ============== ======================= ================= ============ ===========
 Level          Verdict                 Setup SS, hold FF Static drop  Power
 ============== ======================= ================= ============ ===========
-``pf_bank``    PASS, 28 checks         +23.0, +2.5 ps    0.465%       25.4 mW
-``pf_builder`` PASS, 28 checks         +18.8, +5.2 ps    0.316%       46.6 mW
-``samfya_pf``  FAIL, 28 checks pass,   +14.5, +19.5 ps   2.24% VDD    154.4 mW
-               electrical fails
+``pf_bank``    PASS, 29 checks         +23.0, +2.5 ps    0.465%       25.4 mW
+``pf_builder`` PASS, 29 checks         +18.8, +5.2 ps    0.316%       46.6 mW
+``samfya_pf``  PASS, 30 checks         +37.7, +18.0 ps   2.24% VDD    154.4 mW
 ============== ======================= ================= ============ ===========
 
-The block is not signed off, because the top's sign-off fails on three
-slew pins (below). The sign-off command's release runs were therefore not
-made. The project's flat timing across the levels passes in both modes at
-SS, FF and TT, and so do scan shift at every level, the four-state
+The block is signed off. The project's flat timing across the levels
+passes in both modes at SS, FF and TT (setup +23.0 ps at SS, hold +3.3 ps
+at FF, skew 97.2 ps and insertion delay 569.6 ps at SS, against 100 ps
+and 595 ps), and so do scan shift at every level, the four-state
 simulation, check-final, tile power and the SRAM read check.
 
 Open items
 ----------
 
-============================ ============================ ===================================================
-Item                         Figure                       Cause
-============================ ============================ ===================================================
-top slew                     3 pins over 320 ps at every  Three repeater nets from a BUFx12f to one BUFx4f,
-                             corner, worst 385.4 ps at    about 90 um apart, were routed round the middle of
-                             SS (``grt_slew_06612/A``)    the die with 53 to 58 fF of wire. An ECO round that
-                                                          split each net halfway met the limit in its own
-                                                          timing, but its detailed route stopped on DRT-1231
-                                                          at a pin that it had not touched and left 339
-                                                          violations, so the round was undone.
-============================ ============================ ===================================================
-
-Flat timing passes with setup +23.0 ps at SS and hold +3.3 ps at FF.
-Clock skew across the levels is 95.6 ps at SS (limit 100 ps) and
-insertion delay 569.1 ps (limit 595 ps).
+``signoff/pending`` is empty. One point of the run is open: in the
+``make signoff`` run itself the top's sign-off printed SIGNOFF FAIL,
+because the pending list of commit ``d9c7afc`` still named the slew item
+that this build mended, and the tool fails a row under which nothing
+fails. Every check of the top passed in that run. The row was removed in
+commit ``72e5a67``, and the release runs above were made on the same
+databases. A ``make signoff`` from an empty folder at a commit with an
+empty pending list has not been run.
 
 Known limits
 ------------
@@ -82,7 +76,17 @@ Known limits
   checked on the route only afterwards. The sixth build's first global
   route lost 250 ps of hold to one detoured clock net before the fix in
   the flow (``runs/sixth_build.rst``). A new placement may meet a new
-  detour, and the seventh build's slew misses are detours of signal nets.
+  detour; the seventh build's slew misses were detours of signal nets.
+* The top's ECO round routes the whole level again, which moved slews
+  elsewhere by up to 12.8 ps in the seventh build's trial. Drivers are therefore sized to
+  300 ps, 20 ps below the limit (``runs/top_eco_route.rst``). A round
+  that kept the routed wires stopped on DRT-1231 in the seventh build,
+  and the cause inside the router was not found.
+* The top's Liberty views carry a min clock tree path above the max: the
+  timing model writes the top's own part of its earliest and latest sink,
+  a top register and a bank's clock pin, so the two arcs are no range of
+  insertion delay (``runs/view_checks.rst``). The integration notes give
+  the flat figures instead.
 * Six mutants of the bank's draw and three of the top's survive: they
   change no pin, or only after more cycles than a bench run takes. Their
   reasons are in ``runs/bench_and_mutants.rst``.

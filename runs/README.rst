@@ -49,6 +49,9 @@ Record                       Level                 Stage        WNS (ps)   TNS (
 ``seventh_build.rst``        samfya_pf, ECO split  GDS, ECO     +45.3 (14) not read  +16.7 (14)   not run      339 (15)   not read
 ``top_eco_route.rst``        samfya_pf, ECO whole  GDS, ECO     +40.6 (16) not read  +18.7 (16)   not run      0 (15)     not read
 ``top_eco_route.rst``        samfya_pf, ECO target GDS, ECO     +36.9 (12) not read  +20.4 (12)   not run      0          2,585.5
+``eighth_build.rst``         pf_bank, eighth       GDS, ECO     +23.0 (12) 0         +2.5 (12)    0            0          2,645.8
+``eighth_build.rst``         pf_builder, eighth    GDS, ECO     +18.8 (12) 0         +5.2 (12)    0            0          3,404.3
+``eighth_build.rst``         samfya_pf, eighth     GDS, ECO     +37.7 (12) not read  +18.0 (12)   0            0          2,583.5
 ``bench_and_mutants.rst``    samfya_pf             RTL          n/a        n/a       n/a          n/a          n/a        n/a
 ``target_check_fails.rst``   pf_bank, spoiled      placement    n/a        n/a       n/a          n/a          n/a        n/a
 ============================ ===================== ============ ========== ========= ============ ============ ========== ===============

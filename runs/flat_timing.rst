@@ -428,3 +428,69 @@ The sixth build's two failing paths, from ``bank_lkp_valid[3]`` into
 ``u_bank3``'s write-buffer gates, now have +57.7 ps. The partition budget
 tables ("Partition budgets", section Budgets and flat slack) carry the
 same slack per interface and per bank place.
+
+Eighth build
+------------
+
+This is the flat timing of the eighth build (``eighth_build.rst``), read
+from ``make flat-timing`` in its ``make signoff`` run, on the final routed
+databases of all three levels. Its partitions equal the seventh build's,
+and its top was built again with the whole-level ECO route. All four runs
+pass::
+
+   flat_timing: port budgets count from the top's registers, mean 471.9 ps over 2924, reference u_regs.g_bank_counters[2].u_wb_merges.count[30]$_SDFF_PP0_/CLK
+   flat_timing: mean over every level's registers 495.5 ps
+
+At FF the two means are 293.7 and 317.6 ps.
+
+========== ========== ============ ========== ============ ========== ==========
+Mode       Corner     Setup WNS    Failing    Hold WNS     Insertion  Skew
+========== ========== ============ ========== ============ ========== ==========
+func       SS         +23.0 ps     0          +21.5 ps     569.6 ps   97.2 ps
+func       FF         +282.7 ps    0          +3.3 ps      369.6 ps   79.8 ps
+shift      SS         +8,912.0 ps  0          +21.5 ps     569.6 ps   97.2 ps
+shift      FF         +9,171.7 ps  0          +3.3 ps      369.6 ps   79.8 ps
+func       TT         +209.2 ps    0          +12.5 ps     441.1 ps   84.7 ps
+shift      TT         +9,098.2 ps  0          +12.5 ps     441.1 ps   84.7 ps
+========== ========== ============ ========== ============ ========== ==========
+
+The typical corner was run after the sign-off run, on the same databases,
+with ``make -f flow/top.mk flat-timing-typical``. The worst setup path at SS (+23.0 ps) and the worst hold path at FF
+(+3.3 ps) lie inside a bank, as in the bank's own sign-off.
+
+Clock sinks per level (late arrival, ps):
+
+============================ ====== ================ ================
+Sinks                        Count  SS               FF
+============================ ====== ================ ================
+``samfya_pf`` flops          2,924  472.4 to 528.5   289.8 to 332.3
+``u_bank0`` to ``u_bank3``   5 each 538.7 to 556.0   346.4 to 360.6
+SRAMs
+``u_bank0`` to ``u_bank3``   2,917  512.8 to 569.6   329.0 to 369.6
+flops                        each
+``u_builder`` SRAMs          12     520.5 to 545.2   325.0 to 345.4
+``u_builder`` flops          3,949  495.2 to 548.6   307.3 to 356.5
+============================ ====== ================ ================
+
+Skew rose from 95.6 to 97.2 ps at SS against the seventh build, within the
+100 ps limit, and insertion delay from 569.1 to 569.6 ps (limit 595 ps).
+The partitions are unchanged, so both moves come from the top's tree and
+its routing: the top's earliest flop arrives 1.1 ps earlier and the banks'
+latest flop 0.5 ps later.
+
+Worst slack of the paths across each partition's edge, functional mode
+(setup at SS, hold at FF, ps):
+
+============= ================ =============== ================ ===============
+Partition     Entering, setup  Entering, hold  Leaving, setup   Leaving, hold
+============= ================ =============== ================ ===============
+``u_bank0``   +65.8            +52.3           +272.7           +32.3
+``u_bank1``   +65.7            +50.4           +227.3           +32.4
+``u_bank2``   +78.1            +50.0           +333.1           +32.3
+``u_bank3``   +50.5            +52.4           +304.3           +33.6
+``u_builder`` +109.7           +21.2           +347.4           +18.3
+============= ================ =============== ================ ===============
+
+The partition budget tables ("Partition budgets", section Budgets and
+flat slack) were written again from these runs and carry the same slack
+per interface and per bank place.

@@ -1,29 +1,34 @@
 Release 1.0 run
 ===============
 
-Release 1.0 is taken from the seventh build, the ``make signoff`` run
-recorded in full in ``seventh_build.rst``. The top's sign-off leaves one
-item open, so the release goes on from that build's routed databases and
-says so. The sign-off command's release runs (``--release``) were not
-made, since they require that nothing be open. The sixth build was the
-earlier candidate. Its flat timing failed, and this build replaces it.
+Release 1.0 is taken from the eighth build, the ``make signoff`` run
+recorded in full in ``eighth_build.rst``, and from the sign-off command's
+release runs (``--release``) on that build's databases. The seventh build
+was the earlier candidate: its top failed sign-off on three slew pins,
+which the eighth build's ECO stage mends (``top_eco_route.rst``).
 
-Commits and command
--------------------
+Commits and commands
+--------------------
 
-* Every level: commit ``62646d1``, built from an empty build folder in a
+* Every level: commit ``d9c7afc``, built from an empty build folder in a
   fresh clone, ``make signoff NUM_CORES=7 TOP_CORES=11
-  SIGNOFF_ARGS=--record``, started at 22:26.
-* Second try of the top's ECO round on the same routed top: commit
-  ``d5a6204``, at 01:51, by the ECO target alone. The round was undone,
-  so the routed top is the one built at ``62646d1``.
-* Partitions' sign-off run again by hand at ``d5a6204`` (01:51), after a
-  second ``make signoff`` that had started them was stopped (see the
-  build record). Same verdicts and figures.
-* Hand-off: the top's hand-off views written again at ``d5a6204`` with the
-  corrected input checks, the top's GDS merged again, ``make handoff``
-  (33 files) and ``make handoff-bad`` at 02:37 (the bad case's fix is in
-  commit ``9b7c9dd``).
+  SIGNOFF_ARGS=--record``, from 03:44 to 07:31.
+* ``signoff/pending`` emptied in commit ``72e5a67`` and the ``--record``
+  rows of ``signoff.csv`` committed in ``b57fb0e``. Between ``d9c7afc`` and
+  ``b57fb0e`` the flow changed in comments and in two report targets
+  (``top-view-latency``, ``top-routed-picture``) only.
+* Release runs, in a fresh clone of ``b57fb0e`` whose ``build`` is the
+  eighth build's folder: ``signoff run signoff/NAME.toml --release`` for
+  each level, side by side (``-j 8`` for the top, ``-j 2`` for each
+  partition).
+* In the same clone: ``make -f flow/top.mk flat-timing-typical``, ``make
+  handoff`` (33 files), ``make handoff-bad``, ``make -f flow/top.mk
+  top-view-latency`` and ``top-routed-picture``.
+* In the same clone, after the release runs: the top's sign-off again into
+  its usual folder (``signoff run signoff/samfya_pf.toml --out
+  build/signoff/samfya_pf -j 11 --record``), so that the hand-off manifest
+  names the verdict of the pending list as committed, then ``make handoff``
+  once more.
 
 Time each level took
 --------------------
@@ -31,23 +36,36 @@ Time each level took
 ============== ============================================ ===============================
 Level          Build                                        Sign-off
 ============== ============================================ ===============================
-``pf_bank``    45 min to views                              about 20 min (``-j 2``)
-``pf_builder`` 69 min to views                              about 20 min (``-j 2``)
-``samfya_pf``  1 h 39 min from synthesis to hand-off views  13 min (``-j 11``)
-               (global route 15 min 36 s, detailed route
-               36 min 37 s, one ECO round, undone)
+``pf_bank``    52 min to views                              20 min in the build (``-j 2``),
+                                                            16 min release (``-j 2``)
+``pf_builder`` 1 h 17 min to views                          18 min in the build (``-j 2``),
+                                                            15 min release (``-j 2``)
+``samfya_pf``  2 h 7 min from synthesis to hand-off views   15 min in the build (``-j 11``),
+               (global route 36 min, detailed route 35 min, 17 min release (``-j 8``)
+               ECO round 46 min with its whole-level route)
 ============== ============================================ ===============================
 
-The project scripts after the top's sign-off took about 7 minutes.
+The project scripts after the top's sign-off took 7 minutes.
 
 Verdicts
 --------
 
-::
+In the ``make signoff`` run::
 
    SIGNOFF PASS pf_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS pf_builder: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF FAIL samfya_pf (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's one failed item was the stale pending row
+(``nothing fails under the pending row samfya_pf:electrical: remove the
+row``); its 14 electrical items otherwise passed. In the release runs::
+
+   SIGNOFF PASS pf_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pf_builder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS samfya_pf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release runs also judge the record (``runs/signoff.csv``), which the
+``--record`` run leaves out.
 
 Project scripts, last lines
 ---------------------------
@@ -55,14 +73,15 @@ Project scripts, last lines
 ::
 
    check_targets: 26 checks, 0 failed                       (bank and builder; top 25 checks, 0 failed)
-   scan_shift: PASS samfya_pf                               (bank and builder PASS; the bad chains fail as they must)
-   flat_timing: PASS func slow: setup 23.0 ps (0 failing), hold 21.5 ps (0 failing), insertion 569.1 ps, skew 95.6 ps, unconstrained 0
-   flat_timing: PASS func fast: setup 283.2 ps (0 failing), hold 3.3 ps (0 failing), insertion 369.0 ps, skew 78.7 ps, unconstrained 0
-   flat_timing: PASS shift slow: setup 8912.0 ps (0 failing), hold 21.5 ps (0 failing), insertion 569.1 ps, skew 95.6 ps, unconstrained 0
-   flat_timing: PASS shift fast: setup 9172.2 ps (0 failing), hold 3.3 ps (0 failing), insertion 369.0 ps, skew 78.7 ps, unconstrained 0
-   flat_timing: PASS func typical: setup 210.3 ps (0 failing), hold 12.5 ps (0 failing), insertion 440.5 ps, skew 83.4 ps, unconstrained 0
-   flat_timing: PASS shift typical: setup 9099.3 ps (0 failing), hold 12.5 ps (0 failing), insertion 440.5 ps, skew 83.4 ps, unconstrained 0
+   scan_shift: PASS samfya_pf in 137 s                      (bank and builder PASS; the bad chains fail as they must)
+   flat_timing: PASS func slow: setup 23.0 ps (0 failing), hold 21.5 ps (0 failing), insertion 569.6 ps, skew 97.2 ps, unconstrained 0
+   flat_timing: PASS func fast: setup 282.7 ps (0 failing), hold 3.3 ps (0 failing), insertion 369.6 ps, skew 79.8 ps, unconstrained 0
+   flat_timing: PASS shift slow: setup 8912.0 ps (0 failing), hold 21.5 ps (0 failing), insertion 569.6 ps, skew 97.2 ps, unconstrained 0
+   flat_timing: PASS shift fast: setup 9171.7 ps (0 failing), hold 3.3 ps (0 failing), insertion 369.6 ps, skew 79.8 ps, unconstrained 0
+   flat_timing: PASS func typical: setup 209.2 ps (0 failing), hold 12.5 ps (0 failing), insertion 441.1 ps, skew 84.7 ps, unconstrained 0
+   flat_timing: PASS shift typical: setup 9098.2 ps (0 failing), hold 12.5 ps (0 failing), insertion 441.1 ps, skew 84.7 ps, unconstrained 0
    tile_power: PASS
+   tile_power_bad: PASS, every bad input fails
    four_state: PASS
    sram_read: PASS pf_bank
    sram_read: PASS pf_builder
@@ -74,15 +93,11 @@ Project scripts, last lines
 What failed or went unchecked
 -----------------------------
 
-* The top's sign-off: three slew pins over 320 ps, listed in
-  ``signoff/pending``. Two attempts were made in this build. The block is
-  not signed off.
-* The top's sign-off was not run again after its GDS was merged again for
-  the hand-off. The merge reads the same databases.
-* ``make handoff-bad`` failed once on this build, before its case of
-  another run's parasitics was mended.
-* Not run: ``signoff run ... --release`` at any level; the gate-level
-  bench beyond sign-off's own; other mutant draws.
-* The hand-off manifest names commit ``d5a6204`` (clean). The
-  ``--record`` rows of ``signoff.csv`` were written at ``62646d1`` and
-  committed afterwards.
+* The ``make signoff`` run printed SIGNOFF FAIL for the top on the stale
+  pending row, so that run alone does not give SIGNOFF PASS at every
+  level. A ``make signoff`` from an empty folder at a commit with an empty
+  pending list was not run.
+* The release runs were made at ``b57fb0e`` on databases built at
+  ``d9c7afc``.
+* Not run: the gate-level bench beyond sign-off's own; other mutant
+  draws; other DRC windows than the deck's own draw.

@@ -205,6 +205,10 @@ typical  302.1          318.0      177.9        169.4       318.0 / 169.5
 fast     247.3          260.3      150.7        143.5       260.3 / 143.6
 ======== ============== ========== ============ =========== ============
 
+The same target on the eighth build's views (``eighth_build.rst``) gives
+the same relation: at the slow corner 396.6 ps / 0.95 = 417.5 ps and
+224.9 ps / 1.05 = 214.2 ps, the view's 417.5 and 214.2 ps.
+
 So the two arcs are not a range of insertion delay. The latest sink
 inside a partition and the earliest top register set them, and the
 partitions' internal latency is left out. The integration notes give the
