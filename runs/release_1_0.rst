@@ -28,7 +28,11 @@ Commits and commands
   its usual folder (``signoff run signoff/samfya_pf.toml --out
   build/signoff/samfya_pf -j 11 --record``), so that the hand-off manifest
   names the verdict of the pending list as committed, then ``make handoff``
-  once more.
+  once more. That sign-off gave ``SIGNOFF PASS samfya_pf: 29 passed`` (the
+  record check not applicable, as with every ``--record`` run), left
+  ``runs/signoff.csv`` unchanged, and the manifest (33 files, commit
+  ``b57fb0e``, clean) now gives SIGNOFF PASS on the final database of every
+  level.
 
 Time each level took
 --------------------
