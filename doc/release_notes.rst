@@ -1,11 +1,15 @@
 Release 1.0
 ===========
 
-Release 1.0 of Samfya-PF is the eighth build of the design, made by
+Release 1.0 of Samfya-PF is the ninth build of the design, made by
 ``make signoff NUM_CORES=7 TOP_CORES=11 SIGNOFF_ARGS=--record`` from an
-empty build folder at commit ``d9c7afc``, with the sign-off command's
-release runs on its databases at commit ``b57fb0e``. Its runs are recorded
-in ``runs/release_1_0.rst`` and, in full, in ``runs/eighth_build.rst``.
+empty build folder at commit ``e2ec423``. That one run gave SIGNOFF
+PASS at every level. The sign-off command's release runs were made on the
+eighth build's databases at commit ``b57fb0e`` and gave SIGNOFF PASS at
+every level. Its runs are recorded in
+``runs/release_1_0.rst`` and, in full, in ``runs/ninth_build.rst``. The
+ninth build reproduced the eighth (``runs/eighth_build.rst``, commit
+``d9c7afc``), which has the same netlists and figures.
 
 What is delivered
 -----------------
@@ -49,14 +53,14 @@ simulation, check-final, tile power and the SRAM read check.
 Open items
 ----------
 
-``signoff/pending`` is empty. One point of the run is open: in the
-``make signoff`` run itself the top's sign-off printed SIGNOFF FAIL,
-because the pending list of commit ``d9c7afc`` still named the slew item
-that this build mended, and the tool fails a row under which nothing
-fails. Every check of the top passed in that run. The row was removed in
-commit ``72e5a67``, and the release runs above were made on the same
-databases. A ``make signoff`` from an empty folder at a commit with an
-empty pending list has not been run.
+``signoff/pending`` is empty, and no check of sign-off or of the
+project's own scripts fails. One item of the verification plan is open:
+two mutant survivors that were taken up as possible gaps in the tests, the
+bank's survivor 10 (one generation reset to 2) and the top's survivor 102
+(the context array written with an empty mask), are caught by no test.
+Neither changes any pin in any cycle, so no bench run can show them
+(``runs/bench_and_mutants.rst``, "The generation reset and the empty
+context write"). Both draws still pass the locked mutant shares.
 
 Known limits
 ------------

@@ -10,58 +10,56 @@ burst per cycle at 900 MHz. The design is built in ASAP7 as a top level
 (`pf_builder`, placed once) and the metadata bank (`pf_bank`, placed four
 times), with 26 SRAM macros in all.
 
-![Samfya-PF top level, eighth build, routed (runs/eighth_build.rst): the builder under the pins, four banks two by two, the crossbar on M7 over the banks' inner ends](runs/pictures/samfya_pf_routed_eighth.png)
+![Samfya-PF top level, ninth build, routed (runs/ninth_build.rst): the builder under the pins, four banks two by two, the crossbar on M7 over the banks' inner ends](runs/pictures/samfya_pf_routed_ninth.png)
 
-**Status: signed off. `pf_bank`, `pf_builder` and `samfya_pf` each reach
-SIGNOFF PASS in the sign-off command's release runs (`--release`) on the
-databases of the eighth build, at commit `b57fb0e`
-(`runs/release_1_0.rst`).** The eighth build (`runs/eighth_build.rst`) is a
-`make signoff NUM_CORES=7 TOP_CORES=11 SIGNOFF_ARGS=--record` run from an
-empty build folder at commit `d9c7afc`, whose top ECO round routes the
-whole level again with drivers sized to 300 ps of slew
-(`runs/top_eco_route.rst`). Its partitions are those of the seventh build
-(`pf_bank` setup +23.0 ps, hold +2.5 ps; `pf_builder` +18.8 ps, +5.2 ps);
-the top has setup +37.7 ps, hold +18.0 ps and no pin over the slew limit
-(worst 302.6 ps against 320 ps). Flat timing across the levels passes in
-both modes at SS, FF and TT (setup +23.0 ps at SS, hold +3.3 ps at FF,
-skew 97.2 ps, insertion 569.6 ps). In that run the top's own sign-off
-still printed SIGNOFF FAIL, on its pending row alone: the row listed the
-slew item that the run had mended, and the tool fails a row under which
-nothing fails. The row was removed afterwards (`72e5a67`), so a
-`make signoff` from an empty folder at a commit with the pending list
-empty has not yet been run.
+**Status: signed off. One `make signoff NUM_CORES=7 TOP_CORES=11
+SIGNOFF_ARGS=--record` run from an empty build folder at commit `e2ec423`,
+the ninth build (`runs/ninth_build.rst`), gave SIGNOFF PASS at `pf_bank`,
+`pf_builder` and `samfya_pf`. The sign-off command's release runs
+(`--release`) gave SIGNOFF PASS at every level on the eighth build's
+databases, at commit `b57fb0e` (`runs/release_1_0.rst`).** `signoff/pending` is empty.
+The ninth build reproduced the eighth (`runs/eighth_build.rst`, commit
+`d9c7afc`), whose flow it shares: the final netlists of all three levels
+are the same, and so is every sign-off and flat timing figure. The
+partitions have setup +23.0 ps and hold +2.5 ps (`pf_bank`) and +18.8 ps
+and +5.2 ps (`pf_builder`); the top has setup +37.7 ps, hold +18.0 ps and
+no pin over the slew limit (worst 302.6 ps against 320 ps). Flat timing
+across the levels passes in both modes at SS, FF and TT (setup +23.0 ps at
+SS, hold +3.3 ps at FF, skew 97.2 ps, insertion 569.6 ps). Open: two
+mutant survivors that change no pin (bank survivor 10, top survivor 102)
+are caught by no test (`runs/bench_and_mutants.rst`).
 
 ## Targets and results
 
-Figures come from the runs named, each recorded in `runs/`. Rows that name the eighth build come from the `make signoff` run of `runs/eighth_build.rst` (commit `d9c7afc`) and the release runs of `runs/release_1_0.rst` (commit `b57fb0e`) on its databases. Older rows name their build: the fourth (flow of commit `515868f`), the fifth (flow of commit `82e8101`) or the sixth (`runs/sixth_build.rst`).
+Figures come from the runs named, each recorded in `runs/`. Rows that name the ninth build come from the `make signoff` run of `runs/ninth_build.rst` (commit `e2ec423`) and the release runs of `runs/release_1_0.rst` on the databases of the eighth build; the eighth build (`runs/eighth_build.rst`, commit `d9c7afc`) gave the same figures. Older rows name their build: the fourth (flow of commit `515868f`), the fifth (flow of commit `82e8101`) or the sixth (`runs/sixth_build.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | PASS at `pf_bank`, `pf_builder` and `samfya_pf`, release runs on the eighth build | `release_1_0.rst` |
+| sign-off | SIGNOFF PASS at every level | PASS at `pf_bank`, `pf_builder` and `samfya_pf`, `make signoff` run of the ninth build, release runs of the eighth | `release_1_0.rst` |
 | sustained event rate | 100 per 100 cycles | 100 | bench `test=workload` |
 | sustained burst rate | 100 per 100 cycles | 100 | bench `test=workload` |
 | event to burst latency, uncontended | at most 11 cycles | 9 | bench `test=latency` |
 | bench runs | all pass | 12 of 12 | `bench_and_mutants.rst` |
 | coverage, lines and branches | 90% | 100%, 100% | signoff coverage, top |
-| mutants caught | the locked shares (85% of all) | eighth build: top 96.7% and 90%, bank 86.7% and 90%, builder 86.7% and 85% | signoff mutants, `eighth_build.rst`, `bench_and_mutants.rst` |
-| setup and hold at SS and FF, routed | no negative slack | eighth build, sign-off: bank +23.0 and +2.5 ps, builder +18.8 and +5.2 ps, top +37.7 and +18.0 ps | `eighth_build.rst` |
-| slew, routed | 320 ps at every corner | eighth build: no pin over at any level; worst at the top 302.6 ps at SS | `eighth_build.rst`, `top_eco_route.rst` |
-| logic after an SRAM read | at most 650 ps | routed at SS, eighth build: `fakeram_256x64` 260.8 ps, `fakeram7_256x34` 514.7 ps, `fakeregfile_64x64` 600.7 ps, `fakeregfile_128x64` 480.5 ps | `make sram-read`, `eighth_build.rst` |
+| mutants caught | the locked shares (85% of all) | ninth build: top 96.7% and 90%, bank 86.7% and 90%, builder 86.7% and 85% | signoff mutants, `ninth_build.rst`, `bench_and_mutants.rst` |
+| setup and hold at SS and FF, routed | no negative slack | ninth build, sign-off: bank +23.0 and +2.5 ps, builder +18.8 and +5.2 ps, top +37.7 and +18.0 ps | `ninth_build.rst` |
+| slew, routed | 320 ps at every corner | ninth build: no pin over at any level; worst at the top 302.6 ps at SS | `ninth_build.rst`, `top_eco_route.rst` |
+| logic after an SRAM read | at most 650 ps | routed at SS, ninth build: `fakeram_256x64` 260.8 ps, `fakeram7_256x34` 514.7 ps, `fakeregfile_64x64` 600.7 ps, `fakeregfile_128x64` 480.5 ps | `make sram-read`, `ninth_build.rst` |
 | starting utilization | bank 52%, builder 54% | 51.9%, 54.0% | `make bank-check`, `make builder-check` |
 | outline | near 2:1 | 393.8 x 196.8 um (2.00), frozen | `doc/spec.rst`, RTL freeze |
 | plain top channels | at most 12 um | 11.88 um | `make top-check` |
 | pin edge and order | north edge, slice order | 438 of 438 | `make top-check` |
-| SLVT share | at most 25% | 0.0% bank, 0.1% top, placed; 0.7% bank, 0.4% builder, 1.2% top, final, eighth build | `make bank-check`, `make top-check`, `make check-final` |
-| control outputs after reset, four-state | never unknown | 0 of 3,020 checks unknown, eighth build | `make four-state` |
-| scan chains shifted | every chain, every level | 4, 5 and 24 chains flush on the routed levels, eighth build | `make scan-shift`, `eighth_build.rst` |
+| SLVT share | at most 25% | 0.0% bank, 0.1% top, placed; 0.7% bank, 0.4% builder, 1.2% top, final, ninth build | `make bank-check`, `make top-check`, `make check-final` |
+| control outputs after reset, four-state | never unknown | 0 of 3,020 checks unknown, ninth build | `make four-state` |
+| scan chains shifted | every chain, every level | 4, 5 and 24 chains flush on the routed levels, ninth build | `make scan-shift`, `ninth_build.rst` |
 | cells | about 113,000 | 88,590 synthesized, `WB_DEPTH` 6 | `doc/spec.rst`, Size |
-| top global route | no overflow | 0, eighth build | `eighth_build.rst` |
-| top detailed route | no violation | 0 in the route stage and 0 in the ECO round's whole-level route, eighth build | `eighth_build.rst` |
-| routing, DRC and LVS | clean | 0 router violations, DRC 0 and LVS pass at every level, eighth build | `eighth_build.rst` |
-| static IR drop | 2.5% top, 0.5% partitions | eighth build: bank 0.465%, builder 0.316%, top 2.24% VDD | `eighth_build.rst` |
-| clock skew, insertion delay | 100 ps, 595 ps across both levels | 97.2 ps and 569.6 ps at SS, 79.8 ps and 369.6 ps at FF, eighth build's flat runs | `eighth_build.rst`, `flat_timing.rst` |
-| flat timing | sign-off | passes: functional and shift mode at SS, FF and TT; setup +23.0 ps at SS, hold +3.3 ps at FF; eighth build | `eighth_build.rst`, `flat_timing.rst` |
-| bump tile placement rules | at most two `fakeram_256x64` a tile, register files over two tiles or more | both hold, eighth build | `make tile-power`, `eighth_build.rst` |
+| top global route | no overflow | 0, ninth build | `ninth_build.rst` |
+| top detailed route | no violation | 0 in the route stage and 0 in the ECO round's whole-level route, ninth build | `ninth_build.rst` |
+| routing, DRC and LVS | clean | 0 router violations, DRC 0 and LVS pass at every level, ninth build | `ninth_build.rst` |
+| static IR drop | 2.5% top, 0.5% partitions | ninth build: bank 0.465%, builder 0.316%, top 2.24% VDD | `ninth_build.rst` |
+| clock skew, insertion delay | 100 ps, 595 ps across both levels | 97.2 ps and 569.6 ps at SS, 79.8 ps and 369.6 ps at FF, ninth build's flat runs | `ninth_build.rst`, `flat_timing.rst` |
+| flat timing | sign-off | passes: functional and shift mode at SS, FF and TT; setup +23.0 ps at SS, hold +3.3 ps at FF; ninth build | `ninth_build.rst`, `flat_timing.rst` |
+| bump tile placement rules | at most two `fakeram_256x64` a tile, register files over two tiles or more | both hold, ninth build | `make tile-power`, `ninth_build.rst` |
 
 ## Using the repository
 
@@ -90,7 +88,7 @@ sign-off: only its SIGNOFF PASS at every level counts as signed off. The ASAP7 k
 | `make -f flow/top.mk top-congestion CONGESTION_STAGE=5_1_grt` | the congestion map of a global route of the top, from the placed or the global-route stage's database |
 | `make -f flow/top.mk top-view-latency` | the top's clock latency as each hand-off view is timed, with and without the partitions' internal latency (`runs/view_checks.rst`) |
 | `make -f flow/top.mk top-routed-picture` | a picture of the routed top, in `build/samfya_pf/samfya_pf_routed.png` |
-| `make signoff NUM_CORES=7 TOP_CORES=11` | every level from a clean checkout to GDS and hand-off views (the two partitions side by side with NUM_CORES threads each, the top with TOP_CORES), sign-off of each level, then the project's own scripts (outside CI; in the eighth build the partitions took 1 h 17 min to their views, their sign-off runs 20 min beside the top, and the top 2 h 22 min from synthesis to its sign-off, its global route slowed by another run beside it) |
+| `make signoff NUM_CORES=7 TOP_CORES=11` | every level from a clean checkout to GDS and hand-off views (the two partitions side by side with NUM_CORES threads each, the top with TOP_CORES), sign-off of each level, then the project's own scripts (outside CI; in the ninth build the partitions took 44 min and 1 h 10 min to their views, their sign-off runs 18 min beside the top, the top 2 h 3 min from synthesis to the end of its sign-off, and the whole run 3 h 20 min) |
 | `make handoff`, `make handoff-bad` | every level's views gathered into `build/handoff` with a manifest of sizes, checksums and the commit; the same collection on views missing or not written from the final databases, each of which must fail |
 | `make tile-power` | power per 50 um bump tile across the levels, from the final databases and sign-off runs |
 | `make check-final` | floorplan, scan and SLVT targets of every level on the final databases |
