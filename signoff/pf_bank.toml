@@ -92,3 +92,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and chained by location after global placement"
+
+# The bank's own testbench checks what only its ports show, such as the
+# write generation of a place in each response. It counts for coverage and
+# mutants, not at a release.
+[[extra_bench]]
+top = "pf_bank_tb"
+files = ["tests/pf_bank_tb.sv"]
+plusargs = ["+test=generations", "+test=reset"]
