@@ -227,11 +227,11 @@ taken before a reset is compared after it. The generation sweep of
 test=review2 writes place 154 of each bank 16 to 21 times, with a fresh and a
 stale raise, and passes on the mutant.
 
-Neither mutant changes a pin in any cycle, so no bench run can catch it, and
-no test was added for them. The check's own proof finds a difference in
+Neither mutant changes a pin of the top in any cycle, so no run of the
+top-level bench can catch it. The check's own proof finds a difference in
 its third and sixth frames, because it sees the bank's ``rsp_gen`` as an
 output and cuts the context array out, which leaves its write enable as
-one. The reasons in the table of survivors above stand.
+one. Survivor 10 is now caught by the bank's own bench (next section).
 
 ==================== ============ ============ ===========================
 Draw                 general      control      check time
@@ -246,3 +246,82 @@ draw shows 18 of 20 instead of 19 of 20. Not run: other seeds of either
 draw, the builder's draw, and the gate-level bench. The probes and the
 stress run were copies outside the repository and are not part of the
 bench.
+
+The bank's own bench
+--------------------
+
+The write generation of a place leaves the bank in every lookup response
+(``rsp_gen``), but it never reaches the top's pins, and a bench may not
+look inside the design. The bank therefore has a testbench of its own,
+``tests/pf_bank_tb.sv``. It was written from the interface's sections on
+the metadata banks and the bank cycle rules and from the bank's port table
+in the specification, not from the RTL. It drives ``pf_bank`` alone and
+compares every field of every response with a small model of each place
+(valid bit, generation, tag, slots and confidence). A response may appear
+only two cycles after a lookup, and the bench stops at the first mismatch.
+
+===================== ===================================================================
+Run                   What it checks
+===================== ===================================================================
+``test=generations``  every place looked up after reset (empty, generation 0); every place
+                      written 1 to 6 times with no lookup (no drop, no merge); every place
+                      looked up again at thresholds 0 to 3 (generation equal to the writes
+                      modulo 4, occupied, same, confidence 1, slots after trimming); a
+                      lookup in the cycle of a write to its place, and merges while
+                      lookups hold the array port
+``test=reset``        places written, a second reset with writes waiting and requests sent
+                      while reset is low, every place looked up (occupied 0, generation 0),
+                      then eight places written once (generation 1)
+===================== ===================================================================
+
+The sign-off configuration of ``pf_bank`` lists it as an extra bench,
+which counts for coverage and mutants but not at a release. Built with
+Verilator on a copy of the RTL in which place 154 resets its generation to
+2 (survivor 10), both runs fail::
+
+   [166] generations: place 154, rsp_gen expected 0x0, seen 0x2
+   BENCH FAIL
+   [878] reset: place 154, rsp_gen expected 0x2, seen 0x0
+   BENCH FAIL
+
+On the RTL both pass, with 532 and 530 responses checked. The same copy,
+given to the coverage check (``signoff run signoff/pf_bank.toml --only
+coverage -j 1``), fails it::
+
+   ERROR coverage     1 of 2 items passed, 149 s
+           error run: run test=generations of pf_bank_tb does not pass: BENCH FAIL, after: [166] generations: place 154, rsp_gen expected 0x0, seen 0x2
+
+so the landing checks (``make ci``) now run the bank's coverage as well.
+The bank's draw with the bench, ``signoff run signoff/pf_bank.toml --only
+bench,coverage,mutants -j 1`` at commit ``1bf3152``::
+
+   PASS  mutants      2 of 2 items passed, 819 s
+           note: all: 86.7% by the design's own bench alone, which is what binds at a release
+           note: survivor 5 (all): rtl/pf_bank_arbiter.sv:41: u_arbiter.lkp_valid stuck at 1 in 'lkp_valid || wb_nonempty', in the logic of u_arbiter.rec_ce
+           note: survivor 6 (all): rtl/pf_rec_sram.sv:12: g_rec[0].u_rec.ce stuck at 1 at pin ce_in of g_rec[0].u_rec.u_macro
+           note: survivor 16 (all): rtl/pf_bank_places.sv:40: rst_stage2 stuck at 1 in 'pending <= 1'b0;', in the logic of u_places.pending
+           note: control: 90.0% by the design's own bench alone, which is what binds at a release
+           note: survivor 100 (control): rtl/pf_bank_wbuf.sv:104: u_wbuf.full stuck at 0 in '!full', in the logic of u_wbuf.append
+
+==================== ==================== ====================
+Draw                 top-level bench      with the bank bench
+==================== ==================== ====================
+general              26 of 30             27 of 30
+control              18 of 20             19 of 20
+==================== ==================== ====================
+
+``mutants/mutants.csv`` of that run names the bank bench's ``test=reset``
+as the run that caught survivor 10 and survivor 103 (``rsp_occupied``
+stuck at 1). Survivors 5, 6, 16 and 100 keep the reasons in the table of
+survivors above. At a release only the top-level bench counts, so the
+release figures stay 86.7% and 90%.
+
+The top's survivor 102 stays. Its added writes have an empty mask, so they
+change no bit of the context array and no output of the builder, only the
+array's pins. No bench can see that without looking inside the design.
+A rule against writes with an empty mask would not serve either, because
+an append writes all five words of a context with the mask set only in
+the words that hold the count and the new address.
+
+Not run: the bank bench on the netlists (the sign-off runs of this record
+take only the sources), the builder at its own pins, and other draws.

@@ -1,11 +1,11 @@
 #!/bin/bash
 # Landing checks
 #
-# Runs the bench, coverage and mutants at the top, the bank through global
-# and detailed placement with its target check and early sign-off, and the
-# early sign-off of the builder and the top on their synthesized netlists,
-# the four-state simulation of the top's control outputs and the ECO
-# judge's cases.
+# Runs the bench, coverage and mutants at the top, the bank's coverage with
+# its own bench, the bank through global and detailed placement with its
+# target check and early sign-off, and the early sign-off of the builder
+# and the top on their synthesized netlists, the four-state simulation of
+# the top's control outputs and the ECO judge's cases.
 # Jobs run side by side; the script fails if any of them fails.
 set -u
 cd "$(dirname "$0")/.."
@@ -49,6 +49,9 @@ failed=0
 # function checks at the top
 start function signoff run signoff/samfya_pf.toml --only lock,design,bench,coverage,mutants -j 4 --out "$BUILD/signoff/ci_function"
 
+# bank coverage, whose runs include the bank's own bench
+start bank_bench signoff run signoff/pf_bank.toml --only coverage -j 2 --out "$BUILD/signoff/ci_bank_coverage"
+
 # bank through placement, its targets and early sign-off
 bank_job() {
   make bank-place NUM_CORES=8 &&
@@ -74,7 +77,7 @@ start four_state make four-state
 
 start eco_judge bash tests/cases/eco_judge_cases.sh
 
-for job in function bank builder top four_state eco_judge; do
+for job in function bank_bench bank builder top four_state eco_judge; do
   finish $job
 done
 

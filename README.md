@@ -70,7 +70,7 @@ sign-off: only its SIGNOFF PASS at every level counts as signed off. The ASAP7 k
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (also run by `.ci/run`): bench, coverage and mutants at the top; the bank through placement with its target check and early sign-off; early sign-off of the builder and the top on their synthesized netlists; the four-state simulation; the ECO judge's cases |
+| `make ci` | the landing checks (also run by `.ci/run`): bench, coverage and mutants at the top; the bank's coverage with its own bench; the bank through placement with its target check and early sign-off; early sign-off of the builder and the top on their synthesized netlists; the four-state simulation; the ECO judge's cases |
 | `make partitions` | both partitions through placement |
 | `make bank-place`, `make builder-place` | one partition through placement, with its report and picture |
 | `make bank-check`, `make builder-check` | floorplan and scan targets of a placed partition |
@@ -109,6 +109,7 @@ make a link to a cache folder.
 | `doc/floorplan.rst`, `doc/floorplan_top.rst` | partition and top floorplans, pin places and port budgets |
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the macro models |
 | `tb/` | top-level testbench and reference model |
+| `tests/` | the bank's own testbench, the scan shift and four-state benches, and the bad-input cases of the project's checks |
 | `constraints/` | SDC per level: the flow's, and one per sign-off mode |
 | `flow/` | the Tcl flow on OpenROAD-flow-scripts, one folder per level |
 | `scripts/` | the project's own checks and the landing script |
