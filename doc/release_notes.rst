@@ -54,13 +54,14 @@ Open items
 ----------
 
 ``signoff/pending`` is empty, and no check of sign-off or of the
-project's own scripts fails. One item of the verification plan is open:
-two mutant survivors that were taken up as possible gaps in the tests, the
-bank's survivor 10 (one generation reset to 2) and the top's survivor 102
-(the context array written with an empty mask), are caught by no test.
-Neither changes any pin in any cycle, so no bench run can show them
-(``runs/bench_and_mutants.rst``, "The generation reset and the empty
-context write"). Both draws still pass the locked mutant shares.
+project's own scripts fails. One item of the verification plan is open.
+Two mutant survivors were taken up as possible gaps in the tests. The
+bank's survivor 10 (one generation reset to 2) is now caught by the
+bank's own bench, which checks the generation in every response at the
+bank's pins. The top's survivor 102 (the context array written with an
+empty mask) is caught by no test: it changes no bit of the array and no
+pin (``runs/bench_and_mutants.rst``, "The bank's own bench"). Both draws
+pass the locked mutant shares with the top-level bench alone.
 
 Known limits
 ------------
@@ -91,6 +92,7 @@ Known limits
   a top register and a bank's clock pin, so the two arcs are no range of
   insertion delay (``runs/view_checks.rst``). The integration notes give
   the flat figures instead.
-* Six mutants of the bank's draw and three of the top's survive: they
+* Four mutants of the bank's draw and three of the top's survive: they
   change no pin, or only after more cycles than a bench run takes. Their
-  reasons are in ``runs/bench_and_mutants.rst``.
+  reasons are in ``runs/bench_and_mutants.rst``. At a release only the
+  top-level bench counts, and there the bank's draw keeps six survivors.

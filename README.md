@@ -25,9 +25,11 @@ partitions have setup +23.0 ps and hold +2.5 ps (`pf_bank`) and +18.8 ps
 and +5.2 ps (`pf_builder`); the top has setup +37.7 ps, hold +18.0 ps and
 no pin over the slew limit (worst 302.6 ps against 320 ps). Flat timing
 across the levels passes in both modes at SS, FF and TT (setup +23.0 ps at
-SS, hold +3.3 ps at FF, skew 97.2 ps, insertion 569.6 ps). Open: two
-mutant survivors that change no pin (bank survivor 10, top survivor 102)
-are caught by no test (`runs/bench_and_mutants.rst`).
+SS, hold +3.3 ps at FF, skew 97.2 ps, insertion 569.6 ps). Open: the
+top's mutant survivor 102 (the context array written with an empty mask)
+is caught by no test, since it changes no bit of the array and no pin; the
+bank's survivor 10 is caught by the bank's own bench
+(`runs/bench_and_mutants.rst`).
 
 ## Targets and results
 
@@ -39,9 +41,9 @@ Figures come from the runs named, each recorded in `runs/`. Rows that name the n
 | sustained event rate | 100 per 100 cycles | 100 | bench `test=workload` |
 | sustained burst rate | 100 per 100 cycles | 100 | bench `test=workload` |
 | event to burst latency, uncontended | at most 11 cycles | 9 | bench `test=latency` |
-| bench runs | all pass | 12 of 12 | `bench_and_mutants.rst` |
+| bench runs | all pass | 12 of 12 at the top, 2 of 2 of the bank's own bench | `bench_and_mutants.rst` |
 | coverage, lines and branches | 90% | 100%, 100% | signoff coverage, top |
-| mutants caught | the locked shares (85% of all) | ninth build: top 96.7% and 90%, bank 86.7% and 90%, builder 86.7% and 85% | signoff mutants, `ninth_build.rst`, `bench_and_mutants.rst` |
+| mutants caught | the locked shares (85% of all) | ninth build: top 96.7% and 90%, bank 86.7% and 90%, builder 86.7% and 85%; bank with its own bench 90% and 95% (commit `1bf3152`) | signoff mutants, `ninth_build.rst`, `bench_and_mutants.rst` |
 | setup and hold at SS and FF, routed | no negative slack | ninth build, sign-off: bank +23.0 and +2.5 ps, builder +18.8 and +5.2 ps, top +37.7 and +18.0 ps | `ninth_build.rst` |
 | slew, routed | 320 ps at every corner | ninth build: no pin over at any level; worst at the top 302.6 ps at SS | `ninth_build.rst`, `top_eco_route.rst` |
 | logic after an SRAM read | at most 650 ps | routed at SS, ninth build: `fakeram_256x64` 260.8 ps, `fakeram7_256x34` 514.7 ps, `fakeregfile_64x64` 600.7 ps, `fakeregfile_128x64` 480.5 ps | `make sram-read`, `ninth_build.rst` |
