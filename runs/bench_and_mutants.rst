@@ -323,5 +323,11 @@ A rule against writes with an empty mask would not serve either, because
 an append writes all five words of a context with the mask set only in
 the words that hold the count and the new address.
 
-Not run: the bank bench on the netlists (the sign-off runs of this record
-take only the sources), the builder at its own pins, and other draws.
+A whole sign-off run of the bank at commit ``99a4dc0``, on the bank of
+the tenth build (``signoff run signoff/pf_bank.toml -j 4``), gave
+``SIGNOFF PASS pf_bank: 29 passed``, the record check included, with the
+same mutant notes as above.
+
+Not run: the bank bench on the netlists (the gate-level check ran the
+top-level bench alone, 12 runs on each of two netlists), a bench of the
+builder at its own pins, and other draws.
