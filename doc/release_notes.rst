@@ -3,13 +3,15 @@ Release 1.0
 
 Release 1.0 of Samfya-PF is the ninth build of the design, made by
 ``make signoff NUM_CORES=7 TOP_CORES=11 SIGNOFF_ARGS=--record`` from an
-empty build folder at commit ``e2ec423``. That one run gave SIGNOFF
-PASS at every level. The sign-off command's release runs were made on the
-eighth build's databases at commit ``b57fb0e`` and gave SIGNOFF PASS at
-every level. Its runs are recorded in
-``runs/release_1_0.rst`` and, in full, in ``runs/ninth_build.rst``. The
-ninth build reproduced the eighth (``runs/eighth_build.rst``, commit
-``d9c7afc``), which has the same netlists and figures.
+empty build folder at commit ``e2ec423``. That one run gave SIGNOFF PASS
+at every level. The ninth build reproduced the eighth
+(``runs/eighth_build.rst``, commit ``d9c7afc``), which has the same
+netlists and figures, and the sign-off command's release runs were made on
+the eighth build's databases at commit ``b57fb0e`` and gave SIGNOFF PASS
+at every level. A tenth build (``runs/tenth_build.rst``) reproduced both
+partitions, and their release runs on it passed; its top was stopped
+before its ECO rounds had ended. The runs are recorded in
+``runs/release_1_0.rst`` and, in full, in ``runs/ninth_build.rst``.
 
 What is delivered
 -----------------

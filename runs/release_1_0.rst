@@ -105,3 +105,21 @@ What failed or went unchecked
   ``d9c7afc``.
 * Not run: the gate-level bench beyond sign-off's own; other mutant
   draws; other DRC windows than the deck's own draw.
+
+Partitions again, tenth build
+-----------------------------
+
+The ninth build (``ninth_build.rst``, commit ``e2ec423``) gave SIGNOFF
+PASS at every level in its ``make signoff`` run, with the pending list
+empty, but its release runs were cut short when its build folder was lost
+with its machine. The tenth build (``tenth_build.rst``) started again from
+an empty folder at ``b346213``. Its partitions reproduced every figure, and
+their release runs at ``72a572c`` on its databases passed::
+
+   SIGNOFF PASS pf_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pf_builder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The tenth build's top was stopped before its ECO rounds had ended, so the
+top's release run on a build whose own ``make signoff`` passed at every
+level has not been made.
+

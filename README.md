@@ -18,6 +18,11 @@ the ninth build (`runs/ninth_build.rst`), gave SIGNOFF PASS at `pf_bank`,
 `pf_builder` and `samfya_pf`. The sign-off command's release runs
 (`--release`) gave SIGNOFF PASS at every level on the eighth build's
 databases, at commit `b57fb0e` (`runs/release_1_0.rst`).** `signoff/pending` is empty.
+A tenth build from an empty folder reproduced both partitions, whose
+release runs at commit `72a572c` gave SIGNOFF PASS; its top was stopped
+before its ECO rounds had ended (`runs/tenth_build.rst`), so the top's
+release run on a build whose own `make signoff` passed at every level is
+still to be made.
 The ninth build reproduced the eighth (`runs/eighth_build.rst`, commit
 `d9c7afc`), whose flow it shares: the final netlists of all three levels
 are the same, and so is every sign-off and flat timing figure. The
