@@ -13,9 +13,9 @@ the ninth build's: commit ``b346213`` differs from ``e2ec423`` in records
 and documents alone. The run started at 12:02 on a machine of the same
 kind, which took about one and a half times as long as the ninth build's
 for the partitions and twice as long for the top's global and detailed
-route. The build had to be stopped before the top was done, so this
-record covers the partitions, their sign-off in the run, their release
-runs, and how far the top got.
+route. The build was stopped before the top was done, so this record
+covers the partitions, their sign-off in the run, their release runs, and
+how far the top got.
 
 Partitions
 ----------
@@ -77,8 +77,9 @@ partition sign-off runs          13:52 to 14:24 ``-j 2`` each, beside the top
 top synthesis to clock tree      13:52 to 14:00 11 threads
 top global route                 14:00 to 14:58 58 min with its repairs (ninth build 29 min)
 top detailed route               14:58 to 16:01 63 min, 0 violations (ninth build 32 min)
-top ECO rounds                   from 16:01     the first round as in the ninth build (19 cells,
-                                                80 nets), whole-level route from 16:11
+top ECO rounds                   16:01 to 17:20 the first round as in the ninth build (19 cells,
+                                                80 nets), whole-level route from 16:11,
+                                                stopped at 23 violations
 ================================ ============== ===========================================
 
 The top's global route printed the same repair lines as in the ninth
@@ -87,14 +88,26 @@ build::
    grt: pass 1, 364 nets over 200 ps and 154 pins over the limit, 651 buffers, 40 nets over 200 ps and 4 pins over the limit after them
    grt: pass 2, 40 nets over 200 ps and 4 pins over the limit, 55 buffers, 11 nets over 200 ps and 0 pins over the limit after them
 
+and so did the first ECO round up to its whole-level route::
+
+   eco: repairing setup 35.2 ps, hold 15.4 ps, 10 slew and 0 capacitance violations
+   eco: slew pass 1, 37 pins over 300 ps, 19 drivers, 19 upsized, 0 slew violations left
+   eco: 19 cells new, resized or moved, 80 nets routed again
+   eco: wires of all 19113 routed nets destroyed, the level is routed again from its guides
+
+The whole-level route went down from 10,060 violations after its first
+pass to 23 at 17:20, where the build was stopped (the ninth build's
+ended with 0).
+
 What went unchecked
 -------------------
 
-* The top of this build: its ECO rounds, views and sign-off, the project
-  scripts, the top's release run, ``make handoff`` and ``make
-  handoff-bad``, and the flat runs. The stop at the end of the working
-  session ended the build. The top's release run at every level on one
-  build therefore still rests on the eighth build (``release_1_0.rst``),
-  and the ninth build's ``make signoff`` gave SIGNOFF PASS at every level.
+* The top of this build after its ECO round's whole-level route: the
+  round's judgement, its views and sign-off, the project scripts, the
+  top's release run, ``make handoff`` and ``make handoff-bad``, and the
+  flat runs. The build was stopped there, with the partitions' results
+  kept. The release runs at every level therefore still rest on the
+  eighth build (``release_1_0.rst``), and the ninth build's ``make
+  signoff`` gave SIGNOFF PASS at every level.
 * Not run: the gate-level bench beyond sign-off's own, other mutant draws,
   other DRC windows than the deck's own draw.
