@@ -57,6 +57,7 @@ Record                       Level                 Stage        WNS (ps)   TNS (
 ``ninth_build.rst``          samfya_pf, ninth      GDS, ECO     +37.7 (12) not read  +18.0 (12)   0            0          2,583.5
 ``tenth_build.rst``          pf_bank, tenth        GDS, ECO     +23.0 (12) 0         +2.5 (12)    0            0          2,645.8
 ``tenth_build.rst``          pf_builder, tenth     GDS, ECO     +18.8 (12) 0         +5.2 (12)    0            0          3,404.3
+``tenth_build.rst``          samfya_pf, tenth      GDS, ECO     +37.7 (12) not read  +18.0 (12)   0            0          2,583.5
 ``bench_and_mutants.rst``    samfya_pf             RTL          n/a        n/a       n/a          n/a          n/a        n/a
 ``target_check_fails.rst``   pf_bank, spoiled      placement    n/a        n/a       n/a          n/a          n/a        n/a
 ============================ ===================== ============ ========== ========= ============ ============ ========== ===============
