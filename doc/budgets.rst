@@ -145,8 +145,8 @@ after a flat run, you run::
 
 .. include:: budget_tables.rst
 
-The slack columns are from the ninth build's flat runs
-(``runs/ninth_build.rst``; the eighth build's were the same), whose
+The slack columns are from the tenth build's flat runs
+(``runs/tenth_build.rst``; the ninth and eighth builds' were the same), whose
 partitions were built against these budgets. One set of bank budgets holds in all four bank places: every row
 passes in ``u_bank0`` to ``u_bank3``, and the requests into the write
 buffer's gates, which missed by 10.6 ps in ``u_bank3`` in the sixth build,

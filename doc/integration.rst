@@ -10,11 +10,12 @@ connect the block as one macro. The ports, formats and cycle rules are in
 the Samfya-PF interface, and the structure behind them in the Samfya-PF
 specification.
 
-The figures on this page come from the ninth build, the ``make
-signoff`` run recorded in "Ninth build: make signoff from an empty build
-folder with the pending list empty", and from the release runs of the
-sign-off command on the eighth build's databases. The ninth build has the same netlists
-and figures as the eighth. The block is signed off, see Status below.
+The figures on this page come from the tenth build, the ``make
+signoff`` run recorded in "Tenth build: make signoff from an empty build
+folder, stopped once and resumed", and from the release runs of the
+sign-off command on its databases ("Release 1.0 run"). The tenth build has
+the same figures as the ninth and eighth. The block is signed off, see
+Status below.
 
 Hand-off views
 --------------
@@ -127,7 +128,7 @@ Scan
 Every flip-flop is a scan flip-flop, and every clock gate takes
 ``scan_en`` as its test enable, so all registers shift. Hold ``scan_en``
 at 0 in the ``func`` mode. The chains were shifted through on the routed
-block of the ninth build (all 24 flushed).
+block of the tenth build (all 24 flushed).
 
 ======= ====== ================================= =================
 Level   Chains Ports                             Flops per chain
@@ -155,10 +156,10 @@ the drops of the levels add.
 =============== ============= ================== =========================
 Level           Power         Static drop        Run
 =============== ============= ================== =========================
-samfya_pf       154.4 mW      2.24% VDD, 1.82%   ninth build
+samfya_pf       154.4 mW      2.24% VDD, 1.82%   tenth build
                               VSS (limit 2.5%)
-pf_bank         25.4 mW       0.465% (0.5%)      ninth build
-pf_builder      46.6 mW       0.316% (0.5%)      ninth build
+pf_bank         25.4 mW       0.465% (0.5%)      tenth build
+pf_builder      46.6 mW       0.316% (0.5%)      tenth build
 =============== ============= ================== =========================
 
 The block's power includes its five partitions. The SRAMs draw most of
@@ -166,7 +167,7 @@ it, and their power rests on the specification's per-macro assumptions at
 900 MHz (2.0 mW for a 256x64, 1.2 mW for a 256x34, 1.0 mW for a 64x64
 two-port and 1.4 mW for a 128x64 two-port array) added to their Liberty
 power, so every figure in this table is an estimate. The most power in one
-50 um bump tile is 20.5 mW (ninth build).
+50 um bump tile is 20.5 mW (tenth build).
 
 Port budgets
 ------------
@@ -221,9 +222,9 @@ Limits of the views
 Status
 ------
 
-Every level reaches SIGNOFF PASS in the ninth build's ``make signoff``
-run and in the release runs of the sign-off command on the eighth build's
-databases: ``pf_bank`` (setup +23.0 ps at
+Every level reaches SIGNOFF PASS in the tenth build's ``make signoff``
+run and in the release runs of the sign-off command on its databases:
+``pf_bank`` (setup +23.0 ps at
 SS, hold +2.5 ps at FF), ``pf_builder`` (+18.8 ps, +5.2 ps) and
 ``samfya_pf`` (+37.7 ps, +18.0 ps, no pin over the slew limit). Flat
 timing across the levels passes in both modes at SS, FF and TT (setup

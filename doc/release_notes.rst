@@ -1,17 +1,17 @@
 Release 1.0
 ===========
 
-Release 1.0 of Samfya-PF is the ninth build of the design, made by
+Release 1.0 of Samfya-PF is the tenth build of the design, made by
 ``make signoff NUM_CORES=7 TOP_CORES=11 SIGNOFF_ARGS=--record`` from an
-empty build folder at commit ``e2ec423``. That one run gave SIGNOFF PASS
-at every level. The ninth build reproduced the eighth
-(``runs/eighth_build.rst``, commit ``d9c7afc``), which has the same
-netlists and figures, and the sign-off command's release runs were made on
-the eighth build's databases at commit ``b57fb0e`` and gave SIGNOFF PASS
-at every level. A tenth build (``runs/tenth_build.rst``) reproduced both
-partitions, and their release runs on it passed; its top was stopped
-before its ECO rounds had ended. The runs are recorded in
-``runs/release_1_0.rst`` and, in full, in ``runs/ninth_build.rst``.
+empty build folder at commit ``b346213``. That run gave SIGNOFF PASS at
+every level and ended with exit status 0; it was stopped once, in the
+top's first ECO round, and resumed with the same command in the same
+folder. The sign-off command's release runs (``--release``) at commit
+``713a90d`` on the tenth build's databases gave SIGNOFF PASS at every
+level. The tenth build reproduced the ninth and eighth builds
+(``runs/ninth_build.rst``, ``runs/eighth_build.rst``), which have the same
+figures. The runs are recorded in ``runs/release_1_0.rst`` and, in full,
+in ``runs/tenth_build.rst``.
 
 What is delivered
 -----------------
@@ -36,7 +36,7 @@ Signed-off state
 ----------------
 
 The machine's ``signoff`` command gives these verdicts in its release
-runs (``--release``):
+runs (``--release``) on the tenth build:
 
 ============== ======================= ================= ============ ===========
 Level          Verdict                 Setup SS, hold FF Static drop  Power

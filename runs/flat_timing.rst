@@ -494,3 +494,19 @@ Partition     Entering, setup  Entering, hold  Leaving, setup   Leaving, hold
 The partition budget tables ("Partition budgets", section Budgets and
 flat slack) were written again from these runs and carry the same slack
 per interface and per bank place.
+
+Tenth build
+-----------
+
+The tenth build (``tenth_build.rst``), from which release 1.0 is taken,
+gave the same flat timing as the eighth build above. Its ``make
+flat-timing`` in the ``make signoff`` run and ``make -f flow/top.mk
+flat-timing-typical`` after it printed the same six summary lines, the
+same port budget references and means (471.9 ps at SS, 358.4 ps at TT,
+293.7 ps at FF over the top's 2,924 registers), and the same clock sink
+ranges per level. The partition budget tables written again from its
+``partition_edges.rpt`` at SS and FF differ from the ninth build's tables
+in the run's name alone, so the worst slack across each partition edge is
+as in the table above. What was not timed is as before: the typical
+corner only as a report outside ``make signoff``, and no corner but the
+kit's one set of extraction rules.

@@ -52,8 +52,9 @@ summaries, clock sink ranges and partition edge slack are the same as the
 eighth build's (``flat_timing.rst``). The partition budget tables written
 again from this build's flat runs differ from the ninth build's in the
 run's name alone. The routed picture of the top is the same byte for byte
-as the ninth build's. For later comparison, the MD5 of the final netlists
-(``6_final.v``) are:
+as the ninth build's. The ninth build's netlists were not kept, so they
+could not be compared. For later comparison, the MD5 of this build's final
+netlists (``6_final.v``) are:
 
 ============== ==================================
 Level          MD5 of ``6_final.v``
@@ -112,9 +113,9 @@ project scripts                  19:10 to 19:20
 ================================ ============== ===========================================
 
 Partitions: 1 h 13 min (``pf_bank``) and 1 h 50 min (``pf_builder``) to
-their views. Top: from synthesis to the end of its sign-off, 3 h 28 min in
-the first part and 1 h 38 min in the second, of which 1 h 19 min went on
-the stopped ECO round and its rerun duplicated it.
+their views. Top: 3 h 28 min from synthesis to the stop in the first part, and 1 h
+38 min from the restart to the end of its sign-off in the second. The
+stopped ECO round (1 h 19 min) was lost and run again.
 
 Verdicts
 --------

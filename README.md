@@ -10,22 +10,19 @@ burst per cycle at 900 MHz. The design is built in ASAP7 as a top level
 (`pf_builder`, placed once) and the metadata bank (`pf_bank`, placed four
 times), with 26 SRAM macros in all.
 
-![Samfya-PF top level, ninth build, routed (runs/ninth_build.rst): the builder under the pins, four banks two by two, the crossbar on M7 over the banks' inner ends](runs/pictures/samfya_pf_routed_ninth.png)
+![Samfya-PF top level, routed, tenth build (runs/tenth_build.rst; the picture is the same byte for byte as the ninth build's): the builder under the pins, four banks two by two, the crossbar on M7 over the banks' inner ends](runs/pictures/samfya_pf_routed_ninth.png)
 
-**Status: signed off. One `make signoff NUM_CORES=7 TOP_CORES=11
-SIGNOFF_ARGS=--record` run from an empty build folder at commit `e2ec423`,
-the ninth build (`runs/ninth_build.rst`), gave SIGNOFF PASS at `pf_bank`,
-`pf_builder` and `samfya_pf`. The sign-off command's release runs
-(`--release`) gave SIGNOFF PASS at every level on the eighth build's
-databases, at commit `b57fb0e` (`runs/release_1_0.rst`).** `signoff/pending` is empty.
-A tenth build from an empty folder reproduced both partitions, whose
-release runs at commit `72a572c` gave SIGNOFF PASS; its top was stopped
-before its ECO rounds had ended (`runs/tenth_build.rst`), so the top's
-release run on a build whose own `make signoff` passed at every level is
-still to be made.
-The ninth build reproduced the eighth (`runs/eighth_build.rst`, commit
-`d9c7afc`), whose flow it shares: the final netlists of all three levels
-are the same, and so is every sign-off and flat timing figure. The
+**Status: signed off. The tenth build (`runs/tenth_build.rst`), a `make
+signoff NUM_CORES=7 TOP_CORES=11 SIGNOFF_ARGS=--record` run from an empty
+build folder at commit `b346213`, gave SIGNOFF PASS at `pf_bank`,
+`pf_builder` and `samfya_pf`, and the sign-off command's release runs
+(`--release`) at commit `713a90d` on its databases gave SIGNOFF PASS at
+every level (`runs/release_1_0.rst`).** `signoff/pending` is empty. The
+run was stopped once, in the top's first ECO round, and resumed with the
+same command in the same folder; it ended with exit status 0.
+The tenth build reproduced the ninth and eighth builds (`runs/ninth_build.rst`,
+`runs/eighth_build.rst`), whose flow it shares: every recorded sign-off
+figure and every flat timing summary is the same. The
 partitions have setup +23.0 ps and hold +2.5 ps (`pf_bank`) and +18.8 ps
 and +5.2 ps (`pf_builder`); the top has setup +37.7 ps, hold +18.0 ps and
 no pin over the slew limit (worst 302.6 ps against 320 ps). Flat timing
@@ -38,35 +35,35 @@ bank's survivor 10 is caught by the bank's own bench
 
 ## Targets and results
 
-Figures come from the runs named, each recorded in `runs/`. Rows that name the ninth build come from the `make signoff` run of `runs/ninth_build.rst` (commit `e2ec423`) and the release runs of `runs/release_1_0.rst` on the databases of the eighth build; the eighth build (`runs/eighth_build.rst`, commit `d9c7afc`) gave the same figures. Older rows name their build: the fourth (flow of commit `515868f`), the fifth (flow of commit `82e8101`) or the sixth (`runs/sixth_build.rst`).
+Figures come from the runs named, each recorded in `runs/`. Rows that name the tenth build come from the `make signoff` run of `runs/tenth_build.rst` (commit `b346213`) and the release runs of `runs/release_1_0.rst` (commit `713a90d`) on its databases; the ninth and eighth builds (`runs/ninth_build.rst`, `runs/eighth_build.rst`) gave the same figures. Older rows name their build: the fourth (flow of commit `515868f`), the fifth (flow of commit `82e8101`) or the sixth (`runs/sixth_build.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | PASS at `pf_bank`, `pf_builder` and `samfya_pf`, `make signoff` run of the ninth build, release runs of the eighth | `release_1_0.rst` |
+| sign-off | SIGNOFF PASS at every level | PASS at `pf_bank`, `pf_builder` and `samfya_pf`, in the `make signoff` run and the release runs of the tenth build | `release_1_0.rst`, `tenth_build.rst` |
 | sustained event rate | 100 per 100 cycles | 100 | bench `test=workload` |
 | sustained burst rate | 100 per 100 cycles | 100 | bench `test=workload` |
 | event to burst latency, uncontended | at most 11 cycles | 9 | bench `test=latency` |
 | bench runs | all pass | 12 of 12 at the top, 2 of 2 of the bank's own bench | `bench_and_mutants.rst` |
 | coverage, lines and branches | 90% | 100%, 100% | signoff coverage, top |
-| mutants caught | the locked shares (85% of all) | ninth build: top 96.7% and 90%, bank 86.7% and 90%, builder 86.7% and 85%; bank with its own bench 90% and 95% (commit `1bf3152`) | signoff mutants, `ninth_build.rst`, `bench_and_mutants.rst` |
-| setup and hold at SS and FF, routed | no negative slack | ninth build, sign-off: bank +23.0 and +2.5 ps, builder +18.8 and +5.2 ps, top +37.7 and +18.0 ps | `ninth_build.rst` |
-| slew, routed | 320 ps at every corner | ninth build: no pin over at any level; worst at the top 302.6 ps at SS | `ninth_build.rst`, `top_eco_route.rst` |
-| logic after an SRAM read | at most 650 ps | routed at SS, ninth build: `fakeram_256x64` 260.8 ps, `fakeram7_256x34` 514.7 ps, `fakeregfile_64x64` 600.7 ps, `fakeregfile_128x64` 480.5 ps | `make sram-read`, `ninth_build.rst` |
+| mutants caught | the locked shares (85% of all) | tenth build: top 96.7% and 90%, bank 86.7% and 90%, builder 86.7% and 85%; bank with its own bench 90% and 95% (commit `1bf3152`) | signoff mutants, `tenth_build.rst`, `bench_and_mutants.rst` |
+| setup and hold at SS and FF, routed | no negative slack | tenth build, sign-off: bank +23.0 and +2.5 ps, builder +18.8 and +5.2 ps, top +37.7 and +18.0 ps | `tenth_build.rst` |
+| slew, routed | 320 ps at every corner | tenth build: no pin over at any level; worst at the top 302.6 ps at SS | `tenth_build.rst`, `top_eco_route.rst` |
+| logic after an SRAM read | at most 650 ps | routed at SS, tenth build: `fakeram_256x64` 260.8 ps, `fakeram7_256x34` 514.7 ps, `fakeregfile_64x64` 600.7 ps, `fakeregfile_128x64` 480.5 ps | `make sram-read`, `tenth_build.rst` |
 | starting utilization | bank 52%, builder 54% | 51.9%, 54.0% | `make bank-check`, `make builder-check` |
 | outline | near 2:1 | 393.8 x 196.8 um (2.00), frozen | `doc/spec.rst`, RTL freeze |
 | plain top channels | at most 12 um | 11.88 um | `make top-check` |
 | pin edge and order | north edge, slice order | 438 of 438 | `make top-check` |
-| SLVT share | at most 25% | 0.0% bank, 0.1% top, placed; 0.7% bank, 0.4% builder, 1.2% top, final, ninth build | `make bank-check`, `make top-check`, `make check-final` |
-| control outputs after reset, four-state | never unknown | 0 of 3,020 checks unknown, ninth build | `make four-state` |
-| scan chains shifted | every chain, every level | 4, 5 and 24 chains flush on the routed levels, ninth build | `make scan-shift`, `ninth_build.rst` |
+| SLVT share | at most 25% | 0.0% bank, 0.1% top, placed; 0.7% bank, 0.4% builder, 1.2% top, final, tenth build | `make bank-check`, `make top-check`, `make check-final` |
+| control outputs after reset, four-state | never unknown | 0 of 3,020 checks unknown, tenth build | `make four-state` |
+| scan chains shifted | every chain, every level | 4, 5 and 24 chains flush on the routed levels, tenth build | `make scan-shift`, `tenth_build.rst` |
 | cells | about 113,000 | 88,590 synthesized, `WB_DEPTH` 6 | `doc/spec.rst`, Size |
-| top global route | no overflow | 0, ninth build | `ninth_build.rst` |
-| top detailed route | no violation | 0 in the route stage and 0 in the ECO round's whole-level route, ninth build | `ninth_build.rst` |
-| routing, DRC and LVS | clean | 0 router violations, DRC 0 and LVS pass at every level, ninth build | `ninth_build.rst` |
-| static IR drop | 2.5% top, 0.5% partitions | ninth build: bank 0.465%, builder 0.316%, top 2.24% VDD | `ninth_build.rst` |
-| clock skew, insertion delay | 100 ps, 595 ps across both levels | 97.2 ps and 569.6 ps at SS, 79.8 ps and 369.6 ps at FF, ninth build's flat runs | `ninth_build.rst`, `flat_timing.rst` |
-| flat timing | sign-off | passes: functional and shift mode at SS, FF and TT; setup +23.0 ps at SS, hold +3.3 ps at FF; ninth build | `ninth_build.rst`, `flat_timing.rst` |
-| bump tile placement rules | at most two `fakeram_256x64` a tile, register files over two tiles or more | both hold, ninth build | `make tile-power`, `ninth_build.rst` |
+| top global route | no overflow | 0, tenth build | `tenth_build.rst` |
+| top detailed route | no violation | 0 in the route stage and 0 in the ECO round's whole-level route, tenth build | `tenth_build.rst` |
+| routing, DRC and LVS | clean | 0 router violations, DRC 0 and LVS pass at every level, tenth build | `tenth_build.rst` |
+| static IR drop | 2.5% top, 0.5% partitions | tenth build: bank 0.465%, builder 0.316%, top 2.24% VDD | `tenth_build.rst` |
+| clock skew, insertion delay | 100 ps, 595 ps across both levels | 97.2 ps and 569.6 ps at SS, 79.8 ps and 369.6 ps at FF, tenth build's flat runs | `tenth_build.rst`, `flat_timing.rst` |
+| flat timing | sign-off | passes: functional and shift mode at SS, FF and TT; setup +23.0 ps at SS, hold +3.3 ps at FF; tenth build | `tenth_build.rst`, `flat_timing.rst` |
+| bump tile placement rules | at most two `fakeram_256x64` a tile, register files over two tiles or more | both hold, tenth build | `make tile-power`, `tenth_build.rst` |
 
 ## Using the repository
 
