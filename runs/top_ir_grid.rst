@@ -66,7 +66,8 @@ Variants
 =================================================== ========= ========= =============
 Grid                                                VDD worst VSS worst M7 tracks used
 =================================================== ========= ========= =============
-second build, M7 pairs 10.8 um, M8/M9 1.6 um 10.8 um 59.0      37.7      12.7%
+second build, M7 pairs 10.8 um, M8/M9 1.6 um         59.0      37.7      12.7%
+10.8 um
 M7 every 5.4 um, M8/M9 1.6 um every 5.4 um          28.1      19.6      25.4%
 as above, M7 VSS and VDD side by side on the        18.3      14.0      25.3%
 builder's pin centre
