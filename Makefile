@@ -122,36 +122,49 @@ $(eval $(call partition,builder,pf_builder))
 .PHONY: clean
 clean: bank-clean builder-clean
 
-# Every level to GDS and its views, sign-off of each level, then the
-# project's own scripts. All of them run even when one fails, and the
-# target fails if any did. SIGNOFF_ARGS = --record renews runs/signoff.csv.
-# The two partitions build side by side with NUM_CORES threads each, and
-# their sign-off runs (two threads each) go on while the top builds with
-# TOP_CORES threads; each writes its log to the build folder.
+# Release 1.1: every level of release 1.0 to GDS, then each level's ECO
+# stage on it, the hand-off views, sign-off of each level and the
+# project's own scripts, all on the 1.1 databases in build/eco. All of them
+# run even when one fails, and the target fails if any did. SIGNOFF_ARGS =
+# --record renews runs/signoff.csv. The partitions build side by side with
+# NUM_CORES threads each. Their ECO stages (ECO_CORES threads each), views
+# and sign-off runs (two threads each) go on while the release 1.0 top
+# builds with TOP_CORES threads; each writes its log to build/eco.
 SIGNOFF_ARGS ?=
 TOP_CORES ?= $(NUM_CORES)
+ECO_CORES ?= 2
+ECO_SIGNOFF = -D build=$(BUILD)/eco -D base=$(BUILD)
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory -j 2 bank-views builder-views
+	mkdir -p $(BUILD)/eco
 	status=0; \
-	for level in pf_bank pf_builder; do \
-	  ( signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j 2 $(SIGNOFF_ARGS) \
-	      > $(BUILD)/signoff_$$level.log 2>&1; echo $$? > $(BUILD)/signoff_$$level.status ) & \
-	done; \
+	( $(MAKE) --no-print-directory -j 2 eco-partition-views NUM_CORES=$(ECO_CORES) > $(BUILD)/eco/partitions.log 2>&1; \
+	  echo $$? > $(BUILD)/eco/partitions.status; \
+	  for level in pf_bank pf_builder; do \
+	    ( signoff run signoff/$$level.toml --out $(BUILD)/eco/signoff/$$level -j 2 $(ECO_SIGNOFF) $(SIGNOFF_ARGS) \
+	        > $(BUILD)/eco/signoff_$$level.log 2>&1; echo $$? > $(BUILD)/eco/signoff_$$level.status ) & \
+	  done; \
+	  wait ) & \
 	$(MAKE) --no-print-directory -f flow/top.mk top-eco NUM_CORES=$(TOP_CORES) || status=1; \
-	$(MAKE) --no-print-directory -f flow/top.mk top-handoff NUM_CORES=$(TOP_CORES) || status=1; \
 	wait; \
+	echo "signoff: release 1.0 base"; \
+	$(MAKE) --no-print-directory base-check || status=1; \
+	echo "signoff: partition ECO stages and views"; \
+	tail -n 3 $(BUILD)/eco/partitions.log; \
+	test "$$(cat $(BUILD)/eco/partitions.status 2>/dev/null)" = 0 || status=1; \
+	$(MAKE) --no-print-directory eco-top-synth eco-top eco-top-handoff NUM_CORES=$(TOP_CORES) || status=1; \
 	for level in pf_bank pf_builder; do \
 	  echo "signoff: $$level"; \
-	  tail -n 3 $(BUILD)/signoff_$$level.log; \
-	  test "$$(cat $(BUILD)/signoff_$$level.status 2>/dev/null)" = 0 || status=1; \
+	  tail -n 3 $(BUILD)/eco/signoff_$$level.log; \
+	  test "$$(cat $(BUILD)/eco/signoff_$$level.status 2>/dev/null)" = 0 || status=1; \
 	done; \
 	echo "signoff: samfya_pf"; \
-	signoff run signoff/samfya_pf.toml --out $(BUILD)/signoff/samfya_pf -j $(TOP_CORES) $(SIGNOFF_ARGS) \
-	  -D build=$(BUILD) || status=1; \
-	for target in check-final scan-shift scan-shift-bad flat-timing tile-power tile-power-bad four-state sram-read; do \
+	signoff run signoff/samfya_pf.toml --out $(BUILD)/eco/signoff/samfya_pf -j $(TOP_CORES) $(ECO_SIGNOFF) \
+	  $(SIGNOFF_ARGS) || status=1; \
+	for target in check-final scan-shift scan-shift-bad flat-timing tile-power tile-power-bad four-state sram-read spare-reach spare-reach-bad; do \
 	  echo "signoff: $$target"; \
-	  $(MAKE) --no-print-directory $$target || status=1; \
+	  $(MAKE) --no-print-directory $$target BUILD=$(BUILD)/eco || status=1; \
 	done; \
 	exit $$status
 
@@ -164,10 +177,10 @@ tile-power:
 tile-power-bad:
 	BUILD=$(BUILD) bash tests/cases/tile_power_bad.sh
 
-# four-state check of the control outputs
+# four-state check of the control outputs, on the 1.1 RTL
 .PHONY: four-state
-four-state:
-	bash scripts/four_state.sh
+four-state: eco-sources
+	DESIGN_JSON=eco/design.json bash scripts/four_state.sh
 
 # landing checks
 .PHONY: ci
@@ -175,6 +188,7 @@ ci:
 	bash scripts/ci.sh
 
 -include flow/top.mk
+-include flow/eco.mk
 
 # floorplan and scan targets of every level, held on the final databases
 .PHONY: check-final
@@ -211,8 +225,14 @@ level_run = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
 	RUN_LOG_NAME_STEM=$(4) \
 	run
 
-.PHONY: handoff handoff-bad sram-read
+.PHONY: handoff handoff-bad handoff-build handoff-bad-build sram-read
 handoff:
+	$(MAKE) --no-print-directory handoff-build BUILD=$(BUILD)/eco
+
+handoff-bad:
+	$(MAKE) --no-print-directory handoff-bad-build BUILD=$(BUILD)/eco
+
+handoff-build:
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/logs
 	for level in $(HANDOFF_LEVELS); do \
@@ -226,7 +246,7 @@ handoff:
 
 # the collection must fail on a missing view, a stale one and one from
 # another run, and pass on the build's own set; run after handoff
-handoff-bad:
+handoff-bad-build:
 	BUILD=$(BUILD) bash tests/cases/handoff_bad.sh
 
 # logic and wire after each SRAM read, on the partitions' final databases

@@ -146,7 +146,7 @@ Review of the specification
        moved along when an epoch closes. An outcome that has not returned
        refuses the write (WR_UNKNOWN). Responses find their outcome by a
        3-bit epoch sequence number.
-     - ``test=review2``, two live outcomes at four timings.
+     - ``test=review``, two live outcomes at four timings.
    * - SR-2
      - Two triggers that share a place write it alternately four times, the
        2-bit generation wraps to its old value, and a late score update puts
@@ -154,7 +154,7 @@ Review of the specification
      - high
      - A tag update reads the current tag word and is performed only if the
        stored tag equals its own, as well as the generation.
-     - ``test=review2``, generation wrap with a late raise, which must be
+     - ``test=review``, generation wrap with a late raise, which must be
        counted in UPD_STALE and leave the newer record unchanged.
    * - SR-3
      - A confident record whose trigger never recurs refuses every write of
@@ -162,7 +162,7 @@ Review of the specification
      - medium
      - A lookup that finds another tag with a confidence above 0 queues a
        decay, which lowers the confidence by one.
-     - ``test=review2``, a confidence-3 record worn down until the
+     - ``test=review``, a confidence-3 record worn down until the
        conflicting trigger replaces it.
    * - SR-4
      - Two samples of one record raise two slots one after the other, and
@@ -170,7 +170,7 @@ Review of the specification
      - medium
      - A tag update changes only its own slot's score in the word that it
        reads from the array, so updates to one record compose.
-     - ``test=review2``, two raises in a row on one record.
+     - ``test=review``, two raises in a row on one record.
 
 Review of the first placement
 -----------------------------
@@ -258,3 +258,73 @@ these documents and the changed RTL, with the cases below.
        images, and its pin stretch grows from 35.3 to 40.2 um. The
        builder's pins do the same for the straps above and below it.
      - ``flow/lib/pins.tcl``, the bank's placement log.
+
+Review of release 1.1
+---------------------
+
+The change of release 1.1 (CTRL.UPDATES_OFF and the spare cells) was
+reviewed from the requirements, the plan and the specification alone,
+before its layout was signed off. The review worked the cycle band of the
+outcome table through the pipeline for raises and lowers and found it
+right. It showed these faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER-1
+     - A later change that takes its register from a spare plain flip-flop
+       leaves that register on no scan chain, so faults in its input logic
+       cannot be tested, and the scan shift simulation still passes.
+     - high
+     - The spare flip-flops are scan flip-flops (SDFHx1). A change that
+       uses one stitches it into the nearest chain.
+     - ``scripts/spare_reach.tcl`` (cell kinds of every cluster),
+       ``make scan-shift``.
+   * - ER-2
+     - A spare flip-flop clocked from the nearest leaf can land on a gated
+       leaf (a counter's), and then misses writes made while that gate is
+       off: CTRL written with 0x5 in a cycle without a lower reads back 0x1.
+     - medium
+     - The specification asks for a leaf whose gate is enabled whenever the
+       new register loads, which for a plain register is an ungated leaf.
+     - No test yet, since no spare is used. The rule stands in the
+       specification, section Spare cells, for the change that first uses
+       one.
+   * - ER-3
+     - No outcome was given for a victim read and a sample write to one
+       filter entry in one cycle (lookups at cycles 100 and 101 sampling
+       one filter index). Reading the old word lowers its record, reading
+       the new sample does not.
+     - medium
+     - The outcome table gives it: the victim read sees the new sample.
+     - A directed case in the bench (see ``runs/bench_and_mutants.rst``,
+       Release 1.1).
+   * - ER-4
+     - The table said that an update sent before the bit was set still
+       completes, but a raise held behind lookups in its bank can still be
+       dropped as stale after the acknowledge.
+     - low
+     - Such an update is handled as usual in its bank, and may be performed
+       or dropped after the acknowledge.
+     - ``+test=updates_off``.
+   * - ER-5
+     - The reach rule did not say which distance it meant. A cell 45 um
+       away in a straight line can need 64 um of wire along the grid.
+     - low
+     - The rule is a straight-line distance of 45 um, and the wire length
+       that follows from it (about 64 um) is given.
+     - ``scripts/spare_reach.tcl``.
+   * - ER-6
+     - CTRL holds the one-shot CLEAR with two mode bits. Software of
+       release 1.0 that clears the counters with 0x3 turns UPDATES_OFF off,
+       and 0x6 turns bursts off.
+     - low
+     - The register section says that every write sets both mode bits and
+       gives the values to write.
+     - ``+test=registers`` (CLEAR written with bit 2).

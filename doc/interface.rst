@@ -197,6 +197,18 @@ written, the generation still equals the update's. Otherwise it is dropped
 and counted in UPD_STALE. Each bank queues at most two tag updates. One that
 arrives at a full queue is dropped and counted in UPD_DROPS.
 
+While CTRL.UPDATES_OFF is 1, every raise and lower is discarded before it
+reaches its bank. A discarded update is not counted in RAISES or LOWERS,
+changes no score or confidence, and is never counted in UPD_DROPS or
+UPD_STALE. Everything that leads up to it goes on as usual: a demand hit
+that matches a filter entry still sets the entry's hit bit, and a victim is
+still read, checked and replaced by its sample. Decays, lookups, record
+writes and samples are not affected. With the bit at 0, every raise and
+lower is sent as described above. When the bit changes during traffic, the
+event that decides which value an update sees is its demand hit for a raise
+and the event of the lookup whose sample found the victim for a lower (see
+Requests that meet).
+
 The sample filter
 -----------------
 
@@ -309,7 +321,14 @@ two tag updates to one record                     performed one after the other,
 a demand hit and a sample write to one entry      the hit sees the new sample if both fall in one cycle, else the order of the timing table
 a demand hit and a victim read                    the demand hit takes the read port; the victim is not read
 a hit bit set and a sample write to one entry     the sample wins, so the new entry is valid and not hit
+a victim read and a sample write to one entry     the victim read sees the new sample, not the entry that it replaced
 a configuration write during traffic              applies to events accepted after the acknowledge; an event accepted in the 10 cycles before it may see either value
+CTRL.UPDATES_OFF written during traffic           with the acknowledge in cycle k, the raises and lowers of events accepted in cycle
+                                                  k-3 or later see the new value, and those of events accepted in cycle k-11 or
+                                                  earlier the old one. Those of events accepted in between may see either. A raise
+                                                  or lower that passed the gate before the bit was set is counted and handled as
+                                                  usual in its bank, so it may still be performed, or dropped as stale or at a full
+                                                  queue, after the acknowledge
 a counter read during traffic                     returns the count at some cycle between the request and the acknowledge
 CTRL.CLEAR during traffic                         counts from the acknowledge on; an occurrence from an event accepted in the 10 cycles before it may or may not be counted
 bursts that fill the issue queue                  a burst is dropped only while 7 bursts are held; which of the bursts near that point is dropped is free
@@ -332,13 +351,18 @@ Registers
 ======== =========== ====== ============ ===================================================
 Address  Name        Access Reset        Fields
 ======== =========== ====== ============ ===================================================
-0x000    ID          RO     0x53460001   design identifier and version
-0x004    CTRL        RW     0x00000001   bit 0 BURST_ENABLE; bit 1 CLEAR (write 1 to clear every counter, reads 0)
+0x000    ID          RO     0x53460002   design identifier and version, release 1.1
+0x004    CTRL        RW     0x00000001   bit 0 BURST_ENABLE; bit 1 CLEAR (write 1 to clear every counter, reads 0); bit 2 UPDATES_OFF (1 discards every raise and lower)
 0x008    WINDOW      RW     200          bits 14:0, epoch window in cycles
 0x00C    THRESHOLD   RW     1            bits 1:0, lowest score that is not trimmed
 0x010    VICTIM_AGE  RW     25           bits 7:0, in units of 16 cycles (two windows by default)
 0x014    PARAMS      RO     see field    bits 3:0 WB_DEPTH, bits 7:4 issue queue depth (4), bits 15:8 banks (4)
 ======== =========== ====== ============ ===================================================
+
+Every write to CTRL writes BURST_ENABLE and UPDATES_OFF. To clear the counters without
+changing the mode, write CLEAR together with the current BURST_ENABLE and
+UPDATES_OFF values (for example 0x3 while updates are on, 0x7 while they
+are off).
 
 Counters are 32 bits, read-only, cleared by reset and by CTRL.CLEAR, and
 wrap at 2^32.
@@ -357,8 +381,8 @@ Address  Name         Counts
 0x120    WR_REFUSED   writes refused by the replacement rule
 0x124    WR_KEPT      writes not sent because the same record is confident
 0x128    WR_UNKNOWN   writes refused because the key outcome was not known
-0x12C    RAISES       raises sent
-0x130    LOWERS       lowers sent
+0x12C    RAISES       raises sent to the banks, none while UPDATES_OFF is 1
+0x130    LOWERS       lowers sent to the banks, none while UPDATES_OFF is 1
 0x134    VICTIM_SKIPS samples written without a victim read
 0x140    WB_DROPS     bank 0; bank b at 0x140 + 0x10*b
 0x144    WB_MERGES    bank 0; bank b at 0x144 + 0x10*b

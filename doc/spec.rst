@@ -62,8 +62,8 @@ Units
 ========= ===================================================================================
 Level     Units
 ========= ===================================================================================
-top       event intake register, reset distribution, request hub (bank decode and one
-          request station for each bank pair), response hub (one response station for
+top       event intake register, reset distribution, update gate, request hub (bank decode
+          and one request station for each bank pair), response hub (one response station for
           each bank pair and their merge), burst output buffer, register port with
           configuration and counters
 builder   design time, context pipeline with bypass, window compare, age and epoch close,
@@ -215,7 +215,11 @@ The banks form two pairs, banks 0 and 1 (west) and banks 2 and 3 (east).
 The top's request hub registers the builder's three request channels and
 raises the valid of the addressed bank only. It keeps one copy of the
 request fields for each pair, which loads only for a request to that pair,
-so that no request wire reaches both pairs. Its response hub has one
+so that no request wire reaches both pairs. In front of the hub, the
+update gate discards the builder's raise or lower while CTRL.UPDATES_OFF is
+1, together with its ``ev_raise`` or ``ev_lower`` pulse of the same cycle.
+The bit acts from the cycle in which its write is acknowledged, on the
+update that the builder presents in that cycle. Its response hub has one
 response station for each pair, which merges the pair's two responses by
 AND-OR and adds the bank number. The two stations' outputs are ORed,
 gated by their valids, on the way to the builder. At most one bank answers
@@ -319,6 +323,51 @@ bank b  4      scan_in[11+4b:8+4b] 729 to 730
 ``scan_out`` uses the same bit numbers. Sign-off holds ``scan_en`` at 0 in
 ``func`` and at 1 in ``shift`` by case analysis. The flow's own constraints
 leave ``scan_en`` free, so that shift paths are timed and get hold repair.
+
+The spare flip-flops described below are the one exception. They are scan
+flip-flops that no chain passes through until a change uses one.
+
+Spare cells
+-----------
+
+Every level carries clusters of spare cells, so that a later change can be
+made in the metal layers alone. Each cluster holds the cells below, all of
+the RVT flavour. Every input, including a flip-flop's D and clock pins, is
+tied low by the cluster's own TIELO cells, and every output is left open.
+
+============ ===== ==========================================================
+Cell         Count Use
+============ ===== ==========================================================
+SDFHx1       2     a register bit or a two-bit field, with scan
+NAND2x1      2     decode and gating
+NOR2x1       2     decode and gating
+INVx2        2     polarity, and the select of a multiplexer
+AOI22x1      1     two-way select or masked merge
+OAI22x1      1     two-way select or masked merge
+XOR2x1       1     compare and parity
+AO22x1       1     a 2:1 multiplexer with a spare inverter (the PDK has no MUX2)
+BUFx2        1     a repeater or a fanout split
+TIELOx1      3     hold the 33 inputs low, at most 12 each
+TIEHIx1      1     a spare logic 1, output open
+============ ===== ==========================================================
+
+The mix is sized on the change of release 1.1, which took one flip-flop,
+one buffer and 14 gates of two or three inputs, so that two neighbouring
+clusters carry a change of that size. Clusters are placed in rows that only fill cells held, so that every
+standard cell of the level is within 45 um of a cluster centre in a
+straight line. A wire along the routing grid from such a cell to a spare
+is then at most about 64 um long, which a BUFx2 drives within the slew
+limit at the slow corner.
+
+A spare flip-flop's clock pin is tied low, so that the spares add no load
+to the clock tree and leave its skew as it is. A change that uses one
+connects the clock pin to a leaf net of the tree whose clock gate is
+enabled in every cycle in which the new register must load, which for a
+plain register means an ungated leaf, and must be timed with that load.
+It also stitches the flip-flop into the nearest chain, so that the
+design stays fully scanned, and the scan shift simulation then follows the
+chain's new length. Spare cells are named
+``spare_NN_KIND_INDEX``, where NN is the cluster number.
 
 Budgets
 -------

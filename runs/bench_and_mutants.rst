@@ -331,3 +331,73 @@ same mutant notes as above.
 Not run: the bank bench on the netlists (the gate-level check ran the
 top-level bench alone, 12 runs on each of two netlists), a bench of the
 builder at its own pins, and other draws.
+
+Release 1.1
+-----------
+
+Release 1.1 adds CTRL.UPDATES_OFF and changes the ID to 0x53460002. The
+specification, the reference model and the bench were changed first, and
+the bench of 1.1 was run on the RTL of release 1.0 with
+``signoff run signoff/samfya_pf.toml --only design,bench``. The new
+``test=updates_off`` run failed, as did the two runs that read the ID, and
+the other nine passed::
+
+   FAIL  bench        12 of 15 items passed, 77 s
+         fail run/test=registers: MISMATCH cycle 15: register 0x000 is 0x53460001, expected 0x53460002
+         fail run/test=reset: MISMATCH cycle 210: register 0x000 is 0x53460001, expected 0x53460002
+         fail run/test=updates_off: MISMATCH cycle 1175: register 0x12c is 0x6, expected 0x2
+
+The bench already had twelve runs, which is the most that sign-off takes,
+so ``test=review2`` was folded into ``test=review``. The merged run does
+the first run's cases, drains the design and compares every counter, then
+does the second run's cases, so no check was dropped. The new run writes
+the bit with events at fixed offsets around the acknowledge, setting and
+clearing it, checks each record's confidence at the pins, and checks that
+hit bits, samples, decays and record writes go on while the bit is 1. It
+ends with six rounds of random traffic that set and clear the bit, with the
+counters read at both ends of each round. The model also flags an update
+whose event falls in the cycles where the specification lets either value
+apply, and was seen to fail once with a demand hit placed there.
+
+On the 1.1 RTL (``eco/release_1_1.patch`` applied by ``make eco-sources``),
+``signoff run signoff/samfya_pf.toml --only lock,design,bench,coverage,mutants``
+gave::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 13 s
+   PASS  coverage     3 of 3 items passed, 127 s
+   PASS  bench        15 of 15 items passed, 130 s
+   PASS  mutants      2 of 2 items passed, 389 s
+         note: survivor 27 (all): rtl/pf_filter_rf.sv:13: u_builder.u_filter.u_array.ren stuck at 1 ...
+         note: survivor 100 (control): rtl/pf_top_counter.sv:25: u_regs.g_bank_counters[1].u_upd_stale.count[26] stuck at 0 ...
+         note: survivor 102 (control): rtl/pf_builder_context.sv:187: u_builder.u_context.write_append stuck at 1 ...
+
+Coverage is 641 of 641 lines and 216 of 216 branches. Mutants are caught
+29 of 30 in the general draw and 18 of 20 in the control draw. The one
+mutant drawn in the new lines (``cfg_updates_off`` inverted) is caught.
+Two other draws, not the locked one, were run as a check of the new run
+(``--seed 2``: 30 of 30 and 16 of 20; ``--seed 3``: 27 of 30 and 18 of
+20), and every mutant they drew in the new lines was caught. Their other
+survivors lie in bank and builder logic that 1.1 did not change, and were
+not followed up. The three survivors are those of release 1.0 in the table
+above. Survivor 27 is the filter array's read enable, numbered 26 there
+before the new lines entered the draw, and 100 and 102 keep their numbers
+and their reasons.
+
+A gate that moved the bit's effect by a cycle inside the band that the
+specification leaves free would not be caught, since the bench keeps
+updates out of that band.
+
+The review of release 1.1 (``doc/design_review.rst``, ER-3) asked for the
+outcome of a victim read and a sample write to one filter entry in one
+cycle. ``test=review`` now ends with that case twice: two lookups in
+consecutive cycles whose samples share a filter entry that holds an old,
+never hit sample. In the first variant the first victim read lowers the old
+record and the second sees the new sample (LOWERS rises by one). In the
+second a demand hit takes the read port from the first victim (VICTIM_SKIPS
+rises by one, LOWERS does not). Demand hits on both lines then show which
+sample the entry holds. The case failed against a model that reads the
+replaced entry (9 mismatches) and against a bench that expects that outcome
+(4 mismatches), and passes on the RTL. Only lookups exactly one cycle apart
+are covered. The sign-off function checks gave the same figures as above
+after it was added.

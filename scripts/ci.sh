@@ -4,8 +4,8 @@
 # Runs the bench, coverage and mutants at the top, the bank's coverage with
 # its own bench, the bank through global and detailed placement with its
 # target check and early sign-off, and the early sign-off of the builder
-# and the top on their synthesized netlists, the four-state simulation of
-# the top's control outputs and the ECO judge's cases.
+# and of the 1.1 top on their synthesized netlists, the four-state
+# simulation of the top's control outputs and the ECO judge's cases.
 # Jobs run side by side; the script fails if any of them fails.
 set -u
 cd "$(dirname "$0")/.."
@@ -46,6 +46,9 @@ rm -f "$LOGS"/*.rc
 passed=0
 failed=0
 
+# release 1.1 sources, which the top's and the partitions' benches read
+make eco-sources || exit 1
+
 # function checks at the top
 start function signoff run signoff/samfya_pf.toml --only lock,design,bench,coverage,mutants -j 4 --out "$BUILD/signoff/ci_function"
 
@@ -68,8 +71,8 @@ builder_job() {
 start builder builder_job
 
 top_job() {
-  make top-synth NUM_CORES=1 &&
-  signoff run signoff/samfya_pf.toml --early "$BUILD/samfya_pf/results/1_2_yosys.v" --out "$BUILD/signoff/ci_top_early"
+  make eco-top-synth NUM_CORES=1 &&
+  signoff run signoff/samfya_pf.toml --early "$BUILD/eco/synth/results/1_2_yosys.v" --out "$BUILD/signoff/ci_top_early"
 }
 start top top_job
 

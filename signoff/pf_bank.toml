@@ -1,10 +1,25 @@
 include = "signoff/pf_bank.limits.toml"
-design = "designs/pf_bank.json"
+design = "eco/designs/pf_bank.json"
 
+# Release 1.1 folders (-D build=FOLDER), and the release 1.0 build that
+# its ECO started from (-D base=FOLDER)
+[vars]
+build = "build/eco"
+base = "build"
+
+# The partition's RTL is release 1.0's, and so is its synthesized netlist.
 [files]
-synth = "build/pf_bank/results/1_2_yosys.v"
-odb = "build/pf_bank/results/6_final.odb"
-gds = "build/pf_bank/results/6_final.gds"
+synth = "$base/pf_bank/results/1_2_yosys.v"
+odb = "$build/pf_bank/results/6_final.odb"
+gds = "$build/pf_bank/results/6_final.gds"
+
+# Release 1.1 adds spare cells to the released partition, which keeps its
+# placement, pins, outline and logic.
+[frozen]
+start = "$base/pf_bank/results/6_final.odb"
+keep = ["placement", "pins", "pin_order", "outline", "logic"]
+except = ["spare_*"]
+reason = "spare cells, with inputs tied low and outputs open, are placed in free space for later metal-only changes"
 
 # partition port budgets, derived from the top floorplan (see Partition budgets)
 [[timing.port]]

@@ -1,14 +1,24 @@
 include = ["signoff/samfya_pf.limits.toml", "signoff/samfya_pf.bumps.toml"]
-design = "design.json"
+design = "eco/design.json"
 
-# build folder of every level, as make's BUILD (-D build=FOLDER)
+# Release 1.1 folders (-D build=FOLDER), and the release 1.0 build that
+# its ECO started from (-D base=FOLDER)
 [vars]
-build = "build"
+build = "build/eco"
+base = "build"
 
+# The reference netlist is the 1.1 RTL synthesized alone, as equivalence
+# needs it after a functional change.
 [files]
-synth = "$build/samfya_pf/results/1_2_yosys.v"
+synth = "$build/synth/results/1_2_yosys.v"
 odb = "$build/samfya_pf/results/6_final.odb"
 gds = "$build/samfya_pf/results/6_final.gds"
+
+# Release 1.1 is an ECO on the released top, which keeps its placement,
+# pins and outline.
+[frozen]
+start = "$base/samfya_pf/results/6_final.odb"
+keep = ["placement", "pins", "pin_order", "outline"]
 
 # reset, from the far mesh stop like the register port
 [[timing.port]]

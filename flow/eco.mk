@@ -1,0 +1,136 @@
+# Release 1.1 targets
+
+# Release 1.1 is built as an ECO on the release 1.0 databases. The RTL and
+# bench of release 1.0 stay in rtl/ and tb/, so that make builds the base
+# exactly as before; the change is eco/release_1_1.patch, applied here to a
+# copy in build/eco/src. Each level of 1.1 lives in build/eco/LEVEL, laid
+# out like the base's build/LEVEL, so the project's scripts run on it with
+# BUILD = build/eco.
+ECO_BUILD = $(abspath $(BUILD))/eco
+ECO_SRC = $(ECO_BUILD)/src
+ECO_PATCH = $(CURDIR)/eco/release_1_1.patch
+
+.PHONY: eco-sources eco-top-synth
+eco-sources: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(ECO_PATCH) $(wildcard $(CURDIR)/rtl/*.sv $(CURDIR)/tb/*.sv)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(CURDIR)/rtl $(CURDIR)/tb $(ECO_SRC)/
+	patch -p1 -d $(ECO_SRC) < $(ECO_PATCH)
+	touch $@
+
+# synthesis of the 1.1 top, which equivalence takes as its reference
+eco-top-synth: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
+		DESIGN_CONFIG=$(CURDIR)/flow/samfya_pf/config.mk \
+		WORK_HOME=$(ECO_BUILD)/synth \
+		RESULTS_DIR=$(ECO_BUILD)/synth/results \
+		LOG_DIR=$(ECO_BUILD)/synth/logs \
+		REPORTS_DIR=$(ECO_BUILD)/synth/reports \
+		OBJECTS_DIR=$(ECO_BUILD)/synth/objects \
+		RTL_DIR=$(ECO_SRC)/rtl \
+		NUM_CORES=1 \
+		DONT_USE_CELLS='$(SYNTH_DONT_USE_CELLS)' \
+		$(ECO_BUILD)/synth/results/1_2_yosys.v
+
+# one flow-scripts run on a level of 1.1: $(call eco_orfs,LEVEL)
+eco_orfs = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(ECO_BUILD)/$(1) \
+	RESULTS_DIR=$(ECO_BUILD)/$(1)/results \
+	LOG_DIR=$(ECO_BUILD)/$(1)/logs \
+	REPORTS_DIR=$(ECO_BUILD)/$(1)/reports \
+	OBJECTS_DIR=$(ECO_BUILD)/$(1)/objects \
+	BUILD_HOME=$(ECO_BUILD) \
+	VIEW_DIR=$(ECO_BUILD)/samfya_pf/views \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# Spare clusters are planned so that every standard cell lies within this
+# distance of one; the specification allows about 50 um.
+ECO_SPARE_RADIUS ?= 45
+
+# The ECO stage of a level starts from the level's release 1.0 database in
+# build/LEVEL/results and writes 1.1's in build/eco/LEVEL/results, with the
+# final report and GDS of the flow scripts. The release database is an
+# order-only prerequisite, so that a fresh checkout does not rebuild it.
+define eco_stage
+$(ECO_BUILD)/$(1)/reports/eco_release.txt: $(CURDIR)/flow/lib/eco_release.tcl $(CURDIR)/flow/lib/spares.tcl $(2) \
+		| $(abspath $(BUILD))/$(1)/results/6_final.odb
+	rm -rf $(addprefix $(ECO_BUILD)/$(1)/,results logs reports objects)
+	mkdir -p $(ECO_BUILD)/$(1)/results $(ECO_BUILD)/$(1)/reports
+	cp $(abspath $(BUILD))/$(1)/results/6_final.sdc $(ECO_BUILD)/$(1)/results/6_1_fill.sdc
+	cp $(abspath $(BUILD))/$(1)/results/6_final.sdc $(ECO_BUILD)/$(1)/results/6_final.sdc
+	cp $(abspath $(BUILD))/$(1)/results/1_synth.odb $(ECO_BUILD)/$(1)/results/1_synth.odb
+	$(call eco_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_release.tcl RUN_LOG_NAME_STEM=9_eco_release \
+		ECO_BASE=$(abspath $(BUILD))/$(1)/results ECO_SPARE_RADIUS=$(ECO_SPARE_RADIUS)
+	grep -q "^eco_release: routed database written" $(ECO_BUILD)/$(1)/logs/9_eco_release.log
+	$(call eco_orfs,$(1)) do-6_report do-gds
+	grep -h "^eco_release:" $(ECO_BUILD)/$(1)/logs/9_eco_release.log > $$@
+endef
+
+$(eval $(call eco_stage,pf_bank,))
+$(eval $(call eco_stage,pf_builder,))
+$(eval $(call eco_stage,samfya_pf,$(CURDIR)/flow/samfya_pf/eco_change.tcl \
+	$(ECO_BUILD)/pf_bank/reports/eco_release.txt $(ECO_BUILD)/pf_builder/reports/eco_release.txt \
+	$(foreach partition,pf_bank pf_builder,$(ECO_BUILD)/samfya_pf/views/$(partition).lef)))
+
+.PHONY: eco-bank eco-builder eco-top
+eco-bank: $(ECO_BUILD)/pf_bank/reports/eco_release.txt
+eco-builder: $(ECO_BUILD)/pf_builder/reports/eco_release.txt
+eco-top: $(ECO_BUILD)/samfya_pf/reports/eco_release.txt
+
+# The base that make builds must be release 1.0 exactly: its netlists are
+# compared with those of the build that release 1.0 was signed off on.
+.PHONY: base-check
+base-check:
+	cd $(abspath $(BUILD)) && md5sum -c $(CURDIR)/eco/release_1_0.md5
+
+# Partition views of 1.1, written from its databases as for release 1.0.
+# The spares change neither ports nor timing, so each view must equal the
+# release 1.0 view before the top takes it.
+ECO_PARTITION_VIEWS = $(foreach corner,slow typical fast,$(1)_$(corner).lib) $(1).lef
+define eco_views
+$(ECO_BUILD)/$(1)/views/$(1)_%.lib: $(ECO_BUILD)/$(1)/reports/eco_release.txt $(CURDIR)/flow/lib/views.tcl $(CURDIR)/flow/lib/view_checks.tcl
+	$(call eco_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=8_views_$$* VIEW_CORNER=$$*
+	test -f $$@
+
+$(ECO_BUILD)/$(1)/views/$(1).lef: $(ECO_BUILD)/$(1)/reports/eco_release.txt $(CURDIR)/flow/lib/abstract.tcl
+	$(call eco_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=8_abstract
+	test -f $$@
+
+$(ECO_BUILD)/samfya_pf/views/$(1).lef: $(addprefix $(ECO_BUILD)/$(1)/views/,$(call ECO_PARTITION_VIEWS,$(1)))
+	for view in $(call ECO_PARTITION_VIEWS,$(1)); do \
+	  cmp $(abspath $(BUILD))/$(1)/views/$$$$view $(ECO_BUILD)/$(1)/views/$$$$view || exit 1; \
+	done
+	mkdir -p $(ECO_BUILD)/samfya_pf/views
+	for view in $(call ECO_PARTITION_VIEWS,$(1)); do \
+	  cp $(ECO_BUILD)/$(1)/views/$$$$view $(ECO_BUILD)/samfya_pf/views/ || exit 1; \
+	done
+endef
+$(eval $(call eco_views,pf_bank))
+$(eval $(call eco_views,pf_builder))
+
+.PHONY: eco-partition-views eco-top-handoff
+eco-partition-views: $(foreach partition,pf_bank pf_builder,$(ECO_BUILD)/samfya_pf/views/$(partition).lef)
+
+# hand-off views of the 1.1 top, written as for release 1.0
+eco-top-handoff: eco-top
+	$(MAKE) --no-print-directory -f $(CURDIR)/flow/top.mk BUILD=$(ECO_BUILD) \
+		$(foreach corner,slow typical fast,$(ECO_BUILD)/samfya_pf/handoff/samfya_pf_$(corner).lib)
+
+# spare clusters of every level within reach of every cell
+.PHONY: spare-reach
+spare-reach:
+	status=0; \
+	for level in pf_bank pf_builder samfya_pf; do \
+	  SPARE_DB=$(abspath $(BUILD))/$$level/results/6_final.odb \
+	    openroad -no_init -exit -threads 1 $(CURDIR)/scripts/spare_reach.tcl || status=1; \
+	done; \
+	exit $$status
+
+# the same check must fail on spoiled copies of the bank's database
+.PHONY: spare-reach-bad
+spare-reach-bad:
+	bash tests/cases/spare_reach_bad.sh $(abspath $(BUILD))/pf_bank/results/6_final.odb

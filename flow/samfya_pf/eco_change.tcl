@@ -1,0 +1,143 @@
+# Release 1.1 change on the top
+
+# The change is made on the release 1.0 netlist, whose generated net names
+# are stable only for that database, so every net taken from it is checked
+# against its driver first.
+set block [ord::get_db_block]
+set eco_cells {}
+
+proc eco_net {name driver} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco_change: net $name not found"
+  }
+  set found 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] getName] eq $driver} {
+      set found 1
+    }
+  }
+  if {!$found} {
+    error "eco_change: net $name is not driven by $driver"
+  }
+  return $net
+}
+
+proc eco_pin_net {inst_name pin} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco_change: instance $inst_name not found"
+  }
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "eco_change: $inst_name/$pin has no net"
+  }
+  return $net
+}
+
+# Create a cell and connect its pins, given as pin and net pairs.
+proc eco_cell {name master_name connections} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco_change: cell $master_name not found"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  foreach {pin net} $connections {
+    [$inst findITerm $pin] connect $net
+  }
+  lappend ::eco_cells $inst
+  return $inst
+}
+
+proc eco_new_net {name} {
+  return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+# Move every load of a net but the kept pins to a new net.
+proc eco_move_loads {net new_net keep} {
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal] || $pin in $keep} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $new_net
+    incr moved
+  }
+  return $moved
+}
+
+# nets of the register block
+set not_write_ctrl [eco_net _08222_ _16459_]
+set rst_stage2 [eco_net _08401_ _08817_]
+set word0_n [eco_net _00000_ {u_regs.stage_word\[0\]$_DFF_P_}]
+set word0 [eco_net _06517_ _14685_]
+set upper_zero_n [eco_net _04331_ _11545_]
+set word1_or_2 [eco_net _07028_ _15204_]
+set word6 [eco_net _04332_ _11546_]
+set read_n [eco_net _02896_ {u_regs.stage_we$_DFF_P_}]
+set wdata2_n [eco_pin_net {u_regs.stage_wdata\[2\]$_DFF_P_} QN]
+
+# UPDATES_OFF register, clocked and chained beside BURST_ENABLE
+set burst_enable [[ord::get_db_block] findInst {u_regs.cfg_burst_enable$_SDFFE_PN1P_}]
+set ctrl_clock [eco_pin_net {u_regs.cfg_burst_enable$_SDFFE_PN1P_} CLK]
+set ctrl_scan_enable [eco_pin_net {u_regs.cfg_burst_enable$_SDFFE_PN1P_} SE]
+set chain_in [eco_pin_net {u_regs.cfg_burst_enable$_SDFFE_PN1P_} SI]
+set updates_off_n [eco_new_net eco_updates_off_n]
+set updates_next [eco_new_net eco_updates_next]
+set updates_d [eco_new_net eco_updates_d]
+set write_ctrl [eco_new_net eco_write_ctrl]
+eco_cell {u_regs.cfg_updates_off$_SDFFE_PN0P_} SDFHx1_ASAP7_75t_L \
+  [list CLK $ctrl_clock D $updates_d SE $ctrl_scan_enable SI $chain_in QN $updates_off_n]
+[$burst_enable findITerm SI] disconnect
+[$burst_enable findITerm SI] connect $updates_off_n
+eco_cell eco_write_ctrl INVx1_ASAP7_75t_R [list A $not_write_ctrl Y $write_ctrl]
+eco_cell eco_updates_mux OAI22x1_ASAP7_75t_R \
+  [list A1 $updates_off_n A2 $write_ctrl B1 $wdata2_n B2 $not_write_ctrl Y $updates_next]
+eco_cell eco_updates_reset AND2x2_ASAP7_75t_R [list A $updates_next B $rst_stage2 Y $updates_d]
+
+# The gate on the update valid sits at the request station's decode, about
+# 170 um of wire from the register, so that branch has a buffer of its own.
+set updates_off_far [eco_new_net eco_updates_off_far]
+eco_cell eco_updates_off_buffer BUFx4_ASAP7_75t_R [list A $updates_off_n Y $updates_off_far]
+
+# gate the update valid and the RAISES and LOWERS pulses
+foreach {pin gate_name enable} [list upd_valid eco_station_upd_valid $updates_off_far \
+    ev_raise eco_count_raise $updates_off_n ev_lower eco_count_lower $updates_off_n] {
+  set source [eco_pin_net u_builder $pin]
+  set gated [eco_new_net $gate_name]
+  set moved [eco_move_loads $source $gated {}]
+  eco_cell $gate_name AND2x2_ASAP7_75t_R [list A $source B $enable Y $gated]
+  puts "eco_change: [$source getName] gated, $moved loads moved"
+}
+
+# read back CTRL bit 2 and the new ID
+set read_low [eco_new_net eco_read_low]
+set read_word01_n [eco_new_net eco_read_word01_n]
+eco_cell eco_read_low NOR3x1_ASAP7_75t_R [list A $upper_zero_n B $word1_or_2 C $word6 Y $read_low]
+eco_cell eco_read_word01 NAND3x1_ASAP7_75t_R [list A $read_low B $read_n C $rst_stage2 Y $read_word01_n]
+
+set not_id [eco_new_net eco_not_id]
+set id [eco_new_net eco_id]
+set ctrl_set [eco_new_net eco_ctrl_set]
+eco_cell eco_not_id OR2x2_ASAP7_75t_R [list A $read_word01_n B $word0 Y $not_id]
+eco_cell eco_id NOR2x1_ASAP7_75t_R [list A $read_word01_n B $word0 Y $id]
+eco_cell eco_ctrl_set NOR3x1_ASAP7_75t_R [list A $read_word01_n B $word0_n C $updates_off_n Y $ctrl_set]
+
+foreach {bit master extra} [list 0 AND2x2_ASAP7_75t_R $not_id 1 OR2x2_ASAP7_75t_R $id 2 OR2x2_ASAP7_75t_R $ctrl_set] {
+  set flop [[ord::get_db_block] findInst "u_regs.reg_rdata\\\[$bit\\\]\$_SDFF_PN0_"]
+  if {$flop eq "NULL"} {
+    error "eco_change: reg_rdata\[$bit\] register not found"
+  }
+  set data_pin [$flop findITerm D]
+  set old_data [$data_pin getNet]
+  set new_data [eco_new_net eco_rdata_d$bit]
+  $data_pin disconnect
+  $data_pin connect $new_data
+  eco_cell eco_rdata$bit $master [list A $old_data B $extra Y $new_data]
+}
+
+puts "eco_change: [llength $eco_cells] cells added"
