@@ -250,3 +250,29 @@ Level    Chains  Flops per chain
 bank     4       729 or 730
 builder  5       789 or 790
 ======== ======= ===================
+
+Spare cells
+-----------
+
+Release 1.1 adds clusters of spare cells to each partition with the ECO
+stage (``flow/lib/eco_release.tcl``, ``make eco-bank`` and ``make
+eco-builder``), on the release 1.0 database. The specification gives the
+cluster's mix and the reach rule. The stage plans the clusters as a
+greedy cover of the standard cells with a radius of 45 um, and places each
+cell on sites that only fillers and decaps held, which it removes. No
+other cell moves. The bank's four places at the top all carry its
+clusters.
+
+========= ======== ===== ================================================ ==================
+Level     Clusters Cells Cluster centres (um)                             Furthest cell (um)
+========= ======== ===== ================================================ ==================
+bank      4        68    (48.6, 46.4), (57.2, 33.5), (132.8, 33.5),       43.9
+                         (150.1, 46.4)
+builder   3        51    (27.0, 33.5), (98.3, 20.5), (154.4, 33.5)        44.0
+========= ======== ===== ================================================ ==================
+
+.. figure:: ../runs/pictures/pf_bank_spares.png
+   :width: 100%
+
+   The bank of release 1.1, with its four spare clusters in green
+   (``flow/lib/spare_picture.tcl`` on ``build/eco/pf_bank/results/6_final.odb``).

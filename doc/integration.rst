@@ -219,6 +219,24 @@ Limits of the views
   signoff`` (``make -f flow/top.mk flat-timing-typical``), and the top's
   own sign-off times it only for slack and slew.
 
+Release 1.1
+-----------
+
+Release 1.1 adds CTRL bit 2, UPDATES_OFF, which discards every raise and
+lower at the top while it is 1, and reads ID 0x53460002. Software that
+writes CTRL must now keep bit 2 as it wants it, also when it sets CLEAR
+(the Samfya-PF interface, section Registers). Ports, pin places, outline,
+budgets and the scan ports are those of release 1.0, and the top's scan
+chain that holds the new register is one flop longer.
+
+Every level also carries spare cells for later changes in metal alone,
+named ``spare_NN_KIND_INDEX``, with their inputs tied low and their outputs
+open (the Samfya-PF specification, section Spare cells). They add about
+8 um2 to the bank, 6 um2 to the builder, and no load to the clock tree.
+
+The figures on this page are those of release 1.0. Release 1.1 is not
+signed off yet (release notes).
+
 Status
 ------
 

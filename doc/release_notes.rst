@@ -1,3 +1,39 @@
+Release 1.1
+===========
+
+Release 1.1 changes the top and adds spare cells at every level, as an ECO
+on the signed-off databases of release 1.0. It is not signed off yet: the
+release run from a clean checkout is still to be made.
+
+What changed
+------------
+
+* CTRL bit 2, UPDATES_OFF, read and write, reset 0. While it is 1, every
+  raise and lower that the filter sends is discarded at the top before the
+  request stations and is not counted in RAISES or LOWERS. The Samfya-PF
+  interface gives the cycles in which the bit takes effect.
+* ID reads 0x53460002.
+* Every level carries clusters of spare cells (specification, Spare
+  cells): 4 in the bank, 3 in the builder and 10 at the top, so that every
+  standard cell is within 45 um of one.
+* The partitions' RTL is unchanged. The top's change is 16 cells placed in
+  free space near their fan-in and fan-out; no cell of release 1.0 moved.
+
+The RTL and bench change is ``eco/release_1_1.patch``, and ``make``
+builds release 1.0 first and then each level's ECO stage
+(``runs/eco_1_1.rst``).
+
+State
+-----
+
+The 1.1 bench passes on the 1.1 RTL, with coverage at 100% of lines and
+branches and mutants caught 29 of 30 and 18 of 20. The ECO stages of both
+partitions gave SIGNOFF PASS at ``pf_bank`` and ``pf_builder``, with
+``frozen``, ``equiv`` and ``rtl`` passed (``runs/eco_1_1.rst``). The top's
+ECO stage routes the whole level again, since the router stopped on
+DRT-1231 when it kept the released wires. Its sign-off, the project's
+scripts on the 1.1 databases and the release run are open.
+
 Release 1.0
 ===========
 

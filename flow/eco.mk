@@ -87,9 +87,10 @@ eco-top: $(ECO_BUILD)/samfya_pf/reports/eco_release.txt
 base-check:
 	cd $(abspath $(BUILD)) && md5sum -c $(CURDIR)/eco/release_1_0.md5
 
-# Partition views of 1.1, written from its databases as for release 1.0.
-# The spares change neither ports nor timing, so each view must equal the
-# release 1.0 view before the top takes it.
+# Partition views of 1.1, written from its databases as for release 1.0,
+# and the top's copies of them. The comparison with release 1.0's views is
+# kept in the partition's reports: the router moves released wires near
+# the spares, so the views are not the release's byte for byte.
 ECO_PARTITION_VIEWS = $(foreach corner,slow typical fast,$(1)_$(corner).lib) $(1).lef
 define eco_views
 $(ECO_BUILD)/$(1)/views/$(1)_%.lib: $(ECO_BUILD)/$(1)/reports/eco_release.txt $(CURDIR)/flow/lib/views.tcl $(CURDIR)/flow/lib/view_checks.tcl
@@ -100,10 +101,10 @@ $(ECO_BUILD)/$(1)/views/$(1).lef: $(ECO_BUILD)/$(1)/reports/eco_release.txt $(CU
 	$(call eco_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=8_abstract
 	test -f $$@
 
-$(ECO_BUILD)/samfya_pf/views/$(1).lef: $(addprefix $(ECO_BUILD)/$(1)/views/,$(call ECO_PARTITION_VIEWS,$(1)))
-	for view in $(call ECO_PARTITION_VIEWS,$(1)); do \
-	  cmp $(abspath $(BUILD))/$(1)/views/$$$$view $(ECO_BUILD)/$(1)/views/$$$$view || exit 1; \
-	done
+$(ECO_BUILD)/samfya_pf/views/$(1).lef: $(addprefix $(ECO_BUILD)/$(1)/views/,$(call ECO_PARTITION_VIEWS,$(1))) $(CURDIR)/scripts/compare_views.py
+	python3 $(CURDIR)/scripts/compare_views.py --report $(abspath $(BUILD))/$(1)/views $(ECO_BUILD)/$(1)/views $(1) \
+		> $(ECO_BUILD)/$(1)/reports/compare_views.txt || { cat $(ECO_BUILD)/$(1)/reports/compare_views.txt; exit 1; }
+	cat $(ECO_BUILD)/$(1)/reports/compare_views.txt
 	mkdir -p $(ECO_BUILD)/samfya_pf/views
 	for view in $(call ECO_PARTITION_VIEWS,$(1)); do \
 	  cp $(ECO_BUILD)/$(1)/views/$$$$view $(ECO_BUILD)/samfya_pf/views/ || exit 1; \

@@ -58,6 +58,11 @@ Record                       Level                 Stage        WNS (ps)   TNS (
 ``tenth_build.rst``          pf_bank, tenth        GDS, ECO     +23.0 (12) 0         +2.5 (12)    0            0          2,645.8
 ``tenth_build.rst``          pf_builder, tenth     GDS, ECO     +18.8 (12) 0         +5.2 (12)    0            0          3,404.3
 ``tenth_build.rst``          samfya_pf, tenth      GDS, ECO     +37.7 (12) not read  +18.0 (12)   0            0          2,583.5
+``eco_1_1.rst``              pf_bank, 1.1 ECO      GDS, ECO     +22.7 (12) 0         +2.4 (12)    0            0          2,654.0
+``eco_1_1.rst``              pf_builder, 1.1 ECO   GDS, ECO     +17.0 (12) 0         +5.2 (12)    0            0          3,410.4
+``eco_1_1.rst``              samfya_pf, 1.1 kept   detail route not run    not run   not run      not run      326 (15)   not read
+``eco_1_1.rst``              samfya_pf, 1.1 kept,  detail route not run    not run   not run      not run      421 (15)   not read
+                             fill out
 ``bench_and_mutants.rst``    samfya_pf             RTL          n/a        n/a       n/a          n/a          n/a        n/a
 ``target_check_fails.rst``   pf_bank, spoiled      placement    n/a        n/a       n/a          n/a          n/a        n/a
 ============================ ===================== ============ ========== ========= ============ ============ ========== ===============

@@ -127,6 +127,12 @@ export ECO_ROUTE_ALL = 1
 # since that whole route moves slews on other nets by up to 12.8 ps.
 export ECO_SLEW_TARGET = 300
 
+# release ECO
+# The release 1.1 stage routes the whole level again from the kept
+# placement. Both routes that kept the released wires stopped on DRT-1231
+# at the same untouched counter flop (runs/eco_1_1.rst).
+export ECO_RELEASE_ROUTE_ALL = 1
+
 # final report and GDS
 # The partitions' own layouts are merged into the top's GDS; their
 # register files ship no layout, so those cells stay empty.

@@ -1,0 +1,175 @@
+Release 1.1 ECO
+===============
+
+Release 1.1 adds CTRL.UPDATES_OFF (bit 2), changes the ID to 0x53460002,
+and puts clusters of spare cells into every level. It is made as an ECO on
+the signed-off databases of release 1.0, the tenth build
+(``runs/tenth_build.rst``), whose folder this record's runs used as their
+base. The placement and clock trees of release 1.0 stay.
+
+The change
+----------
+
+The RTL and bench of release 1.0 stay in ``rtl/`` and ``tb/``, so that
+``make`` builds the release 1.0 databases exactly as before. The change is
+``eco/release_1_1.patch``, which ``make eco-sources`` applies to a copy in
+``build/eco/src``. It touches ``rtl/pf_top_regs.sv`` and
+``rtl/samfya_pf.sv`` of the top, and the bench and reference model. Both
+partitions keep their RTL. ``eco/design.json`` and ``eco/designs/`` name
+the patched files for sign-off. ``make eco-top-synth`` synthesizes the
+1.1 top alone into ``build/eco/synth``, as the reference of the
+equivalence check. The bench, coverage and mutants of the change are in
+``runs/bench_and_mutants.rst``, section Release 1.1.
+
+The ECO stage
+-------------
+
+``flow/lib/eco_release.tcl`` runs once on each level, from the level's
+``6_final.odb`` of release 1.0 (``make eco-bank``, ``make eco-builder``,
+``make eco-top``), and writes the level's 1.1 databases in
+``build/eco/LEVEL``. It does these steps:
+
+#. Open the global routes for changes, from the guides that the released
+   database keeps.
+#. Make the functional change (top only, ``flow/samfya_pf/eco_change.tcl``).
+#. Place every new cell at the centre of its placed pins, on sites that
+   only fillers and decaps held (``free_space_place`` in
+   ``flow/lib/spares.tcl``). No released cell moves, and the stage stops if
+   one did.
+#. Plan and place the spare clusters (``plan_spare_clusters`` and
+   ``place_spare_cluster``).
+#. Take the fill out, destroy the wires of every net whose pins changed,
+   and route those nets with the detailed router, which keeps every other
+   net's released wires and may move one that is in the way.
+#. Put every released filler and decap back as it was, fill the gaps with
+   new fill cells (``ECO_FILLER_*``), and check that every released cell
+   but the removed fill is in its place.
+
+The flow scripts' final report and GDS merge then run on the result
+(``do-6_report do-gds``).
+
+Cells added
+-----------
+
+========= ============== =========== ======================= ====================
+Level     Spare clusters Spare cells Functional cells added  Fill cells removed
+========= ============== =========== ======================= ====================
+bank      4              68          none                    102
+builder   3              51          none                    60
+top       10             170         16                      see below
+========= ============== =========== ======================= ====================
+
+The removed fill cells are listed, with their reason, in each level's
+``reports/9_eco_removed_fill.txt``: every one was under a new cell.
+Sign-off's ``frozen`` check takes fill cells as it takes any other cell,
+and passed with no exception for them.
+
+The functional cells of the top are the UPDATES_OFF register
+(``u_regs.cfg_updates_off$_SDFFE_PN0P_``, an SDFHx1 scan flip-flop clocked
+from the net that clocks BURST_ENABLE and stitched into BURST_ENABLE's
+chain just ahead of it), its write decode and reset (INVx1, OAI22x1,
+AND2x2), a BUFx4 for the long branch to the station, the three gates on
+the update valid and the RAISES and LOWERS pulses (AND2x2), and the read
+path of CTRL bit 2 and the new ID (NOR3x1, NAND3x1, OR2x2, NOR2x1, NOR3x1
+and a gate in front of each of ``reg_rdata[2:0]``). The change takes its
+signals from nets of the release 1.0 netlist, each checked against its
+driver first, so the stage stops on any other base.
+
+The partitions
+--------------
+
+Both partitions' detailed routes ended with no violation:
+
+============ ================================== =====================
+Level        Violations after each pass          Nets new or changed
+============ ================================== =====================
+bank         226, 224, 216, 8, 0                 12
+builder      279, 269, 279, 4, 3, 0              9
+============ ================================== =====================
+
+The violations of the first passes were not all the ECO's. On a trial of
+the bank whose released nets had no guides, so that the router could move
+none of them, 73 of its 226 violations lay within 1 um of a new cell
+(shorts and spacing on M2 against released wires over the spares) and 153
+further away, between released clock wires (clock gate outputs and their
+tree nets) and the rails on M1 and M2. That trial stayed at about 220
+violations through its second pass, so the stage keeps every net's guides
+and lets the router move what is in the way.
+
+Each partition's sign-off ran on its 1.1 databases with
+``signoff run signoff/LEVEL.toml -D build=build/eco -D base=build`` and
+gave SIGNOFF PASS, 30 checks each, among them ``frozen`` (placement, pins,
+pin order, outline and logic kept; the spares are the one exception, and
+the logic check counted 8 changes under it), ``equiv`` against release
+1.0's synthesized netlist and ``rtl``. No ``[[allow]]`` entry was needed
+for the spares.
+
+=========================== ================= ================= ================= =================
+Figure                      bank 1.0          bank 1.1          builder 1.0       builder 1.1
+=========================== ================= ================= ================= =================
+verdict                     PASS              PASS, 30 checks   PASS              PASS, 30 checks
+cells added, moved, removed                   64, 0, 0                            48, 0, 0
+nets rerouted                                 210                                 307
+setup, SS                   +23.0 ps          +22.7 ps          +18.8 ps          +17.0 ps
+hold, FF                    +2.5 ps           +2.4 ps           +5.2 ps           +5.2 ps
+clock skew                  52.1 ps           51.3 ps           56.1 ps           56.2 ps
+clock latency               343.1 ps          343.1 ps          365.5 ps          365.4 ps
+power                       25.39 mW          25.39 mW          46.61 mW          46.61 mW
+static IR drop              0.465%            0.465%            0.316%            0.316%
+wire length                 163,716 um        163,766 um        170,172 um        170,215 um
+cell area                   2,645.8 um2       2,654.0 um2       3,404.3 um2       3,410.4 um2
+DRC                         0                 0                 0                 0
+=========================== ================= ================= ================= =================
+
+The 1.0 figures are those of the tenth build's sign-off runs. Sign-off
+counts 64 and 48 cells added where the stage placed 68 and 51 (17 a
+cluster), four and three fewer, one a cluster. The open TIEHI cell, the
+one cell of a cluster without a net, is the likely reason, which was not
+checked.
+
+The partitions' views of 1.1, written by the flow's view scripts from the
+1.1 databases, were compared with release 1.0's
+(``scripts/compare_views.py``, in each level's ``reports/compare_views.txt``).
+The abstracts are the same byte for byte. The Liberty views differ: the
+cell area grows by the spares (bank 5,762.1 to 5,770.3 um2, builder
+4,825.4 to 4,831.5 um2), and the largest change of any figure is 4.3 ps in
+the bank and 2.2 ps in the builder, on arcs whose wires the router moved.
+The top of 1.1 is timed with the 1.1 views.
+
+The top and DRT-1231
+--------------------
+
+The top was first routed as the partitions were, keeping every released
+wire. Two such routes stopped in the router's third pass (pass 2) on the
+same untouched pin::
+
+   [ERROR DRT-1231] Pin u_regs.g_bank_counters\[1\].u_upd_stale.count\[19\]$_SDFF_PP0_/D does not have access point
+
+=============================================== ====================== ==================
+Try                                             Violations per pass    End
+=============================================== ====================== ==================
+functional cells only, fill in place, the whole 706, 326               DRT-1231 in pass 2
+level routed globally again first
+functional cells and spares, fill taken out,    794, 421               DRT-1231 in pass 2
+the released guides kept
+=============================================== ====================== ==================
+
+The pin is the D input of an SDFHx1 in the counter rows along the top
+edge, at (304.07, 166.05) um, in orientation MX. Its row neighbours are an
+AND3x1 that abuts it on the west and, 0.38 um to the east, an OAI21x1,
+with a filler between them in the released layout. The nearest new cell
+is more than 20 um away (the ECO's ``eco_not_id`` at (293.2, 185.8) um,
+spare cluster 09 centred at (284.0, 186.8) um). The router's own pin
+access step (``pin_access``), run on the released database with the fill
+in place and with it taken out, finds one preferred access point for each
+of the flop's five pins in both cases. The access point is therefore lost
+later, inside the router's passes, and not by the fill, nor by a new
+neighbour. The release 1.0 top's ECO rounds had stopped the same way on
+another counter flop of these rows (``runs/top_eco_route.rst``). The cause
+inside the router was not found.
+
+The top's ECO stage therefore routes the whole level again from the kept
+placement, as the release 1.0 top's ECO rounds did
+(``ECO_RELEASE_ROUTE_ALL = 1`` in ``flow/samfya_pf/config.mk``): the
+wires of every signal net are destroyed, the level is routed globally
+from the kept placement, and the detailed router routes every net.

@@ -10,60 +10,62 @@ burst per cycle at 900 MHz. The design is built in ASAP7 as a top level
 (`pf_builder`, placed once) and the metadata bank (`pf_bank`, placed four
 times), with 26 SRAM macros in all.
 
-![Samfya-PF top level, routed, tenth build (runs/tenth_build.rst; the picture is the same byte for byte as the ninth build's): the builder under the pins, four banks two by two, the crossbar on M7 over the banks' inner ends](runs/pictures/samfya_pf_routed_ninth.png)
+![Samfya-PF top level, routed, release 1.0: the builder under the pins, four banks two by two, the crossbar on M7 over the banks' inner ends](runs/pictures/samfya_pf_routed_ninth.png)
 
-**Status: signed off. The tenth build (`runs/tenth_build.rst`), a `make
-signoff NUM_CORES=7 TOP_CORES=11 SIGNOFF_ARGS=--record` run from an empty
-build folder at commit `b346213`, gave SIGNOFF PASS at `pf_bank`,
-`pf_builder` and `samfya_pf`, and the sign-off command's release runs
-(`--release`) at commit `713a90d` on its databases gave SIGNOFF PASS at
-every level (`runs/release_1_0.rst`).** `signoff/pending` is empty. The
-run was stopped once, in the top's first ECO round, and resumed with the
-same command in the same folder; it ended with exit status 0.
-The tenth build reproduced the ninth and eighth builds (`runs/ninth_build.rst`,
-`runs/eighth_build.rst`), whose flow it shares: every recorded sign-off
-figure and every flat timing summary is the same. The
-partitions have setup +23.0 ps and hold +2.5 ps (`pf_bank`) and +18.8 ps
-and +5.2 ps (`pf_builder`); the top has setup +37.7 ps, hold +18.0 ps and
-no pin over the slew limit (worst 302.6 ps against 320 ps). Flat timing
-across the levels passes in both modes at SS, FF and TT (setup +23.0 ps at
-SS, hold +3.3 ps at FF, skew 97.2 ps, insertion 569.6 ps). Open: the
-top's mutant survivor 102 (the context array written with an empty mask)
-is caught by no test, since it changes no bit of the array and no pin; the
-bank's survivor 10 is caught by the bank's own bench
-(`runs/bench_and_mutants.rst`).
+## Status
 
-## Targets and results
+**Release 1.0 is signed off**: `make signoff` from an empty build folder
+at commit `b346213` gave SIGNOFF PASS at `pf_bank`, `pf_builder` and
+`samfya_pf`, and so did the sign-off command's release runs at commit
+`713a90d` on its databases (`runs/release_1_0.rst`). `signoff/pending` is
+empty.
 
-Figures come from the runs named, each recorded in `runs/`. Rows that name the tenth build come from the `make signoff` run of `runs/tenth_build.rst` (commit `b346213`) and the release runs of `runs/release_1_0.rst` (commit `713a90d`) on its databases; the ninth and eighth builds (`runs/ninth_build.rst`, `runs/eighth_build.rst`) gave the same figures. Older rows name their build: the fourth (flow of commit `515868f`), the fifth (flow of commit `82e8101`) or the sixth (`runs/sixth_build.rst`).
+**Release 1.1 is not signed off yet.** It adds CTRL.UPDATES_OFF (bit 2),
+the ID 0x53460002 and spare cells at every level, as an ECO on the release
+1.0 databases (`runs/eco_1_1.rst`). Its bench, coverage and mutants pass
+on the 1.1 RTL. The ECO stages of both partitions, run on the release 1.0
+databases, gave SIGNOFF PASS at `pf_bank` and `pf_builder` with `frozen`,
+`equiv` and `rtl` among the passed checks. The top's ECO stage and sign-off
+and the release run from a clean checkout are open.
+
+Open items: the top's mutant survivor 102 changes no pin and stays with its
+written reason (`runs/bench_and_mutants.rst`); the partitions' timing views
+of 1.1 are not release 1.0's byte for byte, since the router moved some
+released wires near the spares (up to 4.3 ps on an arc,
+`runs/eco_1_1.rst`); the cause of the router's DRT-1231 on the top's
+counter rows was not found, so the top's ECO routes the whole level again.
+
+## Targets and results, release 1.0
+
+Figures come from the `make signoff` run at commit `b346213` and the
+release runs at commit `713a90d` (`runs/tenth_build.rst`,
+`runs/release_1_0.rst`), except where a row names another record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | PASS at `pf_bank`, `pf_builder` and `samfya_pf`, in the `make signoff` run and the release runs of the tenth build | `release_1_0.rst`, `tenth_build.rst` |
+| sign-off | SIGNOFF PASS at every level | PASS at `pf_bank`, `pf_builder` and `samfya_pf` | `release_1_0.rst` |
 | sustained event rate | 100 per 100 cycles | 100 | bench `test=workload` |
 | sustained burst rate | 100 per 100 cycles | 100 | bench `test=workload` |
 | event to burst latency, uncontended | at most 11 cycles | 9 | bench `test=latency` |
 | bench runs | all pass | 12 of 12 at the top, 2 of 2 of the bank's own bench | `bench_and_mutants.rst` |
 | coverage, lines and branches | 90% | 100%, 100% | signoff coverage, top |
-| mutants caught | the locked shares (85% of all) | tenth build: top 96.7% and 90%, bank 86.7% and 90%, builder 86.7% and 85%; bank with its own bench 90% and 95% (commit `1bf3152`) | signoff mutants, `tenth_build.rst`, `bench_and_mutants.rst` |
-| setup and hold at SS and FF, routed | no negative slack | tenth build, sign-off: bank +23.0 and +2.5 ps, builder +18.8 and +5.2 ps, top +37.7 and +18.0 ps | `tenth_build.rst` |
-| slew, routed | 320 ps at every corner | tenth build: no pin over at any level; worst at the top 302.6 ps at SS | `tenth_build.rst`, `top_eco_route.rst` |
-| logic after an SRAM read | at most 650 ps | routed at SS, tenth build: `fakeram_256x64` 260.8 ps, `fakeram7_256x34` 514.7 ps, `fakeregfile_64x64` 600.7 ps, `fakeregfile_128x64` 480.5 ps | `make sram-read`, `tenth_build.rst` |
+| mutants caught | the locked shares (85% of all) | top 96.7% and 90%, bank 86.7% and 90%, builder 86.7% and 85% | signoff mutants |
+| setup and hold at SS and FF, routed | no negative slack | bank +23.0 and +2.5 ps, builder +18.8 and +5.2 ps, top +37.7 and +18.0 ps | `tenth_build.rst` |
+| slew, routed | 320 ps at every corner | no pin over at any level; worst at the top 302.6 ps at SS | `tenth_build.rst` |
+| logic after an SRAM read | at most 650 ps | `fakeram_256x64` 260.8 ps, `fakeram7_256x34` 514.7 ps, `fakeregfile_64x64` 600.7 ps, `fakeregfile_128x64` 480.5 ps | `make sram-read` |
 | starting utilization | bank 52%, builder 54% | 51.9%, 54.0% | `make bank-check`, `make builder-check` |
-| outline | near 2:1 | 393.8 x 196.8 um (2.00), frozen | `doc/spec.rst`, RTL freeze |
+| outline | near 2:1 | 393.8 x 196.8 um (2.00), frozen | `doc/spec.rst` |
 | plain top channels | at most 12 um | 11.88 um | `make top-check` |
 | pin edge and order | north edge, slice order | 438 of 438 | `make top-check` |
-| SLVT share | at most 25% | 0.0% bank, 0.1% top, placed; 0.7% bank, 0.4% builder, 1.2% top, final, tenth build | `make bank-check`, `make top-check`, `make check-final` |
-| control outputs after reset, four-state | never unknown | 0 of 3,020 checks unknown, tenth build | `make four-state` |
-| scan chains shifted | every chain, every level | 4, 5 and 24 chains flush on the routed levels, tenth build | `make scan-shift`, `tenth_build.rst` |
+| SLVT share | at most 25% | 0.7% bank, 0.4% builder, 1.2% top, final | `make check-final` |
+| control outputs after reset, four-state | never unknown | 0 of 3,020 checks unknown | `make four-state` |
+| scan chains shifted | every chain, every level | 4, 5 and 24 chains flush on the routed levels | `make scan-shift` |
 | cells | about 113,000 | 88,590 synthesized, `WB_DEPTH` 6 | `doc/spec.rst`, Size |
-| top global route | no overflow | 0, tenth build | `tenth_build.rst` |
-| top detailed route | no violation | 0 in the route stage and 0 in the ECO round's whole-level route, tenth build | `tenth_build.rst` |
-| routing, DRC and LVS | clean | 0 router violations, DRC 0 and LVS pass at every level, tenth build | `tenth_build.rst` |
-| static IR drop | 2.5% top, 0.5% partitions | tenth build: bank 0.465%, builder 0.316%, top 2.24% VDD | `tenth_build.rst` |
-| clock skew, insertion delay | 100 ps, 595 ps across both levels | 97.2 ps and 569.6 ps at SS, 79.8 ps and 369.6 ps at FF, tenth build's flat runs | `tenth_build.rst`, `flat_timing.rst` |
-| flat timing | sign-off | passes: functional and shift mode at SS, FF and TT; setup +23.0 ps at SS, hold +3.3 ps at FF; tenth build | `tenth_build.rst`, `flat_timing.rst` |
-| bump tile placement rules | at most two `fakeram_256x64` a tile, register files over two tiles or more | both hold, tenth build | `make tile-power`, `tenth_build.rst` |
+| routing, DRC and LVS | clean | 0 router violations, DRC 0 and LVS pass at every level | `tenth_build.rst` |
+| static IR drop | 2.5% top, 0.5% partitions | bank 0.465%, builder 0.316%, top 2.24% VDD | `tenth_build.rst` |
+| clock skew, insertion delay | 100 ps, 595 ps across both levels | 97.2 ps and 569.6 ps at SS, 79.8 ps and 369.6 ps at FF | `flat_timing.rst` |
+| flat timing | sign-off | passes in both modes at SS, FF and TT; setup +23.0 ps at SS, hold +3.3 ps at FF | `flat_timing.rst` |
+| bump tile placement rules | at most two `fakeram_256x64` a tile, register files over two tiles or more | both hold | `make tile-power` |
 
 ## Using the repository
 
@@ -92,11 +94,28 @@ sign-off: only its SIGNOFF PASS at every level counts as signed off. The ASAP7 k
 | `make -f flow/top.mk top-congestion CONGESTION_STAGE=5_1_grt` | the congestion map of a global route of the top, from the placed or the global-route stage's database |
 | `make -f flow/top.mk top-view-latency` | the top's clock latency as each hand-off view is timed, with and without the partitions' internal latency (`runs/view_checks.rst`) |
 | `make -f flow/top.mk top-routed-picture` | a picture of the routed top, in `build/samfya_pf/samfya_pf_routed.png` |
-| `make signoff NUM_CORES=7 TOP_CORES=11` | every level from a clean checkout to GDS and hand-off views (the two partitions side by side with NUM_CORES threads each, the top with TOP_CORES), sign-off of each level, then the project's own scripts (outside CI; in the ninth build the partitions took 44 min and 1 h 10 min to their views, their sign-off runs 18 min beside the top, the top 2 h 3 min from synthesis to the end of its sign-off, and the whole run 3 h 20 min) |
-| `make handoff`, `make handoff-bad` | every level's views gathered into `build/handoff` with a manifest of sizes, checksums and the commit; the same collection on views missing or not written from the final databases, each of which must fail |
+| `make signoff NUM_CORES=7 TOP_CORES=11` | release 1.1 from a clean checkout: every level of release 1.0 to GDS and its views (the two partitions side by side with NUM_CORES threads each, the top with TOP_CORES), the check that this base is release 1.0 (`make base-check`), each level's ECO stage, the 1.1 hand-off views, sign-off of each 1.1 level, then the project's own scripts on the 1.1 databases in `build/eco` (outside CI; release 1.0's run took 4 h 40 min) |
+| `make eco-sources`, `make eco-top-synth` | the 1.1 RTL and bench (`eco/release_1_1.patch` on a copy in `build/eco/src`), and the 1.1 top synthesized alone, which equivalence takes as its reference |
+| `make eco-bank`, `make eco-builder`, `make eco-top` | one level's ECO stage on its release 1.0 database (`flow/lib/eco_release.tcl`): spare cells, and at the top the functional change, placed in free space and routed |
+| `make base-check` | the release 1.0 netlists that the base build wrote, against the MD5 sums of the build that release 1.0 was signed off on (`eco/release_1_0.md5`) |
+| `make spare-reach`, `make spare-reach-bad` | every standard cell within 45 um of a complete spare cluster, at every level; the same check on spoiled copies, each of which must fail |
+| `make handoff`, `make handoff-bad` | every 1.1 level's views gathered into `build/eco/handoff` with a manifest of sizes, checksums and the commit; the same collection on views missing or not written from the final databases, each of which must fail |
 | `make tile-power` | power per 50 um bump tile across the levels, from the final databases and sign-off runs |
 | `make check-final` | floorplan, scan and SLVT targets of every level on the final databases |
 | `signoff run signoff/samfya_pf.toml --only lock,design,bench` | the bench on the RTL |
+
+Release 1.1 is built on top of release 1.0. The files in `rtl/` and `tb/`
+stay release 1.0's, so that `make` builds the release 1.0 databases exactly
+as before, and `make base-check` compares their netlists with those of the
+build that release 1.0 was signed off on. The MD5 sums match only for a
+base built with `NUM_CORES=7 TOP_CORES=11`, the thread counts of that
+build. The 1.1 change is `eco/release_1_1.patch`, which make applies to a
+copy of `rtl/` and `tb/` in `build/eco/src`; sign-off of 1.1 reads that
+copy through `eco/design.json` and `eco/designs/`, so `make eco-sources`
+must run before `signoff run` on a fresh checkout. Each level's ECO stage
+starts from its release 1.0 `6_final.odb` and writes the 1.1 databases in
+`build/eco/LEVEL`, laid out as `build/LEVEL`, so the project's scripts run
+on them with `BUILD=build/eco`.
 
 The test command is `make ci`. Build results go to `build/`, which you can
 make a link to a cache folder.
@@ -105,14 +124,15 @@ make a link to a cache folder.
 
 | Path | Contents |
 |---|---|
-| `doc/spec.rst` | specification: structure, partitions and their ports, memories, clocking, reset, scan, budgets |
+| `doc/spec.rst` | specification: structure, partitions and their ports, memories, clocking, reset, scan, spare cells, budgets |
 | `doc/interface.rst` | everything at the pins: ports, formats, cycle rules, registers, counters, reset |
 | `doc/design_review.rst` | review findings with their fixes and the runs that cover them |
-| `doc/release_notes.rst` | Release 1.0: what is delivered, the signed-off state, open items and known limits |
+| `doc/release_notes.rst` | Releases 1.1 and 1.0: what changed and what is delivered, the signed-off state, open items and known limits |
 | `doc/integration.rst` | outline, pins, clock, reset, budgets, scan and power for chip integration |
 | `doc/floorplan.rst`, `doc/floorplan_top.rst` | partition and top floorplans, pin places and port budgets |
-| `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the macro models |
-| `tb/` | top-level testbench and reference model |
+| `rtl/` | SystemVerilog of release 1.0, one module per file; `rtl/models/` holds the macro models |
+| `eco/` | release 1.1: the RTL and bench change as a patch, the design files that name the patched copy, and the MD5 sums of release 1.0's netlists |
+| `tb/` | top-level testbench and reference model of release 1.0 |
 | `tests/` | the bank's own testbench, the scan shift and four-state benches, and the bad-input cases of the project's checks |
 | `constraints/` | SDC per level: the flow's, and one per sign-off mode |
 | `flow/` | the Tcl flow on OpenROAD-flow-scripts, one folder per level |
