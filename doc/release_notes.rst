@@ -31,8 +31,9 @@ branches and mutants caught 29 of 30 and 18 of 20. The ECO stages of both
 partitions gave SIGNOFF PASS at ``pf_bank`` and ``pf_builder``, with
 ``frozen``, ``equiv`` and ``rtl`` passed (``runs/eco_1_1.rst``). The top's
 ECO stage routes the whole level again, since the router stopped on
-DRT-1231 when it kept the released wires. Its sign-off, the project's
-scripts on the 1.1 databases and the release run are open.
+DRT-1231 when it kept the released wires. That route reached 0 violations
+once, in a run that wrote no database. The top's sign-off, the flat
+timing and the release run are open.
 
 Release 1.0
 ===========

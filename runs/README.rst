@@ -63,6 +63,7 @@ Record                       Level                 Stage        WNS (ps)   TNS (
 ``eco_1_1.rst``              samfya_pf, 1.1 kept   detail route not run    not run   not run      not run      326 (15)   not read
 ``eco_1_1.rst``              samfya_pf, 1.1 kept,  detail route not run    not run   not run      not run      421 (15)   not read
                              fill out
+``eco_1_1.rst``              samfya_pf, 1.1 whole  detail route not run    not run   not run      not run      0 (15)     not read
 ``bench_and_mutants.rst``    samfya_pf             RTL          n/a        n/a       n/a          n/a          n/a        n/a
 ``target_check_fails.rst``   pf_bank, spoiled      placement    n/a        n/a       n/a          n/a          n/a        n/a
 ============================ ===================== ============ ========== ========= ============ ============ ========== ===============

@@ -173,3 +173,49 @@ placement, as the release 1.0 top's ECO rounds did
 (``ECO_RELEASE_ROUTE_ALL = 1`` in ``flow/samfya_pf/config.mk``): the
 wires of every signal net are destroyed, the level is routed globally
 from the kept placement, and the detailed router routes every net.
+
+That whole route was tried once in this record's session, on the same
+placement with 6 threads. It routed in 1 h 38 min with 9,968, 1,034, 878,
+28, 7, 7 and then 0 violations over its passes, like the release 1.0
+top's whole-level route, whose passes went from 10,060 to 0. The run then
+stopped with ``[ERROR STA-0341] incomplete command at end of file`` just
+after the fill was put back, and wrote no database: OpenROAD reads its
+script as it runs, and ``flow/lib/eco_release.tcl`` had been edited
+during the run. There is therefore no 1.1 top database yet, and none of
+the top's figures below.
+
+The project's scripts on the 1.1 partitions
+-------------------------------------------
+
+Run in the same folder with ``BUILD=build/eco``:
+
+* ``make scan-shift-bank scan-shift-builder``: PASS, 4 and 5 chains
+  flushed, with 8 and 6 spare flip-flops left out of the chains.
+* ``make scan-shift-bad``: PASS, the cut chain and the tied scan enable
+  fail as they must.
+* ``make bank-check builder-check CHECK_DB=6_final.odb``: 26 of 26
+  checks each.
+* ``make sram-read``: PASS, 260.8, 515.5, 600.9 and 480.6 ps against
+  650 ps (release 1.0: 260.8, 514.7, 600.7 and 480.5 ps).
+* ``scripts/spare_reach.tcl``: PASS, worst cell 44.1 um (bank) and
+  44.5 um (builder) from a cluster centre.
+* ``make spare-reach-bad``: PASS, the good bank passes and every spoiled
+  copy fails.
+
+The scan trace and the target check first failed on the bank, since the
+spare flip-flops are scan cells on no chain (``2917 scan flops on 4
+chains, 2925 flops in the netlist``, ``chain_cover: 8 scan flops not on
+exactly one chain``). Both now leave out cells named
+``spare_NN_dff_INDEX``, as the specification keeps them off the chains,
+and print how many they left out. A real flip-flop given such a name would
+escape both checks.
+
+Not run
+-------
+
+The top's ECO stage to a database, its hand-off views, its sign-off, the
+flat timing, tile power, four-state on 1.1 (the bench's run is in
+``runs/bench_and_mutants.rst``), ``make handoff`` and the release run from
+a clean checkout. Release 1.0's base was not rebuilt in this record: the
+stages started from the tenth build's databases, whose netlists have the
+MD5 sums in ``eco/release_1_0.md5``.

@@ -347,9 +347,13 @@ if {[dict exists $targets pin_order]} {
 # scan: trace every chain from its scan_in port through SI and QN
 set flops {}
 set plain {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[string match SDF* $name]} {
+  if {[regexp {^spare_[0-9]+_dff_[0-9]+$} [$inst getName]]} {
+    # Spare flip-flops stay off the chains until a change uses one.
+    incr spare_flops
+  } elseif {[string match SDF* $name]} {
     dict set flops [$inst getName] 0
   } elseif {[string match DFF* $name] || [string match DHL* $name] || [string match DLL* $name]} {
     lappend plain [$inst getName]
@@ -462,6 +466,7 @@ dict for {name visits} $flops {
     incr unchained
   }
 }
+puts "check_targets: $spare_flops spare flip-flops left out of the chain cover"
 judge [expr {$unchained == 0 && [dict size $flops] > 0}] chain_cover "$unchained scan flops not on exactly one chain"
 
 # routing layers of the flow's settings

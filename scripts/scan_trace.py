@@ -9,6 +9,7 @@ import sys
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\w+_ASAP7_75t_(R|L|SL)$")
 STORAGE = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)\w*_ASAP7_75t_(R|L|SL)$")
+SPARE_FLOP = re.compile(r"^spare_\d+_dff_\d+$")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dxp\d+)_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^(INVx\w+|CKINVDCx\w+)_ASAP7_75t_(R|L|SL)$")
 CHAIN_LIMIT = 1000
@@ -146,8 +147,12 @@ class Level:
         self.loads = {}
         self.outputs = set()
         self.flops = 0
+        self.spares = 0
         for name, (cell, connections) in module.instances.items():
-            if STORAGE.match(cell):
+            # Spare flip-flops stay off the chains until a change uses one.
+            if STORAGE.match(cell) and SPARE_FLOP.match(name):
+                self.spares += 1
+            elif STORAGE.match(cell):
                 self.flops += 1
             for pin, bits in connections.items():
                 width = len(bits)
@@ -271,12 +276,12 @@ def trace_chain(levels, module_name, chain, problems, prefix=""):
                 return result
 
 
-def flop_count(levels, module_name):
+def flop_count(levels, module_name, spares=False):
     level = levels[module_name]
-    total = level.flops
+    total = level.spares if spares else level.flops
     for cell, _ in level.module.instances.values():
         if cell in levels:
-            total += flop_count(levels, cell)
+            total += flop_count(levels, cell, spares)
     return total
 
 
@@ -368,7 +373,8 @@ def main():
     if len(set(on_chains)) != len(on_chains):
         problems.append("a flop appears on two chains")
     flops = flop_count(levels, arguments.top)
-    print(f"scan_trace: {len(on_chains)} scan flops on {chains} chains, {flops} flops in the netlist")
+    print(f"scan_trace: {len(on_chains)} scan flops on {chains} chains, {flops} flops in the netlist, "
+          f"{flop_count(levels, arguments.top, spares=True)} spare flip-flops left out")
     if len(on_chains) != flops:
         problems.append(f"{flops - len(on_chains)} flops are on no chain")
 

@@ -25,8 +25,10 @@ the ID 0x53460002 and spare cells at every level, as an ECO on the release
 1.0 databases (`runs/eco_1_1.rst`). Its bench, coverage and mutants pass
 on the 1.1 RTL. The ECO stages of both partitions, run on the release 1.0
 databases, gave SIGNOFF PASS at `pf_bank` and `pf_builder` with `frozen`,
-`equiv` and `rtl` among the passed checks. The top's ECO stage and sign-off
-and the release run from a clean checkout are open.
+`equiv` and `rtl` among the passed checks, and the project's scripts
+that need no top passed on them. The top's ECO stage routed the whole
+level to 0 violations once but wrote no database, so the top's sign-off,
+the flat timing and the release run from a clean checkout are open.
 
 Open items: the top's mutant survivor 102 changes no pin and stays with its
 written reason (`runs/bench_and_mutants.rst`); the partitions' timing views
