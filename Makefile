@@ -129,10 +129,15 @@ clean: bank-clean builder-clean
 # --record renews runs/signoff.csv. The partitions build side by side with
 # NUM_CORES threads each. Their ECO stages (ECO_CORES threads each), views
 # and sign-off runs (two threads each) go on while the release 1.0 top
-# builds with TOP_CORES threads; each writes its log to build/eco.
+# builds with TOP_CORES threads; each writes its log to build/eco. The top's
+# ECO stage and views then run alone with ECO_TOP_CORES threads. The top's
+# sign-off (TOP_CORES threads) runs beside the scripts that read only the
+# databases; tile power, which reads the sign-off runs, comes last.
 SIGNOFF_ARGS ?=
 TOP_CORES ?= $(NUM_CORES)
 ECO_CORES ?= 2
+# the top's ECO stage runs alone once the base is built
+ECO_TOP_CORES ?= 14
 ECO_SIGNOFF = -D build=$(BUILD)/eco -D base=$(BUILD)
 .PHONY: signoff
 signoff:
@@ -153,16 +158,24 @@ signoff:
 	echo "signoff: partition ECO stages and views"; \
 	tail -n 3 $(BUILD)/eco/partitions.log; \
 	test "$$(cat $(BUILD)/eco/partitions.status 2>/dev/null)" = 0 || status=1; \
-	$(MAKE) --no-print-directory eco-top-synth eco-top eco-top-handoff NUM_CORES=$(TOP_CORES) || status=1; \
+	$(MAKE) --no-print-directory eco-top-synth eco-top eco-top-handoff NUM_CORES=$(ECO_TOP_CORES) || status=1; \
 	for level in pf_bank pf_builder; do \
 	  echo "signoff: $$level"; \
 	  tail -n 3 $(BUILD)/eco/signoff_$$level.log; \
 	  test "$$(cat $(BUILD)/eco/signoff_$$level.status 2>/dev/null)" = 0 || status=1; \
 	done; \
+	( signoff run signoff/samfya_pf.toml --out $(BUILD)/eco/signoff/samfya_pf -j $(TOP_CORES) $(ECO_SIGNOFF) \
+	    $(SIGNOFF_ARGS) > $(BUILD)/eco/signoff_samfya_pf.log 2>&1; \
+	  echo $$? > $(BUILD)/eco/signoff_samfya_pf.status ) & \
+	for target in check-final scan-shift scan-shift-bad flat-timing four-state sram-read spare-reach spare-reach-bad; do \
+	  echo "signoff: $$target"; \
+	  $(MAKE) --no-print-directory $$target BUILD=$(BUILD)/eco || status=1; \
+	done; \
+	wait; \
 	echo "signoff: samfya_pf"; \
-	signoff run signoff/samfya_pf.toml --out $(BUILD)/eco/signoff/samfya_pf -j $(TOP_CORES) $(ECO_SIGNOFF) \
-	  $(SIGNOFF_ARGS) || status=1; \
-	for target in check-final scan-shift scan-shift-bad flat-timing tile-power tile-power-bad four-state sram-read spare-reach spare-reach-bad; do \
+	cat $(BUILD)/eco/signoff_samfya_pf.log; \
+	test "$$(cat $(BUILD)/eco/signoff_samfya_pf.status 2>/dev/null)" = 0 || status=1; \
+	for target in tile-power tile-power-bad; do \
 	  echo "signoff: $$target"; \
 	  $(MAKE) --no-print-directory $$target BUILD=$(BUILD)/eco || status=1; \
 	done; \

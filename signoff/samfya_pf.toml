@@ -99,12 +99,14 @@ reason = "scan flops are swapped in after floorplan and chained by location afte
 name = "pf_bank"
 lef = "$build/samfya_pf/views/pf_bank.lef"
 gds = "$build/pf_bank/results/6_final.gds"
+report = "$build/signoff/pf_bank/report.json"
 lib = { slow = "$build/samfya_pf/views/pf_bank_slow.lib", typical = "$build/samfya_pf/views/pf_bank_typical.lib", fast = "$build/samfya_pf/views/pf_bank_fast.lib" }
 
 [[macro]]
 name = "pf_builder"
 lef = "$build/samfya_pf/views/pf_builder.lef"
 gds = "$build/pf_builder/results/6_final.gds"
+report = "$build/signoff/pf_builder/report.json"
 lib = { slow = "$build/samfya_pf/views/pf_builder_slow.lib", typical = "$build/samfya_pf/views/pf_builder_typical.lib", fast = "$build/samfya_pf/views/pf_builder_fast.lib" }
 
 # register port bits that no register reads
