@@ -43,6 +43,9 @@ proc eco_cell {name master_name connections} {
   if {$master eq "NULL"} {
     error "eco_change: cell $master_name not found"
   }
+  if {[$block findNet $name] ne "NULL"} {
+    error "eco_change: cell $name would take the name of a net"
+  }
   set inst [odb::dbInst_create $block $master $name]
   foreach {pin net} $connections {
     [$inst findITerm $pin] connect $net
@@ -51,8 +54,15 @@ proc eco_cell {name master_name connections} {
   return $inst
 }
 
+# A new net never takes a cell's name (the netlist writer would give a
+# wire and a cell the same name, which no reader takes): a net driven by a
+# new cell's output Y is named after the cell with _y.
 proc eco_new_net {name} {
-  return [odb::dbNet_create [ord::get_db_block] $name]
+  set block [ord::get_db_block]
+  if {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+    error "eco_change: net $name would take the name of a cell or net"
+  }
+  return [odb::dbNet_create $block $name]
 }
 
 # Move every load of a net but the kept pins to a new net.
@@ -89,7 +99,7 @@ set chain_in [eco_pin_net {u_regs.cfg_burst_enable$_SDFFE_PN1P_} SI]
 set updates_off_n [eco_new_net eco_updates_off_n]
 set updates_next [eco_new_net eco_updates_next]
 set updates_d [eco_new_net eco_updates_d]
-set write_ctrl [eco_new_net eco_write_ctrl]
+set write_ctrl [eco_new_net eco_write_ctrl_y]
 eco_cell {u_regs.cfg_updates_off$_SDFFE_PN0P_} SDFHx1_ASAP7_75t_L \
   [list CLK $ctrl_clock D $updates_d SE $ctrl_scan_enable SI $chain_in QN $updates_off_n]
 [$burst_enable findITerm SI] disconnect
@@ -108,21 +118,21 @@ eco_cell eco_updates_off_buffer BUFx4_ASAP7_75t_R [list A $updates_off_n Y $upda
 foreach {pin gate_name enable} [list upd_valid eco_station_upd_valid $updates_off_far \
     ev_raise eco_count_raise $updates_off_n ev_lower eco_count_lower $updates_off_n] {
   set source [eco_pin_net u_builder $pin]
-  set gated [eco_new_net $gate_name]
+  set gated [eco_new_net ${gate_name}_y]
   set moved [eco_move_loads $source $gated {}]
   eco_cell $gate_name AND2x2_ASAP7_75t_R [list A $source B $enable Y $gated]
   puts "eco_change: [$source getName] gated, $moved loads moved"
 }
 
 # read back CTRL bit 2 and the new ID
-set read_low [eco_new_net eco_read_low]
+set read_low [eco_new_net eco_read_low_y]
 set read_word01_n [eco_new_net eco_read_word01_n]
 eco_cell eco_read_low NOR3x1_ASAP7_75t_R [list A $upper_zero_n B $word1_or_2 C $word6 Y $read_low]
 eco_cell eco_read_word01 NAND3x1_ASAP7_75t_R [list A $read_low B $read_n C $rst_stage2 Y $read_word01_n]
 
-set not_id [eco_new_net eco_not_id]
-set id [eco_new_net eco_id]
-set ctrl_set [eco_new_net eco_ctrl_set]
+set not_id [eco_new_net eco_not_id_y]
+set id [eco_new_net eco_id_y]
+set ctrl_set [eco_new_net eco_ctrl_set_y]
 eco_cell eco_not_id OR2x2_ASAP7_75t_R [list A $read_word01_n B $word0 Y $not_id]
 eco_cell eco_id NOR2x1_ASAP7_75t_R [list A $read_word01_n B $word0 Y $id]
 eco_cell eco_ctrl_set NOR3x1_ASAP7_75t_R [list A $read_word01_n B $word0_n C $updates_off_n Y $ctrl_set]
