@@ -167,7 +167,7 @@ signoff:
 	( signoff run signoff/samfya_pf.toml --out $(BUILD)/eco/signoff/samfya_pf -j $(TOP_CORES) $(ECO_SIGNOFF) \
 	    $(SIGNOFF_ARGS) > $(BUILD)/eco/signoff_samfya_pf.log 2>&1; \
 	  echo $$? > $(BUILD)/eco/signoff_samfya_pf.status ) & \
-	for target in check-final scan-shift scan-shift-bad flat-timing four-state sram-read spare-reach spare-reach-bad; do \
+	for target in check-final scan-shift scan-shift-bad flat-timing flat-timing-spare-bad four-state sram-read spare-reach spare-reach-bad; do \
 	  echo "signoff: $$target"; \
 	  $(MAKE) --no-print-directory $$target BUILD=$(BUILD)/eco || status=1; \
 	done; \

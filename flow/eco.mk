@@ -136,6 +136,13 @@ spare-reach:
 spare-reach-bad:
 	bash tests/cases/spare_reach_bad.sh $(abspath $(BUILD))/pf_bank/results/6_final.odb
 
+# flat timing leaves a spare flip-flop out of its clock checks only while
+# a TIELO holds its clock pin: bank netlists whose spare has another clock
+# net must fail
+.PHONY: flat-timing-spare-bad
+flat-timing-spare-bad:
+	BUILD=$(abspath $(BUILD)) bash tests/cases/flat_timing_spare_bad.sh
+
 # Pictures of the ECO for the run records: the bank's spare clusters, and
 # the top around the cells of the functional change with the spares near
 # them (committed in runs/pictures, made by this target).

@@ -27,6 +27,28 @@ proc write_report {name text} {
   close $stream
 }
 
+# A spare flip-flop (spare_NN_dff_INDEX, see the specification's Spare
+# cells) keeps its clock pin tied low until a change uses it, so it is no
+# clock sink. Only a spare whose clock pin a TIELO cell drives is left out;
+# any other register pin without a clock fails the run.
+proc tied_spare_clock {name} {
+  set parts [split $name /]
+  if {[llength $parts] < 2 || ![regexp {^spare_[0-9]+_dff_[0-9]+$} [lindex $parts end-1]]} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {$net eq ""} {
+    return 0
+  }
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "output"
+        && [string match TIELO* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc picoseconds {seconds} {
   return [format %.1f [sta::time_sta_ui $seconds]]
 }
@@ -166,6 +188,33 @@ set loops 0
 regexp {There (?:are|is) (\d+) unclocked register} $text -> unclocked
 regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> unconstrained
 regexp {There (?:are|is) (\d+) combinational loop} $text -> loops
+# The report lists the unclocked pins under their count; spares whose clock
+# pin is tied low are taken out of the count, and the list must hold as
+# many pins as the count says.
+if {$unclocked} {
+  set listed {}
+  set in_list 0
+  foreach line [split $text "\n"] {
+    if {[regexp {unclocked register} $line]} {
+      set in_list 1
+    } elseif {$in_list && [regexp {^\s+(\S+)\s*$} $line -> pin]} {
+      lappend listed $pin
+    } else {
+      set in_list 0
+    }
+  }
+  if {[llength $listed] != $unclocked} {
+    fail "check_setup.rpt counts $unclocked unclocked register pins and lists [llength $listed]"
+  }
+  set spares 0
+  foreach pin $listed {
+    if {[tied_spare_clock $pin]} {
+      incr spares
+    }
+  }
+  puts "flat_timing: $spares spare flip-flops with their clock pins tied low left out of the unclocked pins"
+  set unclocked [expr {$unclocked - $spares}]
+}
 puts "flat_timing: $unclocked unclocked register pins, $unconstrained unconstrained endpoints, $loops loops"
 if {$unclocked} {
   fail "$unclocked register clock pins have no clock (check_setup.rpt)"
@@ -199,11 +248,15 @@ if {![string is double -strict $hold_wns] || $hold_wns < 0} {
 # collect the clock sinks: register and SRAM clock pins
 # Clock gates are part of the tree, not its sinks.
 set sinks [dict create]
+set spare_sinks 0
 foreach pin [all_registers -clock_pins] {
-  if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+  if {[tied_spare_clock [get_full_name $pin]]} {
+    incr spare_sinks
+  } elseif {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
     dict set sinks [get_full_name $pin] $pin
   }
 }
+puts "flat_timing: $spare_sinks spare flip-flops with their clock pins tied low are no clock sinks"
 foreach cell [get_cells -hierarchical -filter "ref_name =~ fake*"] {
   foreach name {clk rclk wclk} {
     set pin [get_pins -quiet [get_full_name $cell]/$name]
