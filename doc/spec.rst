@@ -315,12 +315,14 @@ own scan ports in its RTL, with the scan outputs tied low until insertion.
 ======= ====== =================== ======================
 Level   Chains Top pins            Flops per chain
 ======= ====== =================== ======================
-top     3      scan_in[2:0]        974 to 975
+top     3      scan_in[2:0]        975 (release 1.0: 974 to 975)
 builder 5      scan_in[7:3]        789 to 790
 bank b  4      scan_in[11+4b:8+4b] 729 to 730
 ======= ====== =================== ======================
 
-``scan_out`` uses the same bit numbers. Sign-off holds ``scan_en`` at 0 in
+In release 1.1 the UPDATES_OFF flip-flop joins chain 0 of the top, next
+to BURST_ENABLE, which takes that chain from 974 to 975 flip-flops; the
+partitions' chains are unchanged. ``scan_out`` uses the same bit numbers. Sign-off holds ``scan_en`` at 0 in
 ``func`` and at 1 in ``shift`` by case analysis. The flow's own constraints
 leave ``scan_en`` free, so that shift paths are timed and get hold repair.
 

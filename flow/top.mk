@@ -275,3 +275,8 @@ flat-timing:
 flat-timing-typical:
 	status=0; for mode in func shift; do \
 	  bash scripts/flat_timing.sh $$mode typical || status=1; done; exit $$status
+
+# clock sinks per level at SS and FF, from the flat timing run's arrivals
+.PHONY: sink-table
+sink-table:
+	python3 scripts/sink_table.py --build $(BUILD)
