@@ -184,6 +184,60 @@ script as it runs, and ``flow/lib/eco_release.tcl`` had been edited
 during the run. There is therefore no 1.1 top database yet, and none of
 the top's figures below.
 
+The top's trial without detailed routing
+----------------------------------------
+
+Before the release run, the top's ECO stage ran once more on the tenth
+build's databases with the detailed route left out (a copy of
+``flow/lib/eco_release.tcl`` with its ``detailed_route`` line replaced by
+a message, and ``ECO_RELEASE_ROUTE_ALL = 0``, at 8 threads), so that
+everything but the wires could be judged in minutes. Its database was
+judged by ``signoff run signoff/samfya_pf.toml --only ...`` and by the
+project's scripts. Three faults were found and fixed:
+
+* Sign-off's netlist reader stopped on the first run (``equiv``, ``rtl``
+  and ``frozen``: ``Cannot add cell `\eco_count_lower' because a signal
+  with the same name was already created``). The change had given seven
+  new nets the names of the cells that drive them, and the written
+  netlist then declares a wire and a cell of one name. A net that a new
+  cell drives on its Y pin is now named after the cell with ``_y``, and
+  ``flow/samfya_pf/eco_change.tcl`` stops on any new name that a cell or
+  net already has; it was seen stopping on ``eco_read_low`` before that
+  net was renamed as well.
+* Flat timing failed on the 1.1 partitions (run under the release 1.0
+  top): the 38 spare flip-flops of the four bank places and the builder,
+  whose clock pins a TIELO holds, were 38 unclocked register pins and 38
+  clock sinks without a clock. ``scripts/flat_timing.tcl`` now leaves a
+  spare out of both checks only while a TIELO drives its clock pin, and
+  prints how many it left out; the same run then passed (setup +22.7 ps
+  and hold +21.7 ps at SS, skew 97.2 ps, insertion 569.6 ps).
+  ``make flat-timing-spare-bad`` gives one bank spare an undriven clock
+  net, and another a clock tied high by the cluster's TIEHI, and both
+  fail on four unclocked pins (one a bank place).
+* The top's ``levels`` check looks for each partition's sign-off report
+  under ``build/signoff``, where release 1.1 has none. The top's
+  ``[[macro]]`` entries now name the 1.1 runs
+  (``$build/signoff/LEVEL/report.json``). Seen passing on the builder's
+  PASS report and failing on a report of another GDS.
+
+With these fixed, on the trial database (after the fix of the names):
+
+* sign-off's ``frozen``, ``equiv`` and ``rtl`` passed, and so did
+  ``design``, ``structure``, ``placement``, ``crossings``, ``exceptions``,
+  ``constrained``, ``macros`` and ``sdc``;
+* ``make scan-shift-top``: PASS, 24 chains flushed; the top's chain 0
+  holds 975 flip-flops where release 1.0's held 974, and 58 spare
+  flip-flops (20 at the top) are left out of the chains;
+* ``make top-check CHECK_DB=6_final.odb``: 25 checks, 0 failed;
+* ``scripts/spare_reach.tcl`` on the top: PASS, worst cell 44.46 um from a
+  cluster centre;
+* timed in OpenROAD with parasitics estimated from placement, every path
+  through the 16 new cells had at least +262.8 ps of setup slack at SS and
+  +24.0 ps of hold slack at FF (the scan input of the new flip-flop).
+
+``make four-state`` on the 1.1 RTL passed as well (3,020 checks, none
+unknown).
+
 The project's scripts on the 1.1 partitions
 -------------------------------------------
 

@@ -96,10 +96,13 @@ sign-off: only its SIGNOFF PASS at every level counts as signed off. The ASAP7 k
 | `make -f flow/top.mk top-congestion CONGESTION_STAGE=5_1_grt` | the congestion map of a global route of the top, from the placed or the global-route stage's database |
 | `make -f flow/top.mk top-view-latency` | the top's clock latency as each hand-off view is timed, with and without the partitions' internal latency (`runs/view_checks.rst`) |
 | `make -f flow/top.mk top-routed-picture` | a picture of the routed top, in `build/samfya_pf/samfya_pf_routed.png` |
-| `make signoff NUM_CORES=7 TOP_CORES=11` | release 1.1 from a clean checkout: every level of release 1.0 to GDS and its views (the two partitions side by side with NUM_CORES threads each, the top with TOP_CORES), the check that this base is release 1.0 (`make base-check`), each level's ECO stage, the 1.1 hand-off views, sign-off of each 1.1 level, then the project's own scripts on the 1.1 databases in `build/eco` (outside CI; release 1.0's run took 4 h 40 min) |
+| `make signoff NUM_CORES=7 TOP_CORES=11` | release 1.1 from a clean checkout: every level of release 1.0 to GDS and its views (the two partitions side by side with NUM_CORES threads each, the top with TOP_CORES), the check that this base is release 1.0 (`make base-check`), each level's ECO stage (the top's alone with ECO_TOP_CORES threads, 14 by default), the 1.1 hand-off views, sign-off of each 1.1 level, then the project's own scripts on the 1.1 databases in `build/eco` (outside CI; release 1.0's run took 4 h 40 min) |
 | `make eco-sources`, `make eco-top-synth` | the 1.1 RTL and bench (`eco/release_1_1.patch` on a copy in `build/eco/src`), and the 1.1 top synthesized alone, which equivalence takes as its reference |
 | `make eco-bank`, `make eco-builder`, `make eco-top` | one level's ECO stage on its release 1.0 database (`flow/lib/eco_release.tcl`): spare cells, and at the top the functional change, placed in free space and routed |
 | `make base-check` | the release 1.0 netlists that the base build wrote, against the MD5 sums of the build that release 1.0 was signed off on (`eco/release_1_0.md5`) |
+| `make flat-timing-spare-bad` | flat timing on bank netlists whose spare flip-flop has a clock other than its TIELO, which must fail |
+| `make sink-table` | clock sinks per level at SS and FF, from the flat timing run's arrivals |
+| `make eco-pictures` | the pictures of the bank's spare clusters and of the top around the ECO's cells, in `runs/pictures` |
 | `make spare-reach`, `make spare-reach-bad` | every standard cell within 45 um of a complete spare cluster, at every level; the same check on spoiled copies, each of which must fail |
 | `make handoff`, `make handoff-bad` | every 1.1 level's views gathered into `build/eco/handoff` with a manifest of sizes, checksums and the commit; the same collection on views missing or not written from the final databases, each of which must fail |
 | `make tile-power` | power per 50 um bump tile across the levels, from the final databases and sign-off runs |
