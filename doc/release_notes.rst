@@ -31,9 +31,17 @@ branches and mutants caught 29 of 30 and 18 of 20. The ECO stages of both
 partitions gave SIGNOFF PASS at ``pf_bank`` and ``pf_builder``, with
 ``frozen``, ``equiv`` and ``rtl`` passed (``runs/eco_1_1.rst``). The top's
 ECO stage routes the whole level again, since the router stopped on
-DRT-1231 when it kept the released wires. That route reached 0 violations
-once, in a run that wrote no database. The top's sign-off, the flat
-timing and the release run are open.
+DRT-1231 when it kept the released wires. Run with its detailed route left
+out, the top's stage passed sign-off's ``frozen``, ``equiv``, ``rtl`` and
+eight more checks, and the project's scan, target and spare checks.
+
+The release run, ``make signoff`` from an empty build folder at commit
+``a5ba68a``, is under way (``runs/release_1_1.rst``). Its release 1.0
+partitions have the recorded MD5 sums, its partition ECO stages give the
+recorded netlists, and their sign-off in that clone gave SIGNOFF PASS at
+``pf_bank`` and ``pf_builder``. The top's routed 1.1 database, its sign-off, the
+flat timing of 1.1, tile power on 1.1, ``make handoff`` and the release
+runs are open.
 
 Release 1.0
 ===========

@@ -64,6 +64,9 @@ Record                       Level                 Stage        WNS (ps)   TNS (
 ``eco_1_1.rst``              samfya_pf, 1.1 kept,  detail route not run    not run   not run      not run      421 (15)   not read
                              fill out
 ``eco_1_1.rst``              samfya_pf, 1.1 whole  detail route not run    not run   not run      not run      0 (15)     not read
+``eco_1_1.rst``              samfya_pf, 1.1 trial  global route +263 (17)  not read  +24.0 (17)   not read     not run    not read
+``release_1_1.rst``          pf_bank, 1.1 release  GDS, ECO     +22.7 (12) 0         +2.4 (12)    0            0          2,654.0
+``release_1_1.rst``          pf_builder, 1.1 rel.  GDS, ECO     +17.0 (12) 0         +5.2 (12)    0            0          3,410.4
 ``bench_and_mutants.rst``    samfya_pf             RTL          n/a        n/a       n/a          n/a          n/a        n/a
 ``target_check_fails.rst``   pf_bank, spoiled      placement    n/a        n/a       n/a          n/a          n/a        n/a
 ============================ ===================== ============ ========== ========= ============ ============ ========== ===============
@@ -89,7 +92,10 @@ before them had reached +25.4 ps with ``scan_en`` at 0. (14) the ECO
 round's own timing on extracted wires, before its detailed route; the
 round was undone. (15) detailed-route violations left when the route
 stopped on DRT-1231, or where it ended; not a DRC deck count. (16) the
-ECO judge's own timing of the routed round on extracted wires.
+ECO judge's own timing of the routed round on extracted wires. (17) the
+worst slack of any path through the 16 cells of the functional change,
+on wires estimated from placement, with the detailed route left out
+(setup +262.8 ps).
 
 The four-state simulation of the top (``make four-state``, Icarus) passes:
 3,020 checks of ``evt_ready``, ``burst_valid``, ``reg_ack`` and, with an

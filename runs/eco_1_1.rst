@@ -238,6 +238,19 @@ With these fixed, on the trial database (after the fix of the names):
 ``make four-state`` on the 1.1 RTL passed as well (3,020 checks, none
 unknown).
 
+.. figure:: pictures/samfya_pf_eco_cells.png
+   :width: 100%
+
+   The top along its upper edge, over the builder, on the trial's
+   database: the cells of the functional change in yellow, the spare
+   clusters 06 and 09 in green, wires and fill hidden. The gate on the
+   update valid, ``eco_station_upd_valid``, lies at (176.2, 71.7) um by the
+   request station, outside the picture. Made by ``flow/lib/spare_picture.tcl``
+   as ``make eco-pictures`` runs it, with ``SPARE_DB`` and
+   ``SPARE_ECO_REPORT`` naming the trial's database and report. The
+   routed stage places the same cells in the same places, since the route
+   moves no cell.
+
 The project's scripts on the 1.1 partitions
 -------------------------------------------
 
@@ -267,9 +280,14 @@ escape both checks.
 Not run
 -------
 
-The top's ECO stage to a database, its hand-off views, its sign-off, the
-flat timing, tile power, four-state on 1.1 (the bench's run is in
-``runs/bench_and_mutants.rst``), ``make handoff`` and the release run from
-a clean checkout. Release 1.0's base was not rebuilt in this record: the
-stages started from the tenth build's databases, whose netlists have the
-MD5 sums in ``eco/release_1_0.md5``.
+The top's routed 1.1 database, its hand-off views and sign-off, the flat
+timing of the whole 1.1 design (only the 1.1 partitions under the release
+1.0 top were timed flat), tile power on 1.1 and ``make handoff``. The
+release run from a clean checkout is under way (``release_1_1.rst``); so
+far it has rebuilt release 1.0's partitions with the recorded MD5 sums.
+
+The sign-off command's advice for DRT-1231 in an ECO (destroy the wires of
+the nets at the failing pin as well, and route again) was not tried on
+the top: each route that keeps the released wires took about 40 minutes
+to its first pass at 6 threads, and the top's stage routes the whole
+level instead.

@@ -23,12 +23,16 @@ empty.
 **Release 1.1 is not signed off yet.** It adds CTRL.UPDATES_OFF (bit 2),
 the ID 0x53460002 and spare cells at every level, as an ECO on the release
 1.0 databases (`runs/eco_1_1.rst`). Its bench, coverage and mutants pass
-on the 1.1 RTL. The ECO stages of both partitions, run on the release 1.0
-databases, gave SIGNOFF PASS at `pf_bank` and `pf_builder` with `frozen`,
-`equiv` and `rtl` among the passed checks, and the project's scripts
-that need no top passed on them. The top's ECO stage routed the whole
-level to 0 violations once but wrote no database, so the top's sign-off,
-the flat timing and the release run from a clean checkout are open.
+on the 1.1 RTL. Its release run, `make signoff NUM_CORES=7 TOP_CORES=11
+SIGNOFF_ARGS=--record` from an empty build folder at commit `a5ba68a`, is
+under way (`runs/release_1_1.rst`): its release 1.0 partitions have the
+recorded MD5 sums, and their 1.1 ECO stages gave SIGNOFF PASS at `pf_bank`
+and `pf_builder` in that clone and folder (29 checks each, `frozen`,
+`equiv` and `rtl` among them), with the figures recorded in
+`runs/eco_1_1.rst`. The top's ECO
+stage has been run through placement and global routing only, where
+sign-off's `frozen`, `equiv`, `rtl` and eight more checks pass; its routed
+database, sign-off and the flat timing of 1.1 are open.
 
 Open items: the top's mutant survivor 102 changes no pin and stays with its
 written reason (`runs/bench_and_mutants.rst`); the partitions' timing views
