@@ -34,9 +34,26 @@ each, side by side). Their netlists have the tenth build's MD5 sums
    pf_bank/results/6_final.v: OK
    pf_builder/results/6_final.v: OK
 
-The top's base started at 08:17 with 11 threads: clock tree by 08:23,
-global route to 09:10, detailed route from 09:20. ``make base-check``,
-which checks all three levels, runs when the top's base is done.
+The top's base ran from 08:16 with 11 threads: clock tree by 08:23,
+global route to 09:10, detailed route to 10:00, then its ECO rounds, the
+first of which routed the whole level again (10:01 to 10:57), and the
+second found nothing to repair (11:02), with the same lines as the tenth
+build's::
+
+   eco: 19 cells new, resized or moved, 80 nets routed again
+   eco: wires of all 19113 routed nets destroyed, the level is routed again from its guides
+   eco: detailed routing left 0 violations
+   eco: no violation (setup 37.7 ps, hold 16.1 ps), routed database kept
+
+``make base-check`` then found all three netlists equal to the tenth
+build's::
+
+   pf_bank/results/6_final.v: OK
+   pf_builder/results/6_final.v: OK
+   samfya_pf/results/6_final.v: OK
+
+The release 1.0 base of this run is therefore release 1.0, built in 4 h
+32 min from the empty folder.
 
 Partition ECO stages
 --------------------
@@ -102,11 +119,22 @@ first runs could not.
 State when this record was written
 ----------------------------------
 
-At 10:51 the top's base was in its first ECO round (started 10:13), after
-its detailed route. Still to run in the same clone and folder: the rest
-of the top's base and ``make base-check``, the top's ECO stage, its views
-and sign-off, the project's scripts on 1.1, ``make handoff``, and the
-release runs. The run is continued with the same command in the same
-clone and folder, after the clone is brought to a commit whose build
-inputs equal ``a5ba68a``'s but for the fix above; the record will say
-which stages that part ran again.
+The top's 1.1 ECO stage started at 11:03 with 14 threads. It placed the
+16 cells of the change and the 10 spare clusters (170 cells) exactly
+where the trial had, removed the same 176 fill cells, and began routing
+the whole level again (19,175 nets). Its global route took until about
+11:30; at 11:36 the detailed route's first pass stood at 80% with 5,600
+violations, and the run was then stopped, unfinished, with this record's
+commit.
+
+Still to run, in the same clone and folder: the top's ECO stage from its
+start, its views and sign-off, the project's scripts on 1.1 and tile
+power, ``make handoff``, and the release runs. The run is continued with
+the same command, after the clone is brought to a commit whose build
+inputs equal ``a5ba68a``'s but for the fix above. ``make signoff`` then
+finds the base and the partitions' ECO stages done, and makes the
+partitions' sign-off runs again, as it always does. Its exit status
+covers only the continued part, and this record will say which stages
+that part ran again. On this machine the whole run takes about 6 h 20 min
+(the base 4 h 32 min, the top's ECO stage about 1 h, its views, sign-off
+and scripts about 45 min).
