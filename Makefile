@@ -126,9 +126,10 @@ clean: bank-clean builder-clean
 # stage on it, the hand-off views, sign-off of each level and the
 # project's own scripts, all on the 1.1 databases in build/eco. All of them
 # run even when one fails, and the target fails if any did. SIGNOFF_ARGS =
-# --record renews runs/signoff.csv. The 1.1 sources come first, since the
-# partitions' 1.1 sign-off runs read the 1.1 bench from them while the top
-# is still building. The partitions build side by side with
+# --record renews runs/signoff.csv. The 1.1 sources and the 1.1 bank's
+# synthesis come first, since the partitions' 1.1 sign-off runs read the
+# 1.1 bench and the bank's reference netlist while the top is still
+# building. The partitions build side by side with
 # NUM_CORES threads each. Their ECO stages (ECO_CORES threads each), views
 # and sign-off runs (two threads each) go on while the release 1.0 top
 # builds with TOP_CORES threads; each writes its log to build/eco. The top's
@@ -143,7 +144,7 @@ ECO_TOP_CORES ?= 14
 ECO_SIGNOFF = -D build=$(BUILD)/eco -D base=$(BUILD)
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory eco-sources eco-bank-synth
 	$(MAKE) --no-print-directory -j 2 bank-views builder-views
 	mkdir -p $(BUILD)/eco
 	status=0; \

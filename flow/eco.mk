@@ -20,19 +20,26 @@ $(ECO_SRC)/applied: $(ECO_PATCH) $(wildcard $(CURDIR)/rtl/*.sv $(CURDIR)/tb/*.sv
 	patch -p1 -d $(ECO_SRC) < $(ECO_PATCH)
 	touch $@
 
-# synthesis of the 1.1 top, which equivalence takes as its reference
+# Synthesis of a 1.1 level whose logic changes, which equivalence takes as
+# its reference: $(call eco_synth,LEVEL,FOLDER)
+eco_synth = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(ECO_BUILD)/$(2) \
+	RESULTS_DIR=$(ECO_BUILD)/$(2)/results \
+	LOG_DIR=$(ECO_BUILD)/$(2)/logs \
+	REPORTS_DIR=$(ECO_BUILD)/$(2)/reports \
+	OBJECTS_DIR=$(ECO_BUILD)/$(2)/objects \
+	RTL_DIR=$(ECO_SRC)/rtl \
+	NUM_CORES=1 \
+	DONT_USE_CELLS='$(SYNTH_DONT_USE_CELLS)' \
+	$(ECO_BUILD)/$(2)/results/1_2_yosys.v
+
+.PHONY: eco-bank-synth
 eco-top-synth: $(ECO_SRC)/applied
-	$(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
-		DESIGN_CONFIG=$(CURDIR)/flow/samfya_pf/config.mk \
-		WORK_HOME=$(ECO_BUILD)/synth \
-		RESULTS_DIR=$(ECO_BUILD)/synth/results \
-		LOG_DIR=$(ECO_BUILD)/synth/logs \
-		REPORTS_DIR=$(ECO_BUILD)/synth/reports \
-		OBJECTS_DIR=$(ECO_BUILD)/synth/objects \
-		RTL_DIR=$(ECO_SRC)/rtl \
-		NUM_CORES=1 \
-		DONT_USE_CELLS='$(SYNTH_DONT_USE_CELLS)' \
-		$(ECO_BUILD)/synth/results/1_2_yosys.v
+	$(call eco_synth,samfya_pf,synth)
+
+eco-bank-synth: $(ECO_SRC)/applied
+	$(call eco_synth,pf_bank,synth_bank)
 
 # one flow-scripts run on a level of 1.1: $(call eco_orfs,LEVEL)
 eco_orfs = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
@@ -70,9 +77,9 @@ $(ECO_BUILD)/$(1)/reports/eco_release.txt: $(CURDIR)/flow/lib/eco_release.tcl $(
 	grep -h "^eco_release:" $(ECO_BUILD)/$(1)/logs/9_eco_release.log > $$@
 endef
 
-$(eval $(call eco_stage,pf_bank,))
+$(eval $(call eco_stage,pf_bank,$(CURDIR)/flow/pf_bank/eco_change.tcl $(CURDIR)/flow/lib/eco_netlist.tcl))
 $(eval $(call eco_stage,pf_builder,))
-$(eval $(call eco_stage,samfya_pf,$(CURDIR)/flow/samfya_pf/eco_change.tcl \
+$(eval $(call eco_stage,samfya_pf,$(CURDIR)/flow/samfya_pf/eco_change.tcl $(CURDIR)/flow/lib/eco_netlist.tcl \
 	$(ECO_BUILD)/pf_bank/reports/eco_release.txt $(ECO_BUILD)/pf_builder/reports/eco_release.txt \
 	$(foreach partition,pf_bank pf_builder,$(ECO_BUILD)/samfya_pf/views/$(partition).lef)))
 

@@ -7,19 +7,18 @@ design = "eco/designs/pf_bank.json"
 build = "build/eco"
 base = "build"
 
-# The partition's RTL is release 1.0's, and so is its synthesized netlist.
+# The reference netlist is the 1.1 bank RTL synthesized alone, as
+# equivalence needs the changed tag update logic in it.
 [files]
-synth = "$base/pf_bank/results/1_2_yosys.v"
+synth = "$build/synth_bank/results/1_2_yosys.v"
 odb = "$build/pf_bank/results/6_final.odb"
 gds = "$build/pf_bank/results/6_final.gds"
 
-# Release 1.1 adds spare cells to the released partition, which keeps its
-# placement, pins, outline and logic.
+# Release 1.1 adds the tag update's write flag and spare cells to the
+# released partition, which keeps its placement, pins and outline.
 [frozen]
 start = "$base/pf_bank/results/6_final.odb"
-keep = ["placement", "pins", "pin_order", "outline", "logic"]
-except = ["spare_*"]
-reason = "spare cells, with inputs tied low and outputs open, are placed in free space for later metal-only changes"
+keep = ["placement", "pins", "pin_order", "outline"]
 
 # partition port budgets, derived from the top floorplan (see Partition budgets)
 [[timing.port]]

@@ -9,10 +9,10 @@
   "rtl/pf_filter_rf.sv",
   "rtl/pf_bank_arbiter.sv",
   "rtl/pf_bank_lookup.sv",
-  "rtl/pf_bank_places.sv",
-  "rtl/pf_bank_update.sv",
+  "build/eco/src/rtl/pf_bank_places.sv",
+  "build/eco/src/rtl/pf_bank_update.sv",
   "rtl/pf_bank_wbuf.sv",
-  "rtl/pf_bank.sv"
+  "build/eco/src/rtl/pf_bank.sv"
  ],
  "inc": [],
  "clocks": [

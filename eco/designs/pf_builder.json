@@ -34,10 +34,10 @@
   "files": [
    "rtl/pf_bank_arbiter.sv",
    "rtl/pf_bank_lookup.sv",
-   "rtl/pf_bank_places.sv",
-   "rtl/pf_bank_update.sv",
+   "build/eco/src/rtl/pf_bank_places.sv",
+   "build/eco/src/rtl/pf_bank_update.sv",
    "rtl/pf_bank_wbuf.sv",
-   "rtl/pf_bank.sv",
+   "build/eco/src/rtl/pf_bank.sv",
    "rtl/pf_top_burst_buffer.sv",
    "rtl/pf_top_counter.sv",
    "rtl/pf_top_intake.sv",
