@@ -243,8 +243,8 @@ top-grid-drop: top-floorplan
 top-clean:
 	rm -rf $(TOP_WORK)
 
-# scan shift simulation through every chain, on each level's newest database
-.PHONY: scan-shift scan-shift-bank scan-shift-builder scan-shift-top scan-shift-bad
+# scan shift simulation through every chain, on each level's final database
+.PHONY: scan-shift scan-shift-bank scan-shift-builder scan-shift-top scan-shift-no-final scan-shift-bad
 scan-shift: scan-shift-bank scan-shift-builder scan-shift-top
 
 scan-shift-bank:
@@ -256,9 +256,14 @@ scan-shift-builder:
 scan-shift-top:
 	BUILD=$(BUILD) bash scripts/scan_shift.sh samfya_pf
 
+# The simulation must refuse a level without a current final database.
+# These cases need no database of the build, so they run first.
+scan-shift-no-final:
+	bash tests/cases/scan_shift_no_final.sh
+
 # the same simulation must fail on a bank netlist with a cut chain or a
 # scan enable tied low
-scan-shift-bad: scan-shift-bank
+scan-shift-bad: scan-shift-no-final scan-shift-bank
 	python3 tests/cases/scan_break_chain.py --fault cut --chain 1 $(BUILD)/scan_shift/pf_bank $(BUILD)/scan_shift/cut_link
 	! SCAN_SHIFT_OUT=$(BUILD)/scan_shift/cut_link BUILD=$(BUILD) bash scripts/scan_shift.sh pf_bank $(BUILD)/scan_shift/cut_link/pf_bank.v
 	python3 tests/cases/scan_break_chain.py --fault enable --chain 2 $(BUILD)/scan_shift/pf_bank $(BUILD)/scan_shift/tied_enable

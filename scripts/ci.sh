@@ -5,7 +5,8 @@
 # its own bench, the bank through global and detailed placement with its
 # target check and early sign-off, and the early sign-off of the builder
 # and of the 1.1 top on their synthesized netlists, the four-state
-# simulation of the top's control outputs and the ECO judge's cases.
+# simulation of the top's control outputs, the ECO judge's cases and the
+# scan shift check's refusal of a level without a final database.
 # Jobs run side by side; the script fails if any of them fails.
 set -u
 cd "$(dirname "$0")/.."
@@ -32,7 +33,7 @@ finish() {
   local rc
   rc=$(cat "$LOGS/$name.rc")
   echo "ci: $name exit $rc"
-  grep -E '^(PASS|FAIL|ERROR)|SIGNOFF|check_targets:|four_state: [0-9PF]|eco_judge_cases: |Error|error:' "$LOGS/$name.log" | tail -40
+  grep -E '^(PASS|FAIL|ERROR)|SIGNOFF|check_targets:|four_state: [0-9PF]|eco_judge_cases: |scan_shift_no_final: |Error|error:' "$LOGS/$name.log" | tail -40
   if [ "$rc" != 0 ]; then
     echo "ci: $name FAILED, log in $LOGS/$name.log"
     status=1
@@ -80,7 +81,10 @@ start four_state make four-state
 
 start eco_judge bash tests/cases/eco_judge_cases.sh
 
-for job in function bank_bench bank builder top four_state eco_judge; do
+# scan shift refuses a level without a current final database
+start scan_no_final bash tests/cases/scan_shift_no_final.sh
+
+for job in function bank_bench bank builder top four_state eco_judge scan_no_final; do
   finish $job
 done
 

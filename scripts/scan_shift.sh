@@ -3,8 +3,8 @@
 #
 # Usage: scripts/scan_shift.sh LEVEL [NETLIST]
 # LEVEL is pf_bank, pf_builder or samfya_pf. A NETLIST given replaces the
-# one written from the level's database, and SCAN_SHIFT_OUT then names the
-# working folder.
+# one written from the level's final database, and SCAN_SHIFT_OUT then
+# names the working folder.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -24,28 +24,35 @@ mkdir -p "$out"
 rm -f "$out"/scan_shift_*.svh "$out/chains.json" "$out/sim" "$out/sim.log"
 start=$SECONDS
 
-# Copy the newest database of a level and write its netlist.
-netlist() {
+# Check that a level's final database is there and no older than the others.
+# Only 6_final.odb counts, because the hand-off is written from it. The
+# flow writes it after every other database of the level, so an older one
+# was left by an earlier run.
+final_database() {
   local name=$1
-  local database=""
-  for stage in 6_final 5_route 4_cts 3_place; do
-    if [ -f "$build/$name/results/$stage.odb" ]; then
-      database=$build/$name/results/$stage.odb
-      break
+  local results=$build/$name/results
+  local database=$results/6_final.odb
+  local stage present
+  if [ ! -f "$database" ]; then
+    present=$(cd "$results" 2> /dev/null && ls *.odb 2> /dev/null | paste -s -d ' ')
+    echo "scan_shift: FAIL no final database $database, stages present: ${present:-none}"
+    return 1
+  fi
+  for stage in "$results"/*.odb; do
+    if [ "$stage" -nt "$database" ]; then
+      echo "scan_shift: FAIL $database of $(date -r "$database" '+%F %T') is older than $(basename "$stage") of $(date -r "$stage" '+%F %T')"
+      return 1
     fi
   done
-  if [ -n "$database" ]; then
-    cp "$database" "$out/$name.odb"
-    echo "$database of $(date -r "$database" '+%F %T')" > "$out/$name.source"
-  elif [ -f "$out/$name.source" ]; then
-    # A level that is being rebuilt has no database for a while, so the
-    # copy from the last run stands in.
-    echo "scan_shift: no database in $build/$name/results now, using the last copy"
-  else
-    echo "scan_shift: FAIL no database in $build/$name/results"
-    exit 1
-  fi
-  echo "scan_shift: $name from $(cat "$out/$name.source")"
+  echo "scan_shift: $name from $database of $(date -r "$database" '+%F %T')"
+}
+
+# Copy a level's final database and write its netlist.
+netlist() {
+  local name=$1
+  local database=$build/$name/results/6_final.odb
+  rm -f "$out/$name.odb" "$out/$name.v"
+  cp -p "$database" "$out/$name.odb" || exit 1
   SCAN_DATABASE=$out/$name.odb SCAN_NETLIST=$out/$name.v \
     openroad -no_init -no_splash -threads 2 -exit scripts/scan_netlist.tcl > "$out/$name.netlist.log" 2>&1
   if [ $? -ne 0 ] || [ ! -s "$out/$name.v" ]; then
@@ -54,6 +61,23 @@ netlist() {
   fi
   grep '^scan_netlist:' "$out/$name.netlist.log"
 }
+
+# check every level's final database first
+levels=()
+if [ -z "$given" ]; then
+  levels+=("$level")
+fi
+if [ "$level" = samfya_pf ]; then
+  levels+=(pf_builder pf_bank)
+fi
+checked=0
+for name in "${levels[@]}"; do
+  final_database "$name" || checked=1
+done
+if [ "$checked" -ne 0 ]; then
+  echo "scan_shift: FAIL $level not shifted, a final database is missing or stale"
+  exit 1
+fi
 
 # write the netlists, the partitions' too at the top
 netlists=()
