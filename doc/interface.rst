@@ -174,8 +174,9 @@ Each accepted record write advances the place's write generation by one,
 modulo 4, and sets its valid bit. A write waits in the bank's write buffer
 of WB_DEPTH entries (see the PARAMS register) until the bank has a cycle
 without a lookup. A write to a place that already has a waiting write
-replaces that entry and is counted in WB_MERGES. A write that finds the
-buffer full is dropped, counted in WB_DROPS, and changes nothing.
+replaces that entry, which keeps its place in the drain order, and is
+counted in WB_MERGES. A write that finds the buffer full is dropped,
+counted in WB_DROPS, and changes nothing.
 
 Scores and confidence change through *tag updates*, each a read of the tag
 word followed by a write, which the bank performs only in cycles with no
@@ -192,10 +193,11 @@ decay     a lookup finds another tag, confidence > 0     confidence -1
 A tag update carries the place, the record's tag and write generation as
 seen at its lookup, and for raise and lower the slot. It is performed only
 if, when the tag word is read, the place is valid, its generation equals
-the update's and the stored tag equals the update's, and, when it is
-written, the generation still equals the update's. Otherwise it is dropped
-and counted in UPD_STALE. Each bank queues at most two tag updates. One that
-arrives at a full queue is dropped and counted in UPD_DROPS.
+the update's and the stored tag equals the update's, and no record write to
+the place is accepted from the cycle of its read step until its write step.
+Otherwise it is dropped and counted in UPD_STALE. Each bank queues at most
+two tag updates. One that arrives at a full queue is dropped and counted in
+UPD_DROPS.
 
 While CTRL.UPDATES_OFF is 1, every raise and lower is discarded before it
 reaches its bank. A discarded update is not counted in RAISES or LOWERS,
@@ -214,9 +216,9 @@ The sample filter
 
 One valid slot of every issued burst is sampled into a 128-entry filter.
 A sample pointer starts at 0 after reset and advances by one, modulo 6,
-with each issued burst. The sampled slot is the first valid slot of the
-burst at or after the pointer, taking the slots in the order p, p+1, ... 5,
-0, ... p-1.
+with each issued burst (a dropped burst is not issued). The sampled slot
+is the first valid slot of the burst at or after the pointer, taking the
+slots in the order p, p+1, ... 5, 0, ... p-1.
 
 A filter entry holds the sampled line's partial tag, the record's bank,
 index, tag and generation, the slot, and the sample's coarse issue time.
@@ -237,7 +239,9 @@ VICTIM_AGE causes a lower. A victim's age is the difference, modulo 256,
 between bits 11:4 of the design's time in the cycle of the check and in the
 cycle in which the victim was sampled (see the timing table). The filter
 read for a demand hit of an event accepted in cycle a sees every sample of
-a lookup accepted in cycle a-8 or earlier.
+a lookup accepted in cycle a-8 or earlier. Demand hits read and set hit
+bits in order of acceptance, and a victim check sees the hit bits of events
+accepted up to 6 cycles after its lookup's event.
 
 Timing of an event
 ------------------
@@ -279,10 +283,10 @@ became head, then its check in the following cycle, then a write step in
 the first cycle of the kind in item 3 from the cycle after the check on.
 It leaves the queue at the end of the cycle of its check, if that fails,
 or of its write step. The check uses the valid bit and generation of the
-place as they were in the cycle of the read step, so a record write that
-arrives in that cycle makes the update stale. The generation is checked
-again in the cycle of the write step, and an update that fails it then is
-dropped in that cycle without a write.
+place as they were in the cycle of the read step, and a record write to
+the place accepted in that cycle makes the check fail. One accepted after
+that and before the write step makes the update stale at its write step,
+where it is dropped without a write.
 
 A record write that arrives in cycle n is in the buffer from cycle n+1. It
 replaces a waiting entry for the same place, unless that entry leaves
@@ -302,8 +306,13 @@ Bursts and back-pressure
 
 Bursts leave in the order of their lookups. While ``burst_ready`` is low,
 the design holds up to 7 bursts (4 in the issue queue, one in the builder's
-output register and two in the output buffer). A burst that finds the issue
-queue full is dropped and counted in BURST_DROPS. It is not sampled.
+output register and two in the output buffer). The burst of an event
+accepted in cycle a is dropped if 7 bursts of earlier events are held
+(issued and not yet sent) at the end of cycle a+6, may be dropped if 6 are
+held then, and is kept otherwise. A dropped burst is counted in
+BURST_DROPS. It is not issued, so it is not counted in BURSTS, is not
+sampled and does not advance the sample pointer. While bursts are held, the
+next one is at the pins in the cycle after one is sent.
 
 Requests that meet
 ------------------
@@ -316,22 +325,22 @@ a lookup and a waiting write for its place        the lookup sees the waiting wr
 a lookup and a write of the same event            the write is seen, since closing comes before opening
 a lookup and a write of a later event             the write is not seen
 a write and a drain in the same cycle             the drained entry is gone; the write takes a new entry
-a tag update and a record write to one place      the update is dropped as stale if the write was accepted before its write step
+a tag update and a record write to one place      the update is dropped as stale if the write is accepted from the cycle of its read step to the cycle before its write step. A write accepted in the cycle of the write step does not make it stale and replaces the updated word when it drains
 two tag updates to one record                     performed one after the other, each on the word that the other left
 a demand hit and a sample write to one entry      the hit sees the new sample if both fall in one cycle, else the order of the timing table
 a demand hit and a victim read                    the demand hit takes the read port; the victim is not read
 a hit bit set and a sample write to one entry     the sample wins, so the new entry is valid and not hit
 a victim read and a sample write to one entry     the victim read sees the new sample, not the entry that it replaced
-a configuration write during traffic              applies to events accepted after the acknowledge; an event accepted in the 10 cycles before it may see either value
+a configuration write during traffic              applies to events accepted in the cycle of the acknowledge and after; an event accepted in the 10 cycles before it may see either value
 CTRL.UPDATES_OFF written during traffic           with the acknowledge in cycle k, the raises and lowers of events accepted in cycle
                                                   k-3 or later see the new value, and those of events accepted in cycle k-11 or
                                                   earlier the old one. Those of events accepted in between may see either. A raise
                                                   or lower that passed the gate before the bit was set is counted and handled as
                                                   usual in its bank, so it may still be performed, or dropped as stale or at a full
                                                   queue, after the acknowledge
-a counter read during traffic                     returns the count at some cycle between the request and the acknowledge
-CTRL.CLEAR during traffic                         counts from the acknowledge on; an occurrence from an event accepted in the 10 cycles before it may or may not be counted
-bursts that fill the issue queue                  a burst is dropped only while 7 bursts are held; which of the bursts near that point is dropped is free
+a counter read during traffic                     returns each counter as it stands at the end of the cycle in which the request is taken
+CTRL.CLEAR during traffic                         counts every occurrence counted from the acknowledge's cycle on, by the column Counted in of the counter table, and none counted before it
+bursts that fill the issue queue                  the burst of an event accepted in cycle a is dropped or kept by the bursts held at the end of cycle a+6 (see Bursts and back-pressure), and with 6 held either outcome is allowed
 a register request during reset                   not taken; taken after reset ends if still held
 ================================================ =====================================================
 
@@ -354,7 +363,7 @@ Address  Name        Access Reset        Fields
 0x000    ID          RO     0x53460002   design identifier and version, release 1.1
 0x004    CTRL        RW     0x00000001   bit 0 BURST_ENABLE; bit 1 CLEAR (write 1 to clear every counter, reads 0); bit 2 UPDATES_OFF (1 discards every raise and lower)
 0x008    WINDOW      RW     200          bits 14:0, epoch window in cycles
-0x00C    THRESHOLD   RW     1            bits 1:0, lowest score that is not trimmed
+0x00C    THRESHOLD   RW     1            bits 1:0, lowest score that is not trimmed. New records start at score 2, so at 3 only records raised while the threshold was lower issue bursts
 0x010    VICTIM_AGE  RW     25           bits 7:0, in units of 16 cycles (two windows by default)
 0x014    PARAMS      RO     see field    bits 3:0 WB_DEPTH, bits 7:4 issue queue depth (4), bits 15:8 banks (4)
 ======== =========== ====== ============ ===================================================
@@ -365,30 +374,33 @@ UPDATES_OFF values (for example 0x3 while updates are on, 0x7 while they
 are off).
 
 Counters are 32 bits, read-only, cleared by reset and by CTRL.CLEAR, and
-wrap at 2^32.
+wrap at 2^32. The column Counted in gives the cycle in which a counter
+counts an occurrence, relative to the cycle a in which the event behind it
+was accepted, or for a bank counter to the bank's cycle n (see Bank cycle
+rules).
 
-======== ============ =====================================================
-Address  Name         Counts
-======== ============ =====================================================
-0x100    EVENTS       accepted events
-0x104    BURSTS_SENT  bursts sent at the pins
-0x108    LOOKUPS      lookups sent
-0x10C    HITS         lookups that hit (same tag), whether or not a burst left
-0x110    BURSTS       bursts issued into the issue queue
-0x114    BURST_DROPS  bursts dropped at a full issue queue
-0x118    MISS_DROPS   addresses dropped from a full epoch
-0x11C    REC_WRITES   record writes sent to the banks
-0x120    WR_REFUSED   writes refused by the replacement rule
-0x124    WR_KEPT      writes not sent because the same record is confident
-0x128    WR_UNKNOWN   writes refused because the key outcome was not known
-0x12C    RAISES       raises sent to the banks, none while UPDATES_OFF is 1
-0x130    LOWERS       lowers sent to the banks, none while UPDATES_OFF is 1
-0x134    VICTIM_SKIPS samples written without a victim read
-0x140    WB_DROPS     bank 0; bank b at 0x140 + 0x10*b
-0x144    WB_MERGES    bank 0; bank b at 0x144 + 0x10*b
-0x148    UPD_DROPS    bank 0; bank b at 0x148 + 0x10*b
-0x14C    UPD_STALE    bank 0; bank b at 0x14C + 0x10*b
-======== ============ =====================================================
+======== ============ ======================================================== ==========================
+Address  Name         Counts                                                   Counted in
+======== ============ ======================================================== ==========================
+0x100    EVENTS       accepted events                                          a
+0x104    BURSTS_SENT  bursts sent at the pins                                  the cycle in which the burst is sent
+0x108    LOOKUPS      lookups sent                                             a+3
+0x10C    HITS         lookups that hit (same tag), whether or not a burst left a+8
+0x110    BURSTS       bursts issued into the issue queue                       a+8
+0x114    BURST_DROPS  bursts dropped at a full issue queue                     a+8
+0x118    MISS_DROPS   addresses dropped from a full epoch                      a+3
+0x11C    REC_WRITES   record writes sent to the banks                          a+3, a of the event that closes the epoch
+0x120    WR_REFUSED   writes refused by the replacement rule                   a+3, likewise
+0x124    WR_KEPT      writes not sent because the same record is confident     a+3, likewise
+0x128    WR_UNKNOWN   writes refused because the key outcome was not known     a+3, likewise
+0x12C    RAISES       raises sent to the banks, none while UPDATES_OFF is 1    a+3, a of the demand hit
+0x130    LOWERS       lowers sent to the banks, none while UPDATES_OFF is 1    a+10, a of the event whose lookup's sample found the victim
+0x134    VICTIM_SKIPS samples written without a victim read                    a+9, a of the event whose lookup gave the sample
+0x140    WB_DROPS     bank 0; bank b at 0x140 + 0x10*b                         n+1 for a write in cycle n (a+5)
+0x144    WB_MERGES    bank 0; bank b at 0x144 + 0x10*b                         n+1 for a write in cycle n (a+5)
+0x148    UPD_DROPS    bank 0; bank b at 0x148 + 0x10*b                         n+1 for a raise or lower that arrives in cycle n (a+5 for a raise, a+12 for a lower), n+2 for the decay of a lookup in cycle n (a+6)
+0x14C    UPD_STALE    bank 0; bank b at 0x14C + 0x10*b                         the cycle after the failed check, or after the write step at which the update is dropped
+======== ============ ======================================================== ==========================
 
 Reset
 -----

@@ -106,7 +106,9 @@ Partition ports
 
 Every partition output is a register output. ``rst_n`` of a partition is
 driven by the top's first reset register and registered once more inside
-the partition, so that every level's logic sees the same reset depth.
+the partition, so that every level's logic sees the same reset depth. A
+partition takes requests from the second cycle in which its ``rst_n`` is
+high.
 
 Builder (``pf_builder``):
 
@@ -192,7 +194,7 @@ upd_tag          in    20
 upd_gen          in    2
 rsp_valid        out   1     response, two cycles after the lookup
 rsp_index        out   8
-rsp_tag          out   20
+rsp_tag          out   20    the lookup's tag
 rsp_gen          out   2
 rsp_core         out   6
 rsp_seq          out   3
