@@ -222,6 +222,11 @@ check-final:
 # prerequisites include the flow scripts: after a fresh checkout they would
 # build again. The constraints of each mode are written here from the final
 # databases, because the flow writes only its own, with scan_en free.
+# The partitions' full abstracts are written here too, by the rule in
+# flow/eco.mk with ECO_BUILD set to this build folder and BUILD to the one
+# above it, so that the base's rules name other files. Their ECO stages are
+# taken as they stand (make -o) for the same reason, and the collection
+# fails on an abstract older than its final database.
 HANDOFF_DIR = $(abspath $(BUILD))/handoff
 HANDOFF_LEVELS = pf_bank pf_builder samfya_pf
 HANDOFF_MODES = func shift
@@ -249,7 +254,11 @@ handoff:
 handoff-bad:
 	$(MAKE) --no-print-directory handoff-bad-build BUILD=$(BUILD)/eco
 
+HANDOFF_ABSTRACTS = $(foreach partition,pf_bank pf_builder,$(abspath $(BUILD))/$(partition)/views/$(partition)_handoff.lef)
 handoff-build:
+	$(MAKE) --no-print-directory BUILD=$(abspath $(BUILD)/..) ECO_BUILD=$(abspath $(BUILD)) NUM_CORES=1 \
+		$(foreach partition,pf_bank pf_builder,-o $(abspath $(BUILD))/$(partition)/reports/eco_release.txt) \
+		$(HANDOFF_ABSTRACTS)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/logs
 	for level in $(HANDOFF_LEVELS); do \
@@ -261,8 +270,9 @@ handoff-build:
 	done
 	python3 scripts/handoff.py --build $(BUILD) --out $(HANDOFF_DIR)
 
-# the collection must fail on a missing view, a stale one and one from
-# another run, and pass on the build's own set; run after handoff
+# the collection must fail on a missing view, a stale one, one from another
+# run and an abstract short of an obstruction layer, and pass on the
+# build's own set; run after handoff
 handoff-bad-build:
 	BUILD=$(BUILD) bash tests/cases/handoff_bad.sh
 

@@ -21,11 +21,12 @@ Hand-off views
 --------------
 
 ``make handoff`` gathers the views of every level into ``build/handoff``,
-after ``make signoff`` has built them. It rebuilds nothing, and it fails,
-naming the file, when a view is missing or was not written from its
-level's final database. ``manifest.txt`` in the same folder gives each
-file's size and SHA-256, the commit of the checkout, the date, and the
-final database of each level with the sign-off verdict recorded for it.
+after ``make signoff`` has built them. It rebuilds no stage of the flow,
+and it fails, naming the file, when a view is missing or was not written
+from its level's final database. ``manifest.txt`` in the same folder
+gives each file's size and SHA-256, the commit of the checkout, the date,
+and the final database of each level with the sign-off verdict recorded
+for it.
 
 ============================== ======================================================
 File                           Contents
@@ -42,6 +43,13 @@ File                           Contents
 for the partitions. You need the partitions' files only to time the block
 flat. Every abstract, model and netlist of the top treats the partitions
 as macros.
+
+Each abstract has an obstruction over the level on every layer that the
+level uses, from M1 up to at least M6 in a partition and M7 in the block,
+and ``make handoff`` fails on an abstract that lacks one. The block's own
+flow reads copies of the partitions' abstracts without the M6
+obstruction, because it blocks M6 over each partition itself. Those
+copies are not delivered.
 
 Outline and pins
 ----------------

@@ -108,6 +108,10 @@ $(ECO_BUILD)/$(1)/views/$(1).lef: $(ECO_BUILD)/$(1)/reports/eco_release.txt $(CU
 	$(call eco_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=8_abstract
 	test -f $$@
 
+$(ECO_BUILD)/$(1)/views/$(1)_handoff.lef: $(ECO_BUILD)/$(1)/reports/eco_release.txt $(CURDIR)/flow/lib/abstract_handoff.tcl
+	$(call eco_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract_handoff.tcl RUN_LOG_NAME_STEM=8_abstract_handoff
+	test -f $$@
+
 $(ECO_BUILD)/samfya_pf/views/$(1).lef: $(addprefix $(ECO_BUILD)/$(1)/views/,$(call ECO_PARTITION_VIEWS,$(1))) $(CURDIR)/scripts/compare_views.py
 	python3 $(CURDIR)/scripts/compare_views.py --report $(abspath $(BUILD))/$(1)/views $(ECO_BUILD)/$(1)/views $(1) \
 		> $(ECO_BUILD)/$(1)/reports/compare_views.txt || { cat $(ECO_BUILD)/$(1)/reports/compare_views.txt; exit 1; }

@@ -42,9 +42,12 @@ def views_of(build, out, level):
     """The hand-off files of a level: (kind, source, name in the folder)."""
     results = build / level / "results"
     views = build / level / ("handoff" if level == "samfya_pf" else "views")
+    # A partition's LEVEL.lef is the top's copy, without the obstructions of
+    # the partition's top routing layer, so the full abstract is delivered.
+    abstract = views / (f"{level}_handoff.lef" if level in PARTITIONS else f"{level}.lef")
     files = [
         ("GDS", results / "6_final.gds", f"{level}.gds"),
-        ("abstract", views / f"{level}.lef", f"{level}.lef"),
+        ("abstract", abstract, f"{level}.lef"),
         ("netlist", views / f"{level}.v", f"{level}.v"),
     ]
     files += [(f"Liberty {corner}", views / f"{level}_{corner}.lib", f"{level}_{corner}.lib") for corner in CORNERS]
@@ -80,13 +83,54 @@ def expected_period(level, mode):
     return float(found.group(1)) if found else None
 
 
+def top_routing_layer(config):
+    """The last MAX_ROUTING_LAYER that a flow configuration sets, with its includes read in place."""
+    layer = None
+    for line in config.read_text().splitlines():
+        included = re.match(r"\s*-?include\s+\$\(PROJECT_ROOT\)/(\S+)", line)
+        if included:
+            layer = top_routing_layer(ROOT / included.group(1)) or layer
+        found = re.match(r"\s*(?:export\s+)?MAX_ROUTING_LAYER\s*:?=\s*M(\d+)\s*$", line)
+        if found:
+            layer = int(found.group(1))
+    return layer
+
+
+def obstruction_layers(path):
+    """The layers named in the OBS sections of an abstract."""
+    layers = set()
+    inside = False
+    with open(path, encoding="latin-1") as stream:
+        for line in stream:
+            words = line.split()
+            if words == ["OBS"]:
+                inside = True
+            elif inside and words == ["END"]:
+                inside = False
+            elif inside and len(words) > 1 and words[0] == "LAYER":
+                layers.add(words[1])
+    return layers
+
+
 def check_content(level, kind, path):
     """The problem with a view's content, or None."""
     if kind == "GDS":
         return None if gds_has_structure(path, level) else f"has no structure {level}"
     text = head(path, 1 << 16)
     if kind == "abstract":
-        return None if re.search(rf"^MACRO {level}\s*$", text, re.M) else f"describes no MACRO {level}"
+        if not re.search(rf"^MACRO {level}\s*$", text, re.M):
+            return f"describes no MACRO {level}"
+
+        # Every routing layer of the level must be obstructed, or a tool
+        # that reads the abstract routes over the level's own wires.
+        top = top_routing_layer(ROOT / "flow" / level / "config.mk")
+        if top is None:
+            return f"cannot be checked, flow/{level}/config.mk sets no MAX_ROUTING_LAYER"
+        present = obstruction_layers(path)
+        missing = [f"M{index}" for index in range(1, top + 1) if f"M{index}" not in present]
+        if missing:
+            return f"has no obstruction on {' '.join(missing)}, where the level routes M1 to M{top}"
+        return None
     if kind == "netlist":
         return None if re.search(rf"^module {level}\s*\(", text, re.M) else f"has no module {level}"
     if kind.startswith("Liberty"):

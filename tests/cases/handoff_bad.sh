@@ -115,6 +115,17 @@ replace "$work/other_view/samfya_pf/views/pf_bank_slow.lib" "$build/pf_bank/view
 run other_view
 expect other_view "FAIL samfya_pf: the top was built on a pf_bank_slow.lib other than pf_bank's own"
 
+# the bank's abstract without its M6 obstruction, dated like the real one
+mirror no_obstruction
+abstract=$build/pf_bank/views/pf_bank_handoff.lef
+awk '$1 == "OBS" { inside = 1 }
+     inside && $1 == "END" { inside = 0; drop = 0 }
+     inside && $1 == "LAYER" { drop = ($2 == "M6") }
+     !drop' "$abstract" > "$work/no_obstruction.lef"
+replace "$work/no_obstruction/pf_bank/views/pf_bank_handoff.lef" "$work/no_obstruction.lef" "@$(stat -c %Y "$abstract")"
+run no_obstruction
+expect no_obstruction 'FAIL pf_bank: abstract .* has no obstruction on M6,'
+
 # the builder's final database written again after its ECO record
 mirror after_eco
 replace "$work/after_eco/pf_builder/reports/eco.txt" "$build/pf_builder/reports/eco.txt" \
