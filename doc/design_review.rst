@@ -38,12 +38,21 @@ Review of the plan
        new record's lines.
      - high
      - A per-record 2-bit write generation in flip-flops, advanced by every
-       accepted record write, and a tag update that reads the current word,
-       checks tag and generation, and checks the generation again when it
-       writes. A failed check drops the update and counts it in UPD_STALE.
+       accepted record write, and a tag update that reads the current word
+       and checks tag and generation. A record write to the place accepted
+       from the cycle of the read step to the cycle before the write step
+       drops the update, which a flag of the head update records, since
+       the generation wraps after four writes. A dropped update is counted
+       in UPD_STALE. Release 1.0 missed a write in the read step's cycle
+       and compared only the generation at the write step; release 1.1
+       has the flag.
      - ``test=review`` sweeps a raise against a record write to the same
        place over the relative cycles -3 to +4 (offset 0 cannot occur with
-       one event per cycle).
+       one event per cycle). The bank's own bench, ``test=update_writes``,
+       puts a write in the read step's cycle, and four writes between the
+       check and a held-off write step, for raises, lowers and decays.
+       The last two cases of ``test=review`` make both meetings from the
+       pins.
    * - DR-3
      - A lookup of P matched a buffered write for Q on the index alone and
        returned Q's record.
@@ -153,9 +162,15 @@ Review of the specification
        the first record's tag over the newest record.
      - high
      - A tag update reads the current tag word and is performed only if the
-       stored tag equals its own, as well as the generation.
+       stored tag equals its own, as well as the generation, and if no
+       record write to the place was accepted from its read step on (see
+       DR-2), which also covers a generation that wraps while the update
+       waits for its write step.
      - ``test=review``, generation wrap with a late raise, which must be
-       counted in UPD_STALE and leave the newer record unchanged.
+       counted in UPD_STALE and leave the newer record unchanged. The
+       bank's ``test=update_writes`` and the top's ``test=review``: four
+       writes, three of them merged, between the check and the write
+       step.
    * - SR-3
      - A confident record whose trigger never recurs refuses every write of
        another trigger at its place until reset.

@@ -13,11 +13,20 @@ What changed
   request stations and is not counted in RAISES or LOWERS. The Samfya-PF
   interface gives the cycles in which the bit takes effect.
 * ID reads 0x53460002.
+* A tag update is dropped as stale when a record write to its place is
+  accepted from the cycle of its read step to the cycle before its write
+  step, whatever the place's generation reads (the Samfya-PF interface,
+  Bank cycle rules). Release 1.0 missed a write in the read step's cycle,
+  and at the write step compared only the 2-bit generation, which wraps
+  after four writes, so an update could put an old tag word over a newer
+  record. The bank's change is a flag flip-flop and five gates.
 * Every level carries clusters of spare cells (specification, Spare
   cells): 4 in the bank, 3 in the builder and 10 at the top, so that every
   standard cell is within 45 um of one.
-* The partitions' RTL is unchanged. The top's change is 16 cells placed in
-  free space near their fan-in and fan-out; no cell of release 1.0 moved.
+* The hand-off abstracts of the partitions carry their M6 obstructions.
+  Release 1.0 delivered the copies that the top's flow reads, without them.
+* The top's change is 16 cells and the bank's 6, placed in free space near
+  their fan-in and fan-out; no cell of release 1.0 moved.
 
 The RTL and bench change is ``eco/release_1_1.patch``, and ``make``
 builds release 1.0 first and then each level's ECO stage
@@ -143,3 +152,9 @@ Known limits
   change no pin, or only after more cycles than a bench run takes. Their
   reasons are in ``runs/bench_and_mutants.rst``. At a release only the
   top-level bench counts, and there the bank's draw keeps six survivors.
+* A tag update can be performed on a place that was written while the
+  update was in flight, by a write accepted in the cycle of its read step
+  or by four writes before its write step, and then puts the old tag word
+  over the newer record. Release 1.1 mends this.
+* The partitions' abstracts in the hand-off have no obstruction on M6,
+  where their wires run. Release 1.1 delivers them with it.

@@ -239,7 +239,15 @@ diff -ruN a/tb/pf_ref_model.sv b/tb/pf_ref_model.sv
      config_t config_history[$];
      bit [31:0] counters[32];
      bit [31:0] counter_history[64][32];
-@@ -209,6 +211,12 @@
+@@ -190,6 +192,7 @@
+     int uq_phase[4][2];
+     longint uq_head_since[4][2];
+     bit uq_read_pass[4][2];
++    bit uq_written[4][2];
+     bit [1:0] uq_new_conf[4][2];
+     bit [5:0][1:0] uq_new_score[4][2];
+     bit decay_valid[4];
+@@ -209,6 +212,12 @@
      bit [15:0] f_time[128];
      int sample_pointer;
  
@@ -252,7 +260,7 @@ diff -ruN a/tb/pf_ref_model.sv b/tb/pf_ref_model.sv
      // accepted events by cycle
      bit ev_valid[32];
      bit [40:0] ev_line[32];
-@@ -270,6 +278,8 @@
+@@ -270,6 +279,8 @@
        messages = 0;
        max_held = 0;
        worst_latency = 0;
@@ -261,7 +269,7 @@ diff -ruN a/tb/pf_ref_model.sv b/tb/pf_ref_model.sv
        foreach (rst_history[i]) rst_history[i] = 0;
        foreach (transfer_history[i]) transfer_history[i] = 0;
        foreach (held_history[i]) held_history[i] = 0;
-@@ -307,8 +317,12 @@
+@@ -307,8 +318,12 @@
        reg_threshold = 2'd1;
        reg_victim_age = 8'd25;
        reg_burst_enable = 1;
@@ -275,7 +283,7 @@ diff -ruN a/tb/pf_ref_model.sv b/tb/pf_ref_model.sv
        foreach (counters[i]) counters[i] = 0;
        foreach (counter_history[i, j]) counter_history[i][j] = 0;
        port_pending = 0;
-@@ -376,7 +390,7 @@
+@@ -376,7 +391,7 @@
        word = {addr[11:2], 2'b00};
        case (word)
          12'h000: return ID_VALUE;
@@ -284,7 +292,7 @@ diff -ruN a/tb/pf_ref_model.sv b/tb/pf_ref_model.sv
          12'h008: return {17'b0, reg_window};
          12'h00C: return {30'b0, reg_threshold};
          12'h010: return {24'b0, reg_victim_age};
-@@ -400,10 +414,14 @@
+@@ -400,10 +415,14 @@
      function void register_write(longint cycle, bit [11:0] addr, bit [31:0] data);
        bit [11:0] word;
        config_t entry;
@@ -299,7 +307,7 @@ diff -ruN a/tb/pf_ref_model.sv b/tb/pf_ref_model.sv
            if (data[1]) foreach (counters[i]) counters[i] = 0;
          end
          12'h008: reg_window = data[14:0];
-@@ -413,10 +431,42 @@
+@@ -413,10 +432,42 @@
        endcase
        if (word >= 12'h004 && word <= 12'h010) begin
          entry = '{ack: cycle + 2, window: reg_window, threshold: reg_threshold,
@@ -345,7 +353,50 @@ diff -ruN a/tb/pf_ref_model.sv b/tb/pf_ref_model.sv
        end
      endfunction
  
-@@ -983,10 +1033,12 @@
+@@ -447,6 +498,7 @@
+       uq_tag[b][n] = tag;
+       uq_gen[b][n] = gen;
+       uq_phase[b][n] = PH_READ;
++      uq_written[b][n] = 0;
+       uq_head_since[b][n] = cycle;
+       uq_count[b] = n + 1;
+     endfunction
+@@ -458,6 +510,7 @@
+       uq_tag[b][0] = uq_tag[b][1];
+       uq_gen[b][0] = uq_gen[b][1];
+       uq_phase[b][0] = uq_phase[b][1];
++      uq_written[b][0] = uq_written[b][1];
+       uq_head_since[b][0] = cycle;
+       uq_count[b]--;
+     endfunction
+@@ -532,7 +585,7 @@
+             end
+           end
+           PH_CHECK: begin
+-            if (uq_read_pass[b][0]) begin
++            if (uq_read_pass[b][0] && !uq_written[b][0]) begin
+               uq_phase[b][0] = PH_WRITE;
+             end else begin
+               count(C_UPD_STALE + 4 * b);
+@@ -541,7 +594,7 @@
+           end
+           default: begin
+             if (port_free) begin
+-              if (rec_gen[b][index] == uq_gen[b][0]) begin
++              if (!uq_written[b][0]) begin
+                 rec_conf[b][index] = uq_new_conf[b][0];
+                 rec_score[b][index] = uq_new_score[b][0];
+               end else begin
+@@ -571,6 +624,8 @@
+           wb_count[b]++;
+         end
+         if (accept) begin
++          // a write from the head's read step on makes it stale, at its check or its write step
++          if (uq_count[b] > 0 && uq_phase[b][0] != PH_READ && uq_index[b][0] == index) uq_written[b][0] = 1;
+           rec_valid[b][index] = 1;
+           rec_gen[b][index]++;
+           rec_tag[b][index] = rq_write_tag[slot_n];
+@@ -983,10 +1038,12 @@
        config_t sample_config;
        int n;
        bit [40:0] line;
@@ -358,7 +409,7 @@ diff -ruN a/tb/pf_ref_model.sv b/tb/pf_ref_model.sv
        if (sample_pending) begin
          fi = filter_index_of(sample_line);
          if (ev_valid[slot_h] && ev_cycle[slot_h] == hit_cycle && ev_kind[slot_h]) begin
-@@ -994,30 +1046,19 @@
+@@ -994,30 +1051,19 @@
          end else if (f_valid[fi] && !f_hit[fi]) begin
            sample_config = config_for(sample_lookup);
            age = 8'(design_time(c) >> 4) - 8'(f_time[fi] >> 4);
@@ -397,7 +448,7 @@ diff -ruN a/tb/pf_ref_model.sv b/tb/pf_ref_model.sv
            rq_update_bank[n] = f_bank[fi];
            rq_update_index[n] = f_index[fi];
            rq_update_slot[n] = f_slot[fi];
-@@ -1026,6 +1067,29 @@
+@@ -1026,6 +1072,29 @@
          end
        end
  
@@ -427,7 +478,7 @@ diff -ruN a/tb/pf_ref_model.sv b/tb/pf_ref_model.sv
        if (sample_pending) begin
          fi = filter_index_of(sample_line);
          f_valid[fi] = 1;
-@@ -1143,6 +1207,11 @@
+@@ -1143,6 +1212,11 @@
          void'(config_checks.pop_front());
          void'(config_spans.pop_front());
        end
@@ -496,7 +547,7 @@ diff -ruN a/tb/samfya_pf_tb.sv b/tb/samfya_pf_tb.sv
      $display("[%0d] review2: two lookup outcomes per core", cycle);
      fresh_case(20);
      case_two_outcomes(3, 5, 0, 0);
-@@ -1987,6 +1996,350 @@
+@@ -1987,10 +1996,480 @@
        $display("[%0d] review2: events of every core %0d cycles apart", cycle, spacing);
        case_back_to_back_every_core(spacing);
      end
@@ -603,10 +654,14 @@ diff -ruN a/tb/samfya_pf_tb.sv b/tb/samfya_pf_tb.sv
 +    $display("[%0d] review: a victim read meeting a sample write to one filter entry", cycle);
 +    case_victim_meets_sample(0);
 +    case_victim_meets_sample(1);
-+    finish_run();
-+  endtask
-+
-+  // ---------------------------------------------------------------
++    $display("[%0d] review: a raise read just before four merging writes to its place", cycle);
++    case_raise_meets_four_writes();
++    $display("[%0d] review: a raise read in the cycle of a write to its place", cycle);
++    case_raise_meets_write_at_read();
+     finish_run();
+   endtask
+ 
+   // ---------------------------------------------------------------
 +  // CTRL.UPDATES_OFF
 +
 +  // Demand hits and second lookups placed around the acknowledge of a write
@@ -844,10 +899,136 @@ diff -ruN a/tb/samfya_pf_tb.sv b/tb/samfya_pf_tb.sv
 +    case_updates_off_effects();
 +    $display("[%0d] updates_off: random traffic, the bit set and cleared under it", cycle);
 +    updates_off_traffic();
-     finish_run();
-   endtask
++    finish_run();
++  endtask
++
++  // ---------------------------------------------------------------
++  // a tag update meeting record writes to its place
++
++  // Record T in bank 0 is looked up, which samples its line, and a lookup of
++  // a rival U at the same place decays T to confidence 0. Four cores whose
++  // key is U then close epochs in consecutive cycles, while the lookups of
++  // their new triggers hold bank 0, so that their writes to the place merge
++  // and bring its generation back round to T's. A demand hit on the sampled
++  // line two cycles before the first close sends a raise, whose read step
++  // comes just before the first write. The raise must be stale after the
++  // drain: U then finds the last core's epoch, and T finds another tag.
++  task automatic case_raise_meets_four_writes();
++    bit [40:0] trigger;
++    bit [40:0] sampled;
++    bit [40:0] rival;
++    bit [40:0] firsts[4];
++    bit [40:0] seconds[4];
++    bit [40:0] closers[4];
++    int cores[4];
++    bit [31:0] stale;
++    bit [31:0] drops;
++    bit [31:0] merges;
++    string what;
++
++    what = "raise meeting four writes";
++    fresh_case(20);
++    cfg(ADDR_VICTIM_AGE, 255);
++    trigger = fresh_line(0);
++    sampled = fresh_line(1);
++    rival = alias_line(trigger, 0);
++    for (int w = 0; w < 4; w++) begin
++      cores[w] = take_core();
++      firsts[w] = fresh_line(1 + w % 3);
++      seconds[w] = fresh_line();
++      closers[w] = fresh_line(0);
++    end
++    build_record(trigger, '{sampled}, 25);
++    lookup(trigger);
++    lookup(rival);
++    expect_probe(trigger, burst_word(2'd0, 2'd0, '{sampled}), {what, ", T decayed"});
++
++    // give each core the key U, whose lookup finds T at confidence 0, and an epoch of two lines
++    foreach (cores[w]) ev(cores[w], rival);
++    tick(25);
++    foreach (cores[w]) begin
++      ev(cores[w], firsts[w]);
++      ev(cores[w], seconds[w]);
++    end
++    tick(25);
++    read_counter(C_UPD_STALE, stale);
++    read_counter(C_UPD_DROPS, drops);
++    read_counter(C_WB_MERGES, merges);
++
++    // the demand hit, then the four closes with their lookups in bank 0
++    plan[0] = event_word(take_core(), sampled, 1);
++    foreach (cores[w]) plan[2 + w] = event_word(cores[w], closers[w], 0);
++    play_plan();
++    tick(30);
++    expect_counter_rise(C_WB_MERGES, merges, 3, what);
++    expect_counter_rise(C_UPD_STALE, stale, 1, what);
++    expect_counter_rise(C_UPD_DROPS, drops, 0, what);
++
++    expect_probe(rival, burst_word(2'd1, 2'd0, '{firsts[3], seconds[3]}), {what, ", U's newest record"});
++    expect_no_burst(trigger, {what, ", T after U's writes"});
++    wait_quiet();
++    compare_counters();
++  endtask
++
++  // Records R1 to R3 in bank 0 are looked up, which samples their lines. A
++  // demand hit on the first line sends a raise of R1. In the next cycle, which
++  // is the raise's read step, a demand hit on the second line sends a raise of
++  // R2 and closes its core's epoch under a rival of R1, whose write to R1's
++  // place fails the first raise's check. The raise of R3 that arrives in the
++  // cycle of that check must find room in the queue.
++  task automatic case_raise_meets_write_at_read();
++    bit [40:0] triggers[3];
++    bit [40:0] lines[3];
++    bit [40:0] rival;
++    bit [40:0] rival_line;
++    int writer;
++    bit [31:0] stale;
++    bit [31:0] drops;
++    string what;
++
++    what = "raise meeting a write in its read step";
++    fresh_case(20);
++    cfg(ADDR_VICTIM_AGE, 255);
++    foreach (triggers[r]) begin
++      triggers[r] = fresh_line(0);
++      lines[r] = fresh_line(1 + r);
++    end
++    rival = alias_line(triggers[0], 0);
++    rival_line = fresh_line(2);
++
++    // the writer's key is the rival, looked up while R1's place is empty
++    writer = take_core();
++    ev(writer, rival);
++    tick(25);
++    ev(writer, rival_line);
++    tick(25);
++
++    foreach (triggers[r]) build_record(triggers[r], '{lines[r]}, 25);
++    foreach (triggers[r]) lookup(triggers[r]);
++    read_counter(C_UPD_STALE, stale);
++    read_counter(C_UPD_DROPS, drops);
++
++    plan[0] = event_word(take_core(), lines[0], 1);
++    plan[1] = event_word(writer, lines[1], 1);
++    plan[2] = event_word(take_core(), lines[2], 1);
++    play_plan();
++    tick(30);
++    expect_counter_rise(C_UPD_STALE, stale, 1, what);
++    expect_counter_rise(C_UPD_DROPS, drops, 0, what);
++
++    expect_probe(rival, burst_word(2'd1, 2'd0, '{rival_line}), {what, ", rival's record"});
++    expect_no_burst(triggers[0], {what, ", R1 replaced"});
++    expect_probe(triggers[1], burst_word(2'd2, 2'd0, '{lines[1]}), {what, ", R2 raised"});
++    expect_probe(triggers[2], burst_word(2'd2, 2'd0, '{lines[2]}), {what, ", R3 raised"});
++    wait_quiet();
++    compare_counters();
++  endtask
++
++  // ---------------------------------------------------------------
  
-@@ -2009,7 +2362,7 @@
+   initial begin
+     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+@@ -2009,7 +2488,7 @@
        "reset": test_reset();
        "random": test_random();
        "review": test_review();

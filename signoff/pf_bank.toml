@@ -113,4 +113,4 @@ reason = "scan flops are swapped in after floorplan and chained by location afte
 [[extra_bench]]
 top = "pf_bank_tb"
 files = ["tests/pf_bank_tb.sv"]
-plusargs = ["+test=generations", "+test=reset"]
+plusargs = ["+test=generations", "+test=reset", "+test=update_writes"]

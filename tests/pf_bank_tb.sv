@@ -108,6 +108,8 @@ module pf_bank_tb;
   response_t pending[$];
   int responses;
   int merges;
+  string case_name;
+  longint case_start;
 
   // expected bank contents
   bit model_valid[PLACES];
@@ -115,7 +117,13 @@ module pf_bank_tb;
   bit [19:0] model_tag[PLACES];
   bit [251:0] model_slots[PLACES];
   bit model_conf_known[PLACES];
+  bit [1:0] model_conf[PLACES];
+  bit [5:0][1:0] model_scores[PLACES];
   int model_writes[PLACES];
+
+  // cycles of the tag update counter pulses
+  longint stale_pulses[$];
+  longint drop_pulses[$];
 
   initial begin
     clk = 0;
@@ -149,9 +157,14 @@ module pf_bank_tb;
     return model_tag[place] ^ (20'h1 << (place % 20));
   endfunction
 
-  // Trim slots scored below the threshold (every score of a fresh record is 2)
-  function automatic bit [251:0] trimmed(bit [251:0] slots, bit [1:0] threshold);
-    return threshold > 2 ? '0 : slots;
+  // Trim slots scored below the threshold
+  function automatic bit [251:0] trimmed(int place, bit [1:0] threshold);
+    bit [251:0] slots;
+    slots = model_slots[place];
+    for (int i = 0; i < 6; i++) begin
+      if (model_scores[place][i] < threshold) slots[42 * i +: 42] = '0;
+    end
+    return slots;
   endfunction
 
   function automatic bit any_slot_valid(bit [251:0] slots);
@@ -161,13 +174,17 @@ module pf_bank_tb;
     return 0;
   endfunction
 
-  task automatic fail_run(string where, string signal, logic [251:0] expected, logic [251:0] seen);
-    $display("[%0d] %s: %s, %s expected 0x%0h, seen 0x%0h", cycle, test_name, where, signal, expected, seen);
+  task automatic fail_message(string message);
+    $display("[%0d] %s: %s", cycle, test_name, message);
     $display("BENCH FAIL");
     $finish;
 
     // Hold the run here, since $finish lets the calling process go on to its next wait
     forever @(negedge clk);
+  endtask
+
+  task automatic fail_run(string where, string signal, logic [251:0] expected, logic [251:0] seen);
+    fail_message($sformatf("%s, %s expected 0x%0h, seen 0x%0h", where, signal, expected, seen));
   endtask
 
   task automatic expect_field(int place, string signal, logic [251:0] seen, logic [251:0] expected);
@@ -196,6 +213,11 @@ module pf_bank_tb;
     if (ev_wb_drop !== 1'b0) fail_run("no place", "ev_wb_drop", 1'b0, ev_wb_drop);
     if (ev_wb_merge === 1'b1) merges++;
     else if (ev_wb_merge !== 1'b0) fail_run("no place", "ev_wb_merge", 1'b0, ev_wb_merge);
+
+    // Log the tag update pulses, an unknown value as a pulse
+    if (ev_upd_stale !== 1'b0) stale_pulses.push_back(cycle);
+    if (ev_upd_drop !== 1'b0) drop_pulses.push_back(cycle);
+    if (ev_upd_drop2 !== 1'b0) drop_pulses.push_back(cycle);
 
     if (pending.size() > 0 && pending[0].due == cycle) begin
       check_response(pending.pop_front());
@@ -264,8 +286,8 @@ module pf_bank_tb;
     expected.occupied = model_valid[place];
     expected.same = model_valid[place] && model_tag[place] == tag;
     expected.conf_known = model_conf_known[place];
-    expected.conf = model_valid[place] ? 2'd1 : 2'd0;
-    expected.slots = expected.same ? trimmed(model_slots[place], cfg_threshold) : '0;
+    expected.conf = model_valid[place] ? model_conf[place] : 2'd0;
+    expected.slots = expected.same ? trimmed(place, cfg_threshold) : '0;
     expected.burst = any_slot_valid(expected.slots);
     pending.push_back(expected);
 
@@ -273,19 +295,12 @@ module pf_bank_tb;
     if (model_valid[place] && !expected.same) model_conf_known[place] = 0;
   endtask
 
-  // Send a record write in this cycle, with a fresh tag and slots
-  task automatic send_write(int place);
-    bit [19:0] tag;
+  // Send a record write in this cycle with a chosen tag and number of valid slots
+  task automatic send_record(int place, bit [19:0] tag, int count, int seed);
     bit [251:0] slots;
-    int count;
-    int write;
-    write = model_writes[place];
-    tag = 20'(mix(place, write, 7));
-    if (model_valid[place] && tag == model_tag[place]) tag = ~tag;
-    count = 1 + (place + 2 * write) % 6;
     slots = '0;
     for (int i = 0; i < count; i++) begin
-      slots[42 * i +: 42] = {1'b1, 41'(mix(place, write, 8 + i))};
+      slots[42 * i +: 42] = {1'b1, 41'(mix(place, seed, 8 + i))};
     end
 
     wr_valid = 1;
@@ -293,11 +308,24 @@ module pf_bank_tb;
     wr_tag = tag;
     wr_slots = slots;
 
+    // Expect a fresh tag word from here on
     model_valid[place] = 1;
     model_gen[place] = model_gen[place] + 2'd1;
     model_tag[place] = tag;
     model_slots[place] = slots;
+    model_conf[place] = 2'd1;
+    model_scores[place] = {6{2'd2}};
     model_conf_known[place] = 1;
+  endtask
+
+  // Send a record write in this cycle, with a fresh tag and slots
+  task automatic send_write(int place);
+    bit [19:0] tag;
+    int write;
+    write = model_writes[place];
+    tag = 20'(mix(place, write, 7));
+    if (model_valid[place] && tag == model_tag[place]) tag = ~tag;
+    send_record(place, tag, 1 + (place + 2 * write) % 6, write);
     model_writes[place] = write + 1;
   endtask
 
@@ -539,6 +567,237 @@ module pf_bank_tb;
     $finish;
   endtask
 
+  // tag update kinds, and the other requests of a planned case
+  localparam int RAISE = 0;
+  localparam int LOWER = 1;
+  localparam int DECAY = 2;
+  localparam int WRITE = 3;
+  localparam int LOOKUP = 4;
+  localparam int PROBE = 5;
+  localparam int THRESHOLD = 6;
+  localparam int PERFORMED = 7;
+  localparam int CHECK = 8;
+
+  int plan_offset[$];
+  int plan_kind[$];
+  int plan_place[$];
+  bit [19:0] plan_tag[$];
+  int plan_number[$];
+  int plan_last;
+  int expected_stale[$];
+  int expected_merges;
+
+  function automatic string kind_name(int kind);
+    case (kind)
+      RAISE: return "raise";
+      LOWER: return "lower";
+      default: return "decay";
+    endcase
+  endfunction
+
+  function automatic void clear_plan();
+    plan_offset.delete();
+    plan_kind.delete();
+    plan_place.delete();
+    plan_tag.delete();
+    plan_number.delete();
+    plan_last = 0;
+    expected_stale.delete();
+    expected_merges = 0;
+  endfunction
+
+  // Plan a request in a cycle of the case. The number is the count of valid
+  // slots of a write, the slot of a raise or lower, the value of a threshold
+  // and the kind of a performed update.
+  function automatic void plan_request(int offset, int kind, int place, bit [19:0] tag, int number);
+    plan_offset.push_back(offset);
+    plan_kind.push_back(kind);
+    plan_place.push_back(place);
+    plan_tag.push_back(tag);
+    plan_number.push_back(number);
+    if (offset > plan_last) plan_last = offset;
+  endfunction
+
+  // Plan a tag update of slot 0 that is queued at the end of a cycle. A decay
+  // comes from a lookup with another tag one cycle earlier, and carries the
+  // tag and generation that the lookup finds.
+  function automatic void plan_update(int offset, int kind, int place, bit [19:0] tag);
+    if (kind == DECAY) plan_request(offset - 1, LOOKUP, place, tag ^ 20'hFFFFF, 0);
+    else plan_request(offset, kind, place, tag, 0);
+  endfunction
+
+  // Plan the pulse check once the case has settled, then lookups of each place
+  // with its expected tag at thresholds 3 and 1. The threshold is changed only
+  // while no lookup is in flight.
+  function automatic void plan_probes(int offset, int places[$]);
+    int at;
+    plan_request(offset, CHECK, 0, '0, 0);
+    at = offset;
+    for (int threshold = 3; threshold >= 1; threshold -= 2) begin
+      plan_request(at, THRESHOLD, 0, '0, threshold);
+      at += 4;
+      foreach (places[i]) plan_request(at + i, PROBE, places[i], '0, 0);
+      at += places.size() + 3;
+    end
+  endfunction
+
+  // Apply a performed tag update of slot 0 to the expected record
+  function automatic void perform_update(int kind, int place);
+    bit [1:0] score;
+    score = model_scores[place][0];
+    if (kind == RAISE) begin
+      if (model_conf[place] != 3) model_conf[place]++;
+      if (score != 3) model_scores[place][0] = score + 2'd1;
+    end else begin
+      if (model_conf[place] != 0) model_conf[place]--;
+      if (kind == LOWER && score != 0) model_scores[place][0] = score - 2'd1;
+    end
+    model_conf_known[place] = 1;
+  endfunction
+
+  // Compare the logged pulses with the cycles of the case in which they must show
+  task automatic expect_pulses(string signal, longint seen[$], int expected[$]);
+    string seen_text;
+    string expected_text;
+    bit same;
+    same = seen.size() == expected.size();
+    foreach (expected[i]) begin
+      if (same && seen[i] != case_start + expected[i]) same = 0;
+    end
+    if (!same) begin
+      seen_text = "";
+      expected_text = "";
+      foreach (seen[i]) seen_text = {seen_text, $sformatf(" %0d", seen[i] - case_start)};
+      foreach (expected[i]) expected_text = {expected_text, $sformatf(" %0d", expected[i])};
+      fail_message($sformatf("%s: %s pulses in cycles {%s } of the case, expected {%s }", case_name, signal,
+                             seen_text, expected_text));
+    end
+  endtask
+
+  // Run a planned case from a reset. Every request goes through this one loop,
+  // since Verilator copies a task into each place that calls it.
+  task automatic play_case();
+    $display("[%0d] %s: %s", cycle, test_name, case_name);
+    apply_reset(5, 0);
+    stale_pulses.delete();
+    drop_pulses.delete();
+    merges = 0;
+    case_start = cycle;
+    for (int offset = 1; offset <= plan_last + 3; offset++) begin
+      next_cycle();
+      foreach (plan_offset[i]) begin
+        if (plan_offset[i] != offset) continue;
+        if (plan_kind[i] == PROBE) plan_tag[i] = model_tag[plan_place[i]];
+        case (plan_kind[i])
+          WRITE: send_record(plan_place[i], plan_tag[i], plan_number[i], offset);
+          LOOKUP, PROBE: send_lookup(plan_place[i], plan_tag[i], offset);
+          THRESHOLD: cfg_threshold = 2'(plan_number[i]);
+          PERFORMED: perform_update(plan_number[i], plan_place[i]);
+          CHECK: begin
+            // The bank registers its counter pulses, so an occurrence in cycle n shows in cycle n+1
+            expect_merges(expected_merges, case_name);
+            expect_pulses("ev_upd_drop", drop_pulses, '{});
+            expect_pulses("ev_upd_stale", stale_pulses, expected_stale);
+          end
+          default: begin
+            upd_valid = 1;
+            upd_lower = plan_kind[i] == LOWER;
+            upd_index = 8'(plan_place[i]);
+            upd_slot = 3'(plan_number[i]);
+            upd_tag = plan_tag[i];
+            upd_gen = model_gen[plan_place[i]];
+          end
+        endcase
+      end
+    end
+    if (pending.size() != 0) fail_run(case_name, "responses still due", 0, pending.size());
+  endtask
+
+  // The head's read step is in cycle 16, where a record write to its place
+  // arrives. Its check in cycle 17 must fail, so it leaves the queue at the
+  // end of that cycle and the raise that arrives then finds room.
+  function automatic void plan_write_at_read(int kind);
+    clear_plan();
+    case_name = $sformatf("%s meeting a write in its read step", kind_name(kind));
+    plan_request(1, THRESHOLD, 0, '0, 1);
+    plan_request(5, WRITE, 8, 20'h51515, 6);
+    plan_request(6, WRITE, 16, 20'h51515, 6);
+    plan_request(7, WRITE, 24, 20'h51515, 6);
+    plan_update(15, kind, 8, 20'h51515);
+    plan_request(16, WRITE, 8, 20'h62626, 3);
+    plan_request(16, RAISE, 16, 20'h51515, 0);
+    plan_request(17, RAISE, 24, 20'h51515, 0);
+    expected_stale = '{18};
+    plan_request(30, PERFORMED, 16, '0, RAISE);
+    plan_request(30, PERFORMED, 24, '0, RAISE);
+    plan_probes(30, '{8, 16, 24});
+  endfunction
+
+  // The head passes its check in cycle 15. Four record writes to its place
+  // then wait behind lookups and merge, and drain in cycle 19, which brings
+  // the generation back round to the update's. The update must still be
+  // stale at its write step in cycle 20. A lookup with the old tag then
+  // decays the newest record.
+  function automatic void plan_writes_before_write_step(int kind);
+    clear_plan();
+    case_name = $sformatf("%s with four writes before its write step", kind_name(kind));
+    plan_request(1, THRESHOLD, 0, '0, 1);
+    plan_request(5, WRITE, 100, 20'h3C3C3, 6);
+    plan_update(13, kind, 100, 20'h3C3C3);
+    for (int offset = 15; offset <= 18; offset++) begin
+      plan_request(offset, LOOKUP, 105, 20'h0F0F0, 0);
+      plan_request(offset, WRITE, 100, 20'h4D4D4, 3);
+    end
+    plan_request(27, LOOKUP, 100, 20'h4D4D4, 0);
+    plan_request(28, LOOKUP, 100, 20'h3C3C3, 0);
+    expected_stale = '{21};
+    expected_merges = 3;
+    plan_request(36, PERFORMED, 100, '0, DECAY);
+    plan_probes(36, '{100});
+  endfunction
+
+  // A record write to the head's place in the cycle of its check makes the
+  // update stale at its write step in cycle 17, after the write drains.
+  function automatic void plan_write_at_check(int kind);
+    clear_plan();
+    case_name = $sformatf("%s meeting a write in its check", kind_name(kind));
+    plan_request(1, THRESHOLD, 0, '0, 1);
+    plan_request(5, WRITE, 60, 20'h2A2A2, 6);
+    plan_update(13, kind, 60, 20'h2A2A2);
+    plan_request(15, WRITE, 60, 20'h3B3B3, 4);
+    expected_stale = '{18};
+    plan_probes(25, '{60});
+  endfunction
+
+  // A record write to the head's place in the cycle of its write step does not
+  // make the update stale, and replaces the updated word when it drains.
+  function automatic void plan_write_at_write_step(int kind);
+    clear_plan();
+    case_name = $sformatf("%s meeting a write in its write step", kind_name(kind));
+    plan_request(1, THRESHOLD, 0, '0, 1);
+    plan_request(5, WRITE, 40, 20'h2B2B2, 6);
+    plan_update(13, kind, 40, 20'h2B2B2);
+    plan_request(16, WRITE, 40, 20'h1E1E1, 2);
+    plan_probes(25, '{40});
+  endfunction
+
+  task automatic run_update_writes();
+    for (int kind = RAISE; kind <= DECAY; kind++) begin
+      for (int variant = 0; variant < 4; variant++) begin
+        case (variant)
+          0: plan_write_at_read(kind);
+          1: plan_writes_before_write_step(kind);
+          2: plan_write_at_check(kind);
+          default: plan_write_at_write_step(kind);
+        endcase
+        play_case();
+      end
+    end
+    $display("[%0d] update_writes: %0d responses checked", cycle, responses);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
   initial begin
     // Drive every input from time 0
     rst_n = 0;
@@ -554,6 +813,8 @@ module pf_bank_tb;
     for (int place = 0; place < PLACES; place++) begin
       model_tag[place] = '0;
       model_slots[place] = '0;
+      model_conf[place] = '0;
+      model_scores[place] = '0;
       model_writes[place] = 0;
     end
     clear_model();
@@ -563,6 +824,7 @@ module pf_bank_tb;
     case (test_name)
       "generations": run_generations();
       "reset": run_reset();
+      "update_writes": run_update_writes();
       default: begin
         $display("unknown test %s", test_name);
         $display("BENCH FAIL");
