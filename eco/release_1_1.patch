@@ -1,67 +1,44 @@
 diff -ruN a/rtl/pf_bank.sv b/rtl/pf_bank.sv
 --- a/rtl/pf_bank.sv
 +++ b/rtl/pf_bank.sv
-@@ -110,6 +110,7 @@
-   logic [1:0]         look_gen;
-   logic [INDEX_W-1:0] head_index;
-   logic [1:0]         head_gen;
-+  logic               head_written;
-   logic               head_valid_before;
-   logic [1:0]         head_gen_before;
- 
-@@ -124,6 +125,7 @@
-     .look_gen    (look_gen),
-     .check_index (head_index),
-     .check_gen   (head_gen),
-+    .check_written (head_written),
-     .check_valid_before (head_valid_before),
-     .check_gen_before   (head_gen_before)
-   );
-@@ -256,6 +258,7 @@
+@@ -252,6 +252,8 @@
+     .decay_index      (compare_index),
+     .decay_tag        (decay_tag),
+     .decay_gen        (decay_gen),
++    .write_valid      (wb_accept),
++    .write_index      (wr_index),
+     .free             (update_free),
      .tag_rdata        (tag_rdata),
      .head_index       (head_index),
-     .head_place_gen   (head_gen),
-+    .head_place_written (head_written),
-     .read_place_valid (head_valid_before),
-     .read_place_gen   (head_gen_before),
-     .read_step        (update_read),
 diff -ruN a/rtl/pf_bank_places.sv b/rtl/pf_bank_places.sv
 --- a/rtl/pf_bank_places.sv
 +++ b/rtl/pf_bank_places.sv
-@@ -16,6 +16,7 @@
- 
-   input  logic [INDEX_W-1:0] check_index,
-   output logic [1:0]         check_gen,
-+  output logic               check_written,
-   output logic               check_valid_before,
-   output logic [1:0]         check_gen_before
- );
-@@ -111,10 +112,10 @@
- 
+@@ -112,9 +112,8 @@
    assign check_pending = pending && pending_index == check_index;
    assign check_gen = check_gen_held + {1'b0, check_pending};
-+  assign check_written = check_pending;
  
 -  // The place's state in the previous cycle, without a write accepted then.
 -  // The check after a read step uses it, so that a record write arriving in
 -  // the cycle of the read makes the update stale.
 +  // The place's state as the read step found it, without a write accepted
-+  // in that cycle. The update engine fails the check on such a write.
++  // in that cycle. The update engine fails the check on such a write itself.
    assign check_valid_before = check_valid_held;
    assign check_gen_before = check_gen_held;
  
 diff -ruN a/rtl/pf_bank_update.sv b/rtl/pf_bank_update.sv
 --- a/rtl/pf_bank_update.sv
 +++ b/rtl/pf_bank_update.sv
-@@ -24,6 +24,7 @@
+@@ -20,6 +20,9 @@
+   input  logic [TAG_W-1:0]       decay_tag,
+   input  logic [1:0]             decay_gen,
+ 
++  input  logic                   write_valid,
++  input  logic [INDEX_W-1:0]     write_index,
++
+   input  logic                   free,
    input  logic [TAGWORD_W-1:0]   tag_rdata,
    output logic [INDEX_W-1:0]     head_index,
-   input  logic [1:0]             head_place_gen,
-+  input  logic                   head_place_written,
-   input  logic                   read_place_valid,
-   input  logic [1:0]             read_place_gen,
-   output logic                   read_step,
-@@ -90,15 +91,29 @@
+@@ -90,15 +93,32 @@
    logic stale;
  
    assign queued = count != 2'd0;
@@ -70,21 +47,24 @@ diff -ruN a/rtl/pf_bank_update.sv b/rtl/pf_bank_update.sv
    assign checking = queued && phase == PHASE_CHECK;
 -  assign pass = read_place_valid && read_place_gen == head.gen && tag_rdata[TAG_W-1:0] == head.tag;
 +
-+  // Collect the record writes accepted to the head's place from its read
-+  // step on. The 2-bit generation alone wraps after four writes, so it
-+  // cannot show that the place was written while the update was in flight.
-+  // The places report a write one cycle after its acceptance.
++  // Note a record write accepted to the head's place from its read step on.
++  // The 2-bit generation alone wraps after four writes, so it cannot show
++  // that the place was written while the update was in flight.
++  logic write_here;
 +  logic written;
-+  logic written_since_read;
++
++  assign write_here = write_valid && write_index == head.index;
 +
 +  always_ff @(posedge clk) begin
-+    written <= !read_step && (written || head_place_written);
++    if (!rst_stage2) begin
++      written <= 1'b0;
++    end else begin
++      written <= write_here || (written && !read_step);
++    end
 +  end
 +
-+  assign written_since_read = written || head_place_written;
-+
 +  // A write in the cycle of the read step fails the check.
-+  assign pass = read_place_valid && read_place_gen == head.gen && tag_rdata[TAG_W-1:0] == head.tag && !written_since_read;
++  assign pass = read_place_valid && read_place_gen == head.gen && tag_rdata[TAG_W-1:0] == head.tag && !written;
    assign fail = checking && !pass;
  
 -  // The generation is checked again at the write step. A record write
@@ -92,7 +72,7 @@ diff -ruN a/rtl/pf_bank_update.sv b/rtl/pf_bank_update.sv
 -  // writing.
 +  // A write accepted after the read step and before the write step makes
 +  // the update stale, and it leaves without writing.
-+  assign gen_same = head_place_gen == head.gen && !written_since_read;
++  assign gen_same = head_place_gen == head.gen && !written;
    assign write_turn = queued && phase == PHASE_WRITE && free;
    assign write_step = write_turn && gen_same;
    assign pop = fail || write_turn;
