@@ -234,8 +234,14 @@ Release 1.1 adds CTRL bit 2, UPDATES_OFF, which discards every raise and
 lower at the top while it is 1, and reads ID 0x53460002. Software that
 writes CTRL must now keep bit 2 as it wants it, also when it sets CLEAR
 (the Samfya-PF interface, section Registers). Ports, pin places, outline,
-budgets and the scan ports are those of release 1.0, and the top's scan
-chain that holds the new register is one flop longer.
+budgets and the scan ports are those of release 1.0. The top's scan
+chain 0 and each bank's chain 0 are one flop longer, since they hold the
+new registers.
+
+The banks drop a tag update on any record write to its place from its
+read step to its write step (the Samfya-PF interface, Bank cycle rules).
+Release 1.0 could put an old tag word over a newer record instead, so
+UPD_STALE can count more in release 1.1 under the same traffic.
 
 Every level also carries spare cells for later changes in metal alone,
 named ``spare_NN_KIND_INDEX``, with their inputs tied low and their outputs

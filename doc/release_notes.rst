@@ -19,13 +19,13 @@ What changed
   Bank cycle rules). Release 1.0 missed a write in the read step's cycle,
   and at the write step compared only the 2-bit generation, which wraps
   after four writes, so an update could put an old tag word over a newer
-  record. The bank's change is a flag flip-flop and five gates.
+  record. The bank's change is a flag flip-flop and 14 gates.
 * Every level carries clusters of spare cells (specification, Spare
   cells): 4 in the bank, 3 in the builder and 10 at the top, so that every
   standard cell is within 45 um of one.
 * The hand-off abstracts of the partitions carry their M6 obstructions.
   Release 1.0 delivered the copies that the top's flow reads, without them.
-* The top's change is 16 cells and the bank's 6, placed in free space near
+* The top's change is 16 cells and the bank's 15, placed in free space near
   their fan-in and fan-out; no cell of release 1.0 moved.
 
 The RTL and bench change is ``eco/release_1_1.patch``, and ``make``

@@ -323,8 +323,10 @@ bank b  4      scan_in[11+4b:8+4b] 729 to 730
 ======= ====== =================== ======================
 
 In release 1.1 the UPDATES_OFF flip-flop joins chain 0 of the top, next
-to BURST_ENABLE, which takes that chain from 974 to 975 flip-flops; the
-partitions' chains are unchanged. ``scan_out`` uses the same bit numbers. Sign-off holds ``scan_en`` at 0 in
+to BURST_ENABLE, which takes that chain from 974 to 975 flip-flops. The
+bank's tag update flag joins the bank's chain 0, next to the update
+engine's phase register, which takes that chain from 729 to 730
+flip-flops. ``scan_out`` uses the same bit numbers. Sign-off holds ``scan_en`` at 0 in
 ``func`` and at 1 in ``shift`` by case analysis. The flow's own constraints
 leave ``scan_en`` free, so that shift paths are timed and get hold repair.
 

@@ -14,11 +14,14 @@ The RTL and bench of release 1.0 stay in ``rtl/`` and ``tb/``, so that
 ``make`` builds the release 1.0 databases exactly as before. The change is
 ``eco/release_1_1.patch``, which ``make eco-sources`` applies to a copy in
 ``build/eco/src``. It touches ``rtl/pf_top_regs.sv`` and
-``rtl/samfya_pf.sv`` of the top, and the bench and reference model. Both
-partitions keep their RTL. ``eco/design.json`` and ``eco/designs/`` name
-the patched files for sign-off. ``make eco-top-synth`` synthesizes the
-1.1 top alone into ``build/eco/synth``, as the reference of the
-equivalence check. The bench, coverage and mutants of the change are in
+``rtl/samfya_pf.sv`` of the top, the bank's tag update engine
+(``rtl/pf_bank.sv``, ``rtl/pf_bank_update.sv``, and a comment in
+``rtl/pf_bank_places.sv``), and the bench and reference model. The
+builder keeps its RTL. ``eco/design.json`` and ``eco/designs/`` name the
+patched files for sign-off. ``make eco-top-synth`` and ``make
+eco-bank-synth`` synthesize the 1.1 top and bank alone into
+``build/eco/synth`` and ``build/eco/synth_bank``, as the references of
+the equivalence check. The bench, coverage and mutants of the change are in
 ``runs/bench_and_mutants.rst``, section Release 1.1.
 
 The ECO stage
@@ -31,7 +34,9 @@ The ECO stage
 
 #. Open the global routes for changes, from the guides that the released
    database keeps.
-#. Make the functional change (top only, ``flow/samfya_pf/eco_change.tcl``).
+#. Make the functional change (``flow/pf_bank/eco_change.tcl`` and
+   ``flow/samfya_pf/eco_change.tcl``, with the netlist procedures of
+   ``flow/lib/eco_netlist.tcl``).
 #. Place every new cell at the centre of its placed pins, on sites that
    only fillers and decaps held (``free_space_place`` in
    ``flow/lib/spares.tcl``). No released cell moves, and the stage stops if
@@ -135,6 +140,49 @@ cell area grows by the spares (bank 5,762.1 to 5,770.3 um2, builder
 4,825.4 to 4,831.5 um2), and the largest change of any figure is 4.3 ps in
 the bank and 2.2 ps in the builder, on arcs whose wires the router moved.
 The top of 1.1 is timed with the 1.1 views.
+
+The bank's tag update change
+----------------------------
+
+Release 1.1 also mends the bank's tag update rule: a record write accepted
+to the head update's place from the cycle of its read step to the cycle
+before its write step drops the update (Samfya-PF interface, Bank cycle
+rules). The RTL change adds a flag register, ``u_update.written``, that
+such a write sets and the read step clears, and both the check and the
+write step read it. ``flow/pf_bank/eco_change.tcl`` makes the same change
+on the release 1.0 netlist, with 15 cells: eight XNOR2 cells and two AND4
+cells compare the write's place (the D pins of
+``u_places.pending_index``, behind the inputs' hold buffers) with the head
+update's place (the nets that the places' own compare takes), an AO33 and
+an inverter form the flag's next state from the D pin of
+``u_places.pending`` (the write's acceptance outside reset), and an AND2
+and an OR2 gate the place's valid bit into the check and the generation
+mismatch into the write step. The flag is an SDFHx1 on the clock leaf of
+the update engine's phase register, stitched into the bank's chain 0
+between ``u_update.phase[0]`` and ``u_update.phase[2]``. The stage stops
+if any of these nets has another driver, or the chain another order.
+
+The polarity of each of the head's eight index nets was found by
+evaluating its logic cone in the release 1.0 netlist against the update
+slots' flip-flops and the head pointer; all eight carry the index bit
+itself. Sign-off's ``equiv`` proves the result against the 1.1 bank
+synthesized alone (``make eco-bank-synth``), which is why the bank's
+sign-off configuration names that netlist and no longer keeps the logic
+frozen.
+
+A first version took the write from the places' compare of the pending
+write with the head's place, one cycle after its acceptance, with no new
+compare (6 cells). That compare then sat in front of the update slots'
+clock gates, through the check, and the bank's sign-off missed setup at
+SS::
+
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.024418 ns (at least 0), u_update.head_pointer$_SDFF_PN0_/QN to u_update.g_slot[1].u_gate.u_icg/ENA; 2 of 6215 endpoints miss, by 0.04876 ns in all
+
+The flag is therefore set in the cycle of the write, from the write's own
+place, so that the check and the write step read a flip-flop. The first
+version's other 21 layout checks passed, ``equiv`` and ``frozen`` among
+them.
 
 The top and DRT-1231
 --------------------
