@@ -92,7 +92,7 @@ sign-off: only its SIGNOFF PASS at every level counts as signed off. The ASAP7 k
 | `make top-final`, `make top-signoff` | the top through clock tree, routing and GDS on the routed partitions' views, then its sign-off run |
 | `make top-check` | floorplan and scan targets of the placed top, channel widths and SLVT share among them |
 | `make top-route-trial` | the placed top routed with an ideal clock, as a routability trial |
-| `make scan-shift` | the scan shift simulation through every chain at every level |
+| `make scan-shift` | the scan shift simulation through every chain at every level, on each level's final database only (`make -f flow/top.mk scan-shift-no-final`: the script must refuse a level without one) |
 | `make -f flow/top.mk top-grid-drop` | an estimate of the top grid's static drop on the floorplan, with the partitions' sign-off power (not a sign-off check) |
 | `make flat-timing` | flat timing of all levels in sta, both modes, slow and fast corners, with skew and insertion delay |
 | `make -f flow/top.mk flat-timing-typical` | the same at the typical corner, as a report (outside `make signoff`) |
@@ -101,14 +101,14 @@ sign-off: only its SIGNOFF PASS at every level counts as signed off. The ASAP7 k
 | `make -f flow/top.mk top-view-latency` | the top's clock latency as each hand-off view is timed, with and without the partitions' internal latency (`runs/view_checks.rst`) |
 | `make -f flow/top.mk top-routed-picture` | a picture of the routed top, in `build/samfya_pf/samfya_pf_routed.png` |
 | `make signoff NUM_CORES=7 TOP_CORES=11` | release 1.1 from a clean checkout: every level of release 1.0 to GDS and its views (the two partitions side by side with NUM_CORES threads each, the top with TOP_CORES), the check that this base is release 1.0 (`make base-check`), each level's ECO stage (the top's alone with ECO_TOP_CORES threads, 14 by default), the 1.1 hand-off views, sign-off of each 1.1 level, then the project's own scripts on the 1.1 databases in `build/eco` (outside CI; release 1.0's run took 4 h 40 min) |
-| `make eco-sources`, `make eco-top-synth` | the 1.1 RTL and bench (`eco/release_1_1.patch` on a copy in `build/eco/src`), and the 1.1 top synthesized alone, which equivalence takes as its reference |
-| `make eco-bank`, `make eco-builder`, `make eco-top` | one level's ECO stage on its release 1.0 database (`flow/lib/eco_release.tcl`): spare cells, and at the top the functional change, placed in free space and routed |
+| `make eco-sources`, `make eco-top-synth`, `make eco-bank-synth` | the 1.1 RTL and bench (`eco/release_1_1.patch` on a copy in `build/eco/src`), and the 1.1 top and bank synthesized alone, which equivalence takes as their references |
+| `make eco-bank`, `make eco-builder`, `make eco-top` | one level's ECO stage on its release 1.0 database (`flow/lib/eco_release.tcl`): spare cells, and in the bank and at the top the functional change (`flow/LEVEL/eco_change.tcl`), placed in free space and routed |
 | `make base-check` | the release 1.0 netlists that the base build wrote, against the MD5 sums of the build that release 1.0 was signed off on (`eco/release_1_0.md5`) |
 | `make flat-timing-spare-bad` | flat timing on bank netlists whose spare flip-flop has a clock other than its TIELO, which must fail |
 | `make sink-table` | clock sinks per level at SS and FF, from the flat timing run's arrivals |
 | `make eco-pictures` | the pictures of the bank's spare clusters and of the top around the ECO's cells, in `runs/pictures` |
 | `make spare-reach`, `make spare-reach-bad` | every standard cell within 45 um of a complete spare cluster, at every level; the same check on spoiled copies, each of which must fail |
-| `make handoff`, `make handoff-bad` | every 1.1 level's views gathered into `build/eco/handoff` with a manifest of sizes, checksums and the commit; the same collection on views missing or not written from the final databases, each of which must fail |
+| `make handoff`, `make handoff-bad` | every 1.1 level's views gathered into `build/eco/handoff` with a manifest of sizes, checksums and the commit, the partitions' abstracts written from their final databases with every obstruction; the same collection on views missing, not written from the final databases, or an abstract short of an obstruction layer, each of which must fail |
 | `make tile-power` | power per 50 um bump tile across the levels, from the final databases and sign-off runs |
 | `make check-final` | floorplan, scan and SLVT targets of every level on the final databases |
 | `signoff run signoff/samfya_pf.toml --only lock,design,bench` | the bench on the RTL |
