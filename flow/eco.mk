@@ -155,11 +155,14 @@ flat-timing-spare-bad:
 	BUILD=$(abspath $(BUILD)) bash tests/cases/flat_timing_spare_bad.sh
 
 # Pictures of the ECO for the run records: the bank's spare clusters, and
-# the top around the cells of the functional change with the spares near
-# them (committed in runs/pictures, made by this target).
+# the bank and the top around the cells of their functional change with
+# the spares near them (committed in runs/pictures, made by this target).
 .PHONY: eco-pictures
 eco-pictures:
 	SPARE_DB=$(ECO_BUILD)/pf_bank/results/6_final.odb SPARE_PICTURE=$(CURDIR)/runs/pictures/pf_bank_spares.png \
+		QT_QPA_PLATFORM=offscreen openroad -threads 2 -no_splash -exit $(CURDIR)/flow/lib/spare_picture.tcl
+	SPARE_DB=$(ECO_BUILD)/pf_bank/results/6_final.odb SPARE_PICTURE=$(CURDIR)/runs/pictures/pf_bank_eco_cells.png \
+		SPARE_ECO_REPORT=$(ECO_BUILD)/pf_bank/reports/eco_release.txt \
 		QT_QPA_PLATFORM=offscreen openroad -threads 2 -no_splash -exit $(CURDIR)/flow/lib/spare_picture.tcl
 	SPARE_DB=$(ECO_BUILD)/samfya_pf/results/6_final.odb SPARE_PICTURE=$(CURDIR)/runs/pictures/samfya_pf_eco_cells.png \
 		SPARE_ECO_REPORT=$(ECO_BUILD)/samfya_pf/reports/eco_release.txt \

@@ -9,6 +9,7 @@ source $::env(FLOW_LIB)/eco_netlist.tcl
 set check_valid [eco_net _09534_ _21854_]
 set gen_mismatch [eco_net _11638_ _24320_]
 set not_read_step [eco_net _11986_ _25190_]
+set not_write_turn [eco_net _09502_ _21822_]
 set rst_stage2 [eco_net _09611_ _21931_]
 set chain_in [eco_net _01093_ {u_update.phase\[0\]$_DFF_P_}]
 
@@ -71,10 +72,23 @@ set moved [eco_move_loads $check_valid $check_valid_gated {}]
 eco_cell eco_check_valid AND2x2_ASAP7_75t_R [list A $check_valid B $written_n Y $check_valid_gated]
 puts "eco_change: [$check_valid getName] gated, $moved loads moved"
 
-# make the update stale on a later write before its write step
+# Make the update stale on a later write before its write step. The
+# generation mismatch arrives late at the tag array's enables, so there the
+# flag joins the write turn, which arrives early, and the mismatch is gated
+# only on its way to the stale pulse.
+set stale_gate [[ord::get_db_block] findInst _24321_]
+set write_step_gate [[ord::get_db_block] findInst _25197_]
+if {[[$stale_gate findITerm B] getNet] ne $gen_mismatch || [[$write_step_gate findITerm B] getNet] ne $gen_mismatch
+    || [[$write_step_gate findITerm A] getNet] ne $not_write_turn} {
+  error "eco_change: the generation mismatch does not reach _24321_ and _25197_ as expected"
+}
 set gen_mismatch_gated [eco_new_net eco_gen_mismatch_y]
-set moved [eco_move_loads $gen_mismatch $gen_mismatch_gated {}]
+set not_write_turn_gated [eco_new_net eco_not_write_turn_y]
+[$stale_gate findITerm B] disconnect
+[$stale_gate findITerm B] connect $gen_mismatch_gated
+[$write_step_gate findITerm A] disconnect
+[$write_step_gate findITerm A] connect $not_write_turn_gated
 eco_cell eco_gen_mismatch OR2x2_ASAP7_75t_R [list A $gen_mismatch B $written Y $gen_mismatch_gated]
-puts "eco_change: [$gen_mismatch getName] gated, $moved loads moved"
+eco_cell eco_not_write_turn OR2x2_ASAP7_75t_R [list A $not_write_turn B $written Y $not_write_turn_gated]
 
 puts "eco_change: [llength $eco_cells] cells added"
