@@ -1,9 +1,10 @@
 Release 1.1
 ===========
 
-Release 1.1 changes the top and adds spare cells at every level, as an ECO
-on the signed-off databases of release 1.0. It is not signed off yet: the
-release run from a clean checkout is still to be made.
+Release 1.1 changes the top and the bank's tag update engine and adds
+spare cells at every level, as an ECO on the signed-off databases of
+release 1.0. It is not signed off yet: its release run has not reached the
+top's sign-off.
 
 What changed
 ------------
@@ -36,21 +37,16 @@ State
 -----
 
 The 1.1 bench passes on the 1.1 RTL, with coverage at 100% of lines and
-branches and mutants caught 29 of 30 and 18 of 20. The ECO stages of both
-partitions gave SIGNOFF PASS at ``pf_bank`` and ``pf_builder``, with
-``frozen``, ``equiv`` and ``rtl`` passed (``runs/eco_1_1.rst``). The top's
-ECO stage routes the whole level again, since the router stopped on
-DRT-1231 when it kept the released wires. Run with its detailed route left
-out, the top's stage passed sign-off's ``frozen``, ``equiv``, ``rtl`` and
-eight more checks, and the project's scan, target and spare checks.
-
-The release run, ``make signoff`` from an empty build folder at commit
-``a5ba68a``, is under way (``runs/release_1_1.rst``). Its release 1.0
-partitions have the recorded MD5 sums, its partition ECO stages give the
-recorded netlists, and their sign-off in that clone gave SIGNOFF PASS at
-``pf_bank`` and ``pf_builder``. The top's routed 1.1 database, its sign-off, the
-flat timing of 1.1, tile power on 1.1, ``make handoff`` and the release
-runs are open.
+branches at every level and the locked mutant shares met. In the release
+run (``runs/release_1_1.rst``) the release 1.0 base was rebuilt with the
+recorded MD5 sums, and ``make signoff`` at commit ``e5bab44`` gave SIGNOFF
+PASS at ``pf_bank`` and ``pf_builder``, with ``frozen``, ``equiv`` and
+``rtl`` passed. The top's ECO stage routes the whole level again, since
+the router stopped on DRT-1231 when it kept the released wires. Run with
+its detailed route left out, the top's stage passed sign-off's
+``frozen``, ``equiv``, ``rtl`` and eight more checks in an earlier trial
+(``runs/eco_1_1.rst``). The top's routed 1.1 database, its sign-off, the
+flat timing of 1.1, tile power on 1.1 and ``make handoff`` are open.
 
 Release 1.0
 ===========

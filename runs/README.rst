@@ -65,7 +65,9 @@ Record                       Level                 Stage        WNS (ps)   TNS (
                              fill out
 ``eco_1_1.rst``              samfya_pf, 1.1 whole  detail route not run    not run   not run      not run      0 (15)     not read
 ``eco_1_1.rst``              samfya_pf, 1.1 trial  global route +263 (17)  not read  +24.0 (17)   not read     not run    not read
-``release_1_1.rst``          pf_bank, 1.1 release  GDS, ECO     +22.7 (12) 0         +2.4 (12)    0            0          2,654.0
+``eco_1_1.rst``              pf_bank, 1.1 flag 1   GDS, ECO     -24.4 (12) -48.8     not read     0            0          not read
+``eco_1_1.rst``              pf_bank, 1.1 flag 2   GDS, ECO     -27.0 (12) -45.2     not read     0            0          not read
+``release_1_1.rst``          pf_bank, 1.1 release  GDS, ECO     +17.1 (12) 0         +3.3 (12)    0            0          2,656.4
 ``release_1_1.rst``          pf_builder, 1.1 rel.  GDS, ECO     +17.0 (12) 0         +5.2 (12)    0            0          3,410.4
 ``bench_and_mutants.rst``    samfya_pf             RTL          n/a        n/a       n/a          n/a          n/a        n/a
 ``target_check_fails.rst``   pf_bank, spoiled      placement    n/a        n/a       n/a          n/a          n/a        n/a

@@ -59,7 +59,7 @@ Cells added
 ========= ============== =========== ======================= ====================
 Level     Spare clusters Spare cells Functional cells added  Fill cells removed
 ========= ============== =========== ======================= ====================
-bank      4              68          none                    102
+bank      4              68          16                      130
 builder   3              51          none                    60
 top       10             170         16                      see below
 ========= ============== =========== ======================= ====================
@@ -150,14 +150,15 @@ before its write step drops the update (Samfya-PF interface, Bank cycle
 rules). The RTL change adds a flag register, ``u_update.written``, that
 such a write sets and the read step clears, and both the check and the
 write step read it. ``flow/pf_bank/eco_change.tcl`` makes the same change
-on the release 1.0 netlist, with 15 cells: eight XNOR2 cells and two AND4
+on the release 1.0 netlist, with 16 cells: eight XNOR2 cells and two AND4
 cells compare the write's place (the D pins of
 ``u_places.pending_index``, behind the inputs' hold buffers) with the head
 update's place (the nets that the places' own compare takes), an AO33 and
 an inverter form the flag's next state from the D pin of
-``u_places.pending`` (the write's acceptance outside reset), and an AND2
-and an OR2 gate the place's valid bit into the check and the generation
-mismatch into the write step. The flag is an SDFHx1 on the clock leaf of
+``u_places.pending`` (the write's acceptance outside reset), an AND2 gates
+the place's valid bit into the check, and two OR2 cells add the flag to
+the generation mismatch on its way to the stale pulse and to the write
+turn on its way to the tag array's enables. The flag is an SDFHx1 on the clock leaf of
 the update engine's phase register, stitched into the bank's chain 0
 between ``u_update.phase[0]`` and ``u_update.phase[2]``. The stage stops
 if any of these nets has another driver, or the chain another order.
@@ -181,8 +182,30 @@ SS::
 
 The flag is therefore set in the cycle of the write, from the write's own
 place, so that the check and the write step read a flip-flop. The first
-version's other 21 layout checks passed, ``equiv`` and ``frozen`` among
-them.
+version's other layout checks that ran passed, ``equiv`` and ``frozen``
+among them.
+
+The second version ORed the flag into the generation mismatch, after the
+compare, for both the stale pulse and the write step. The OR2 took 43.5 ps
+on the path into the tag array's enable, and the bank missed setup
+again::
+
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.027002 ns (at least 0), u_update.head_pointer$_SDFF_PN0_/QN to u_tag.u_macro/ce_in; 2 of 6215 endpoints miss, by 0.04517 ns in all
+
+At the enables the flag now joins the write turn (``_09502_``, the input
+of the same OR2 that the mismatch enters), which arrives early, and the
+mismatch is gated only toward the stale pulse. The third version passes
+(``release_1_1.rst``): its worst path is the same one at +17.1 ps, with
+release 1.0's cells only.
+
+.. image:: pictures/pf_bank_eco_cells.png
+   :width: 100%
+
+The picture shows the bank around the 16 cells (yellow) with the nearest
+spare clusters (green), from the release run's database. The compare's
+cells lie along the update logic above the SRAM row, each at the centre
+of its pins.
 
 The top and DRT-1231
 --------------------

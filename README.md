@@ -21,18 +21,16 @@ at commit `b346213` gave SIGNOFF PASS at `pf_bank`, `pf_builder` and
 empty.
 
 **Release 1.1 is not signed off yet.** It adds CTRL.UPDATES_OFF (bit 2),
-the ID 0x53460002 and spare cells at every level, as an ECO on the release
-1.0 databases (`runs/eco_1_1.rst`). Its bench, coverage and mutants pass
-on the 1.1 RTL. Its release run, `make signoff NUM_CORES=7 TOP_CORES=11
-SIGNOFF_ARGS=--record` from an empty build folder at commit `a5ba68a`, is
-under way (`runs/release_1_1.rst`): its release 1.0 partitions have the
-recorded MD5 sums, and their 1.1 ECO stages gave SIGNOFF PASS at `pf_bank`
-and `pf_builder` in that clone and folder (29 checks each, `frozen`,
-`equiv` and `rtl` among them), with the figures recorded in
-`runs/eco_1_1.rst`. The top's ECO
-stage has been run through placement and global routing only, where
-sign-off's `frozen`, `equiv`, `rtl` and eight more checks pass; its routed
-database, sign-off and the flat timing of 1.1 are open.
+the ID 0x53460002, spare cells at every level, and the bank's mended tag
+update rule (a record write to the place from the update's read step on
+drops it), as an ECO on the release 1.0 databases (`runs/eco_1_1.rst`).
+Its bench, coverage and mutants pass on the 1.1 RTL. In its release run
+(`runs/release_1_1.rst`), the release 1.0 base was rebuilt with the
+recorded MD5 sums, and `make signoff` at commit `e5bab44` gave SIGNOFF
+PASS at `pf_bank` and `pf_builder` (29 checks each, `frozen`, `equiv` and
+`rtl` among them; bank setup +17.1 ps and hold +3.3 ps). The top's 1.1
+ECO stage, its sign-off, the project's scripts on 1.1 and the hand-off
+did not run to an end in that run.
 
 Open items: the top's mutant survivor 102 changes no pin and stays with its
 written reason (`runs/bench_and_mutants.rst`); the partitions' timing views
@@ -65,7 +63,7 @@ release runs at commit `713a90d` (`runs/tenth_build.rst`,
 | pin edge and order | north edge, slice order | 438 of 438 | `make top-check` |
 | SLVT share | at most 25% | 0.7% bank, 0.4% builder, 1.2% top, final | `make check-final` |
 | control outputs after reset, four-state | never unknown | 0 of 3,020 checks unknown | `make four-state` |
-| scan chains shifted | every chain, every level | 4, 5 and 24 chains flush on the routed levels | `make scan-shift` |
+| scan chains shifted | every chain, every level | 4, 5 and 24 chains flush, each level from its final database (release 1.0 rebuilt with equal MD5 sums) | `make scan-shift`, `release_1_1.rst` |
 | cells | about 113,000 | 88,590 synthesized, `WB_DEPTH` 6 | `doc/spec.rst`, Size |
 | routing, DRC and LVS | clean | 0 router violations, DRC 0 and LVS pass at every level | `tenth_build.rst` |
 | static IR drop | 2.5% top, 0.5% partitions | bank 0.465%, builder 0.316%, top 2.24% VDD | `tenth_build.rst` |
@@ -121,7 +119,8 @@ base built with `NUM_CORES=7 TOP_CORES=11`, the thread counts of that
 build. The 1.1 change is `eco/release_1_1.patch`, which make applies to a
 copy of `rtl/` and `tb/` in `build/eco/src`; sign-off of 1.1 reads that
 copy through `eco/design.json` and `eco/designs/`, so `make eco-sources`
-must run before `signoff run` on a fresh checkout. Each level's ECO stage
+must run before `signoff run` on a fresh checkout, and `make eco-bank-synth`
+and `make eco-top-synth` before the bank's and the top's. Each level's ECO stage
 starts from its release 1.0 `6_final.odb` and writes the 1.1 databases in
 `build/eco/LEVEL`, laid out as `build/LEVEL`, so the project's scripts run
 on them with `BUILD=build/eco`.
