@@ -146,3 +146,15 @@ Not run, and open items
   copies of release 1.0's databases, not from the 1.1 bank.
 * The bank's ECO stage ran with 4 threads, not the 2 that ``make
   signoff`` gives it.
+* The scan shift check judges a final database's age by its file date
+  only, and at the top it does not check that the partitions' final
+  databases are those that the top's views were written from.
+* The hand-off's check of obstruction layers has not run on the top's
+  own abstract, since no 1.1 top database was finished.
+* The interface's column of the cycle in which each counter counts, and
+  the read and CTRL.CLEAR boundaries that rest on it, were checked with
+  short simulations of the 1.1 RTL outside the repository; no project test
+  checks them.
+* The bank's own bench takes each counter pulse one cycle after its cause
+  (the bank's outputs are registers); a change of that delay would fail
+  the test without a fault in the rule.
