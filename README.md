@@ -34,9 +34,9 @@ did not run to an end in that run.
 
 Open items: the top's mutant survivor 102 changes no pin and stays with its
 written reason (`runs/bench_and_mutants.rst`); the partitions' timing views
-of 1.1 are not release 1.0's byte for byte, since the router moved some
-released wires near the spares (up to 4.3 ps on an arc,
-`runs/eco_1_1.rst`); the cause of the router's DRT-1231 on the top's
+of 1.1 are not release 1.0's byte for byte, since the bank's logic changed
+and the router moved some released wires near the spares (the builder's
+arcs by up to 2.2 ps, `runs/eco_1_1.rst`); the cause of the router's DRT-1231 on the top's
 counter rows was not found, so the top's ECO routes the whole level again.
 
 ## Targets and results, release 1.0
