@@ -83,10 +83,32 @@ $(eval $(call eco_stage,samfya_pf,$(CURDIR)/flow/samfya_pf/eco_change.tcl $(CURD
 	$(ECO_BUILD)/pf_bank/reports/eco_release.txt $(ECO_BUILD)/pf_builder/reports/eco_release.txt \
 	$(foreach partition,pf_bank pf_builder,$(ECO_BUILD)/samfya_pf/views/$(partition).lef)))
 
+# The top's ECO stage routes the whole level again (DRT-1231, see
+# ECO_RELEASE_ROUTE_ALL in flow/samfya_pf/config.mk), and a new route
+# moves the timing of nets that the change never touched: the first 1.1
+# top so routed missed setup by 43.7 ps at SS (one endpoint, a scan flop's
+# QN at 327 ps of slew) and hold by 10.8 ps at FF (17 endpoints). Timing
+# ECO rounds therefore follow, with the release 1.0 top's round machinery
+# (flow/top.mk) and flow/lib/eco.tcl, but with ECO_KEEP_PLACED = 1: no cell
+# is sized or moved, since sign-off keeps release 1.0's placement, and the
+# repair only adds hold and slew buffers. The rounds keep the other wires
+# (ECO_TOP_ROUTE_ALL = 0); eco.tcl routes the nets around a pin again when
+# the router stops on DRT-1231.
+ECO_TOP_ROUNDS ?= 2
+ECO_TOP_ROUTE_ALL ?= 0
+$(ECO_BUILD)/samfya_pf/reports/eco_repair.txt: $(ECO_BUILD)/samfya_pf/reports/eco_release.txt \
+		$(CURDIR)/flow/lib/eco.tcl $(CURDIR)/flow/lib/hold_buffers.tcl $(CURDIR)/flow/lib/slew_buffers.tcl \
+		$(CURDIR)/scripts/eco_judge.py
+	rm -f $(ECO_BUILD)/samfya_pf/reports/eco.txt
+	$(MAKE) --no-print-directory -f $(CURDIR)/flow/top.mk BUILD=$(ECO_BUILD) NUM_CORES=$(NUM_CORES) \
+		TOP_ECO_ROUNDS=$(ECO_TOP_ROUNDS) ECO_KEEP_PLACED=1 ECO_ROUTE_ALL=$(ECO_TOP_ROUTE_ALL) \
+		$(ECO_BUILD)/samfya_pf/reports/eco.txt
+	cp $(ECO_BUILD)/samfya_pf/reports/eco.txt $@
+
 .PHONY: eco-bank eco-builder eco-top
 eco-bank: $(ECO_BUILD)/pf_bank/reports/eco_release.txt
 eco-builder: $(ECO_BUILD)/pf_builder/reports/eco_release.txt
-eco-top: $(ECO_BUILD)/samfya_pf/reports/eco_release.txt
+eco-top: $(ECO_BUILD)/samfya_pf/reports/eco_repair.txt
 
 # The base that make builds must be release 1.0 exactly: its netlists are
 # compared with those of the build that release 1.0 was signed off on.

@@ -82,15 +82,26 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
 } else {
   source $::env(PLATFORM_DIR)/fastroute.tcl
 }
-global_route -allow_congestion
+# With ECO_KEEP_PLACED = 1 no cell of the database is sized or moved, and
+# the repair only adds cells: hold buffers, and buffers on the nets over
+# the slew target. This serves a layout that must keep every cell of a
+# release in place (sign-off's frozen placement), such as the 1.1 top on
+# release 1.0. The global routes are then opened from the guides that the
+# database keeps, as the ECO stage of a release does, and not made again.
+set keep_placed [expr {[env_var_exists_and_non_empty ECO_KEEP_PLACED] && $::env(ECO_KEEP_PLACED)}]
+if {!$keep_placed} {
+  global_route -allow_congestion
+}
 global_route -start_incremental
 
 # Size the cells on the failing setup paths first, still on the extracted
 # wires, since sizing makes no new net.
-set_case_analysis 0 $scan_enable
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering \
-  -skip_gate_cloning -skip_buffer_removal -verbose
-unset_case_analysis $scan_enable
+if {!$keep_placed} {
+  set_case_analysis 0 $scan_enable
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering \
+    -skip_gate_cloning -skip_buffer_removal -verbose
+  unset_case_analysis $scan_enable
+}
 
 # Return a cell's drive strength from its name (x1, x1p5, x6f), or -1.
 proc drive_of {name} {
@@ -148,7 +159,7 @@ set slew_target ""
 if {[env_var_exists_and_non_empty ECO_SLEW_TARGET]} {
   set slew_target $::env(ECO_SLEW_TARGET)
 }
-for {set pass 1} {$pass <= 3} {incr pass} {
+for {set pass 1} {!$keep_placed && $pass <= 3} {incr pass} {
   if {$slew_target ne ""} {
     set_max_transition $slew_target [current_design]
   }
@@ -242,7 +253,13 @@ puts "eco: $hold_buffers hold buffers inserted on the extracted wires"
 # placed length, so a larger driver is not enough: they get buffers at
 # both ends and on the way. Every buffered net is routed again below, and
 # its new route is judged by the next round.
-set slow_nets [slew_nets]
+# With ECO_KEEP_PLACED, where no driver is sized up, the nets over the
+# slew target get the buffers.
+if {$keep_placed} {
+  set slow_nets [slew_nets $slew_target]
+} else {
+  set slow_nets [slew_nets]
+}
 set inserted 0
 foreach net $slow_nets {
   if {[llength [get_pins -of_objects $net]] > 25} {
@@ -254,12 +271,12 @@ foreach net $slow_nets {
 puts "eco: [llength $slow_nets] nets still over the slew limit, $inserted buffers inserted"
 
 # Lock the cells that repair left alone, so that legalizing moves only the
-# new and resized ones.
+# new and resized ones; with ECO_KEEP_PLACED, every cell that was there.
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] \
-      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      && ($keep_placed || [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName])} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }

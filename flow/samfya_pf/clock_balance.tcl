@@ -65,6 +65,26 @@ proc clock_arrival {pin scene} {
   return $latest
 }
 
+# A spare flip-flop (spare_NN_dff_INDEX, the specification's Spare cells)
+# keeps its clock pin tied low until a change uses it, so it has no clock
+# arrival. Only a spare whose clock pin a TIELO cell drives is left out;
+# any other register without a propagated clock stops the report.
+proc tied_spare_clock {inst} {
+  if {![regexp {^spare_[0-9]+_dff_[0-9]+$} [$inst getName]]} {
+    return 0
+  }
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
@@ -86,9 +106,14 @@ proc report_clock_balance {stage} {
     # top registers and clock gates
     set times {}
     set gates {}
+    set spares 0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
       if {[$master isBlock] || ![$master isSequential]} {
+        continue
+      }
+      if {[tied_spare_clock $inst]} {
+        incr spares
         continue
       }
       if {[string match ICG* [$master getName]]} {
@@ -102,6 +127,7 @@ proc report_clock_balance {stage} {
     set top_max [tcl::mathfunc::max {*}$times]
     set lines [list [format "%s top registers %d, %.1f to %.1f ps, mean %.1f ps" \
       $line_head [llength $times] $top_min $top_max $top_mean]]
+    lappend lines "$line_head $spares spare flip-flops with their clock pins tied low left out"
     if {[llength $gates]} {
       lappend lines [format "%s top clock gates %d, %.1f to %.1f ps, mean %.1f ps" $line_head [llength $gates] \
         [tcl::mathfunc::min {*}$gates] [tcl::mathfunc::max {*}$gates] [mean $gates]]
