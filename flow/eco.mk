@@ -91,11 +91,15 @@ $(eval $(call eco_stage,samfya_pf,$(CURDIR)/flow/samfya_pf/eco_change.tcl $(CURD
 # ECO rounds therefore follow, with the release 1.0 top's round machinery
 # (flow/top.mk) and flow/lib/eco.tcl, but with ECO_KEEP_PLACED = 1: no cell
 # is sized or moved, since sign-off keeps release 1.0's placement, and the
-# repair only adds hold and slew buffers. The rounds keep the other wires
-# (ECO_TOP_ROUTE_ALL = 0); eco.tcl routes the nets around a pin again when
-# the router stops on DRT-1231.
+# repair only adds hold and slew buffers. A round routes every net again
+# from the guides that the database keeps, with new guides only for the
+# nets that it changed (ECO_TOP_ROUTE_ALL = 1). A first round that kept the
+# other wires instead (0) stopped on DRT-1231 in the router's third pass on
+# a scan input beside a new hold buffer, and after eco.tcl had routed the
+# 1014 nets around it again, stayed at about 500 violations from its sixth
+# pass on, so it was stopped.
 ECO_TOP_ROUNDS ?= 2
-ECO_TOP_ROUTE_ALL ?= 0
+ECO_TOP_ROUTE_ALL ?= 1
 $(ECO_BUILD)/samfya_pf/reports/eco_repair.txt: $(ECO_BUILD)/samfya_pf/reports/eco_release.txt \
 		$(CURDIR)/flow/lib/eco.tcl $(CURDIR)/flow/lib/hold_buffers.tcl $(CURDIR)/flow/lib/slew_buffers.tcl \
 		$(CURDIR)/scripts/eco_judge.py
