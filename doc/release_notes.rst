@@ -41,12 +41,15 @@ branches at every level and the locked mutant shares met. In the release
 run (``runs/release_1_1.rst``) the release 1.0 base was rebuilt with the
 recorded MD5 sums, and ``make signoff`` at commit ``e5bab44`` gave SIGNOFF
 PASS at ``pf_bank`` and ``pf_builder``, with ``frozen``, ``equiv`` and
-``rtl`` passed. The top's ECO stage routes the whole level again, since
-the router stopped on DRT-1231 when it kept the released wires. Run with
-its detailed route left out, the top's stage passed sign-off's
-``frozen``, ``equiv``, ``rtl`` and eight more checks in an earlier trial
-(``runs/eco_1_1.rst``). The top's routed 1.1 database, its sign-off, the
-flat timing of 1.1, tile power on 1.1 and ``make handoff`` are open.
+``rtl`` passed; the sign-off command's release runs of both partitions at
+commit ``7566b85`` passed as well. The top's ECO stage routes the whole
+level again, since the router stopped on DRT-1231 when it kept the
+released wires, and timing repair rounds that add cells only follow it.
+The top's layout of 1.1 was not finished in the release run: after the
+first round, sign-off's ``slack`` check read setup +20.0 ps and hold
+-0.9 ps on one endpoint, and ``frozen`` passed; the second round had not
+ended. The top's sign-off, the flat timing of 1.1, tile power on 1.1 and
+``make handoff`` are open.
 
 Release 1.0
 ===========

@@ -69,6 +69,9 @@ Record                       Level                 Stage        WNS (ps)   TNS (
 ``eco_1_1.rst``              pf_bank, 1.1 flag 2   GDS, ECO     -27.0 (12) -45.2     not read     0            0          not read
 ``release_1_1.rst``          pf_bank, 1.1 release  GDS, ECO     +17.1 (12) 0         +3.3 (12)    0            0          2,656.4
 ``release_1_1.rst``          pf_builder, 1.1 rel.  GDS, ECO     +17.0 (12) 0         +5.2 (12)    0            0          3,410.4
+``release_1_1.rst``          samfya_pf, 1.1 route  GDS, ECO     -43.7 (12) not read  -10.8 (12)   not run      0 (15)     not read
+``release_1_1.rst``          samfya_pf, 1.1 kept   detail route not run    not run   not run      not run      500 (15)   not read
+``release_1_1.rst``          samfya_pf, 1.1 round  GDS, ECO     +20.0 (12) not read  -0.9 (12)    not run      0 (15)     not read
 ``bench_and_mutants.rst``    samfya_pf             RTL          n/a        n/a       n/a          n/a          n/a        n/a
 ``target_check_fails.rst``   pf_bank, spoiled      placement    n/a        n/a       n/a          n/a          n/a        n/a
 ============================ ===================== ============ ========== ========= ============ ============ ========== ===============

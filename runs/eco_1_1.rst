@@ -51,7 +51,8 @@ The ECO stage
    but the removed fill is in its place.
 
 The flow scripts' final report and GDS merge then run on the result
-(``do-6_report do-gds``).
+(``do-6_report do-gds``). At the top, timing repair rounds that add cells
+only follow (section The top and DRT-1231).
 
 Cells added
 -----------
@@ -252,8 +253,32 @@ top's whole-level route, whose passes went from 10,060 to 0. The run then
 stopped with ``[ERROR STA-0341] incomplete command at end of file`` just
 after the fill was put back, and wrote no database: OpenROAD reads its
 script as it runs, and ``flow/lib/eco_release.tcl`` had been edited
-during the run. There is therefore no 1.1 top database yet, and none of
-the top's figures below.
+during the run.
+
+The release run's top (``release_1_1.rst``) routed the whole level in 51
+minutes at 14 threads, with 0 violations left, and missed timing: setup
+-43.7 ps at SS on one endpoint (``u_bank1/lkp_valid``, behind a flip-flop
+whose QN ran at 327.2 ps of slew on the new wires) and hold -10.8 ps at FF
+on 17, the same in the flow's final report and in sign-off's ``slack``
+check, with 123 slew violations in the final report. A new route of the
+whole level moves the timing of nets that the change never touched, as
+it did in the release 1.0 top's ECO rounds, which needed a repair round
+after their whole-level route too.
+
+The top's stage therefore ends with timing repair rounds
+(``eco_repair.txt`` in ``flow/eco.mk``): the release 1.0 top's round
+machinery of ``flow/top.mk``, with ``flow/lib/eco.tcl`` under
+``ECO_KEEP_PLACED = 1``. In that mode the round sizes and moves no cell,
+since sign-off's ``frozen`` check keeps release 1.0's placement: it adds
+hold buffers in front of the endpoints under 5 ps of hold slack, and
+buffers on the nets over the slew target of 300 ps, legalizes them with
+every other cell locked, and routes every net again from the guides that
+the database keeps, with new guides only for the nets that changed
+(``ECO_TOP_ROUTE_ALL = 1``). Each round is judged by the next one's
+timing and undone if it made anything worse, as in release 1.0. A round
+that kept the other wires stopped on DRT-1231 and stayed at about 500
+violations after ``eco.tcl`` had routed the nets around the pin again
+(``release_1_1.rst``).
 
 The top's trial without detailed routing
 ----------------------------------------
@@ -351,14 +376,15 @@ escape both checks.
 Not run
 -------
 
-The top's routed 1.1 database, its hand-off views and sign-off, the flat
-timing of the whole 1.1 design (only the 1.1 partitions under the release
-1.0 top were timed flat), tile power on 1.1 and ``make handoff``. The
-release run from a clean checkout is under way (``release_1_1.rst``); so
-far it has rebuilt release 1.0's partitions with the recorded MD5 sums.
+The top's finished 1.1 database, its hand-off views and sign-off, the
+flat timing of the whole 1.1 design (only the 1.1 partitions under the
+release 1.0 top were timed flat), tile power on 1.1 and ``make handoff``.
+The release run (``release_1_1.rst``) has the partitions signed off and
+the top's second repair round unfinished.
 
 The sign-off command's advice for DRT-1231 in an ECO (destroy the wires of
-the nets at the failing pin as well, and route again) was not tried on
-the top: each route that keeps the released wires took about 40 minutes
-to its first pass at 6 threads, and the top's stage routes the whole
-level instead.
+the nets at the failing pin as well, and route again) was tried once on
+the top, in the release run's first repair round: the route then passed
+the pass where it had stopped, but stayed at about 500 violations
+(``release_1_1.rst``), so the top's stage routes the whole level
+instead.

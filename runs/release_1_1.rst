@@ -7,7 +7,11 @@ base and the partitions' ECO stages ran first, with the same make targets
 and thread counts that ``make signoff`` uses, while the bank's change was
 still being finished. ``make signoff NUM_CORES=7 TOP_CORES=11
 SIGNOFF_ARGS=--record`` at commit ``e5bab44`` then found those stages done
-and ran the rest. An earlier release run, at commit ``a5ba68a``, was
+and ran the rest, until the run was stopped in the top's ECO stage. The
+run went on in the same clone and folder at commit ``7566b85`` and later,
+with the commands of ``make signoff``'s recipe given one by one (below),
+so that the partitions' sign-off and release runs could go side by side
+with the top's stage. An earlier release run, at commit ``a5ba68a``, was
 stopped in the top's ECO stage, and its build folder did not survive.
 
 Commits and commands
@@ -20,7 +24,17 @@ release 1.0 base             ``414d1e8`` ``make eco-sources``, ``make -j 2 bank-
                                          ``make -f flow/top.mk top-eco NUM_CORES=11``, ``make base-check``
 builder ECO stage and views  ``fadacfc`` ``make -j 2 eco-partition-views NUM_CORES=2``
 bank ECO stage and views     ``e5bab44`` ``make eco-bank NUM_CORES=4``, then the bank's views with 2 threads
-everything after             ``e5bab44`` ``make signoff NUM_CORES=7 TOP_CORES=11 SIGNOFF_ARGS=--record``
+partitions' sign-off         ``e5bab44`` ``make signoff NUM_CORES=7 TOP_CORES=11 SIGNOFF_ARGS=--record``, stopped
+                                         in the top's ECO stage
+partitions' release runs     ``7566b85`` ``signoff run signoff/LEVEL.toml --release -j 2 -D build=build/eco
+                                         -D base=build``, each with its own ``--out``
+top ECO stage                ``7566b85`` ``make eco-top-synth eco-top eco-top-handoff NUM_CORES=14``
+partitions' sign-off again   ``7566b85`` ``make signoff``'s sign-off command for each partition (``-j 2``,
+                                         ``--record``)
+top final report and GDS     ``7762f6f`` the rest of the stage's recipe: ``do-6_report do-gds`` of the flow
+                                         scripts, then its ``eco_release.txt``
+top timing repair rounds     ``1e4507a`` ``make eco-top-synth eco-top eco-top-handoff NUM_CORES=14``
+the rest of ``make signoff`` ``1e4507a`` its recipe's commands from ``make base-check`` on, in its order
 ============================ =========== ======================================================================
 
 No file that a base stage reads changed between ``414d1e8`` and
@@ -28,10 +42,21 @@ No file that a base stage reads changed between ``414d1e8`` and
 after ``fadacfc``. The clone was brought to each later commit with ``git
 pull`` while these stages ran. Sign-off runs of both partitions, started
 by hand at 19:21 on the second version of the bank's change, were stopped
-unfinished; they are not part of the results below. The bank's stage ran with 4 threads, where ``make
-signoff`` gives the partitions' stages 2, to save half an hour after the
-second version of the change had missed timing (below). Its route may
-therefore differ from one made with 2 threads.
+unfinished; they are not part of the results below. The bank's stage ran
+with 4 threads, where ``make signoff`` gives the partitions' stages 2, to
+save half an hour after the second version of the change had missed
+timing (below). The same stage was then run with 2 threads at ``e5bab44``
+in a second clone, on a copy of this folder's release 1.0 bank (``make
+eco-bank NUM_CORES=2``, 22:29 to 23:26): its ``6_final.v``,
+``6_final.def`` and ``6_final.odb`` have the MD5 sums of this run's, and
+its GDS, whose bytes differ, has the same layout by KLayout's
+``LayoutDiff``.
+
+Commits ``7566b85`` and later change no input of the base or of the
+partitions' stages. The top's stage reads ``flow/samfya_pf/clock_balance.tcl``
+(changed at ``7762f6f``) only in its final report, and the repair rounds
+(``flow/eco.mk``, ``flow/lib/eco.tcl``) are new at ``7762f6f`` and
+``1e4507a``.
 
 Release 1.0 base
 ----------------
@@ -126,26 +151,133 @@ toward the stale pulse. That path's slack in release 1.0 was not read, so
 how much of the 5.9 ps the new load took is not known.
 
 The top's ECO stage (14 threads) started at 21:36, after the partitions'
-sign-off runs, and placed the 16 cells of the top's change. It was still
-running when this record was written, and the run was stopped there: the
-top's routed 1.1 database, its views and sign-off, and every step after
-them are open.
+sign-off runs, and was stopped with the run. At ``7566b85`` it ran again
+from 22:00, beside the partitions' release runs and, from 23:04, their
+sign-off runs once more.
+
+The partitions' runs at ``7566b85``
+-----------------------------------
+
+The partitions' sign-off runs, with ``make signoff``'s command (23:04 to
+23:32), gave SIGNOFF PASS at both, 29 checks each, and ``--record`` left
+``runs/signoff.csv`` unchanged. Their release runs (22:01 to 22:29, ``-j
+2`` each, side by side) gave::
+
+   SIGNOFF PASS pf_bank: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS pf_builder: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with the record check passed (17 of 17 items at each) and the same
+figures as above.
+
+The top's ECO stage
+-------------------
+
+The stage placed the 16 cells of the top's change and 10 spare clusters
+(170 cells), took 176 fill cells out from under them and 72,200 for
+routing, and destroyed the wires of all 19,175 routed nets. Its global
+routes took from 22:05 to about 23:20, and its detailed route 51 minutes
+(14 threads), with 6,784, 1,366, 1,011, 63, 8, 8 and 0 violations after
+its passes::
+
+   eco_release: wires of all 19175 routed nets destroyed, the level is routed again
+   eco_release: detailed routing left 0 violations
+   eco_release: routed database written
+
+The flow scripts' final report then stopped::
+
+   6_final: setup at slow, WNS -43.7 ps, TNS -747.2 ps
+   6_final: hold at fast, WNS -10.8 ps, TNS -82.0 ps
+   Error: final_report.tcl, 67 clock balance: no propagated clock at spare_00_dff_1/CLK in scene slow
+
+The top's clock balance report took the spare flip-flops, whose clock pins
+a TIELO holds, for registers. It now leaves them out, as flat timing does,
+and prints how many (20 at the top), and the rest of the stage's recipe
+(final report, GDS and ``eco_release.txt``) ran at ``7762f6f``.
+
+Sign-off's ``slack`` check alone on this database (``--only slack``, 46 s)
+gave the same misses as the final report: setup -43.7 ps at SS on one
+endpoint in the ``func`` mode, ``u_request_hub.bank_lkp_valid[1]`` to
+``u_bank1/lkp_valid``, and hold -10.8 ps at FF on 17 endpoints in both
+modes, the worst from ``u_request_hub.bank_upd_valid[0]`` to a scan input
+of the response station. The setup path's flip-flop drives 24.7 fF from
+its QN at a slew of 327.2 ps (165.0 ps of delay), and its inverter adds
+109.9 ps behind that slew. The other setup misses in the flow's report
+(38.6 ps and less, into scan enables of the response station and a clock
+gate's test enable) are in no sign-off mode, since both modes hold
+``scan_en`` by case analysis. The bank's view is not the cause: the setup
+of ``lkp_valid`` at SS is 499.7 ps in the 1.1 view and 500.0 ps in
+release 1.0's. The new route is: the release 1.0 top's own rounds had
+routed the whole level again too, and had needed a repair round after
+it. The final report also counted 123 slew violations.
+
+The stage therefore gets timing repair rounds (``flow/eco.mk``, rule of
+``eco_repair.txt``): the release 1.0 top's round machinery with
+``flow/lib/eco.tcl`` under ``ECO_KEEP_PLACED = 1``, which sizes and moves
+no cell, since sign-off's ``frozen`` check keeps release 1.0's placement,
+and adds only hold buffers and buffers on the nets over the slew target
+(300 ps), with every cell that was there locked while the new ones are
+legalized. Its first round found::
+
+   eco: repairing setup -43.7 ps, hold -10.8 ps, 123 slew and 0 capacitance violations
+   eco: 51 hold buffers inserted on the extracted wires
+   eco: 68 nets still over the slew limit, 134 buffers inserted
+   eco: 184 cells new, resized or moved, 295 nets routed again
+
+Routed first with every other wire kept (``7762f6f``, 00:23), the round
+stopped in the router's third pass on DRT-1231 at
+``u_request_hub.g_pair[0].lkp_tag_q[15]$_DFF_P_/SI``; ``eco.tcl`` then
+routed the 1014 nets around that cell again, and the router went from
+4,750 violations to 556 in four passes and stayed at 501, 501 and 500 in
+the next three. The round was stopped at 01:27. The rounds now route
+every net again from the guides that the database keeps, with new guides
+only for the changed nets (``ECO_TOP_ROUTE_ALL = 1``, ``1e4507a``), and
+the same round started again at 01:28.
+
+That round routed in 10 passes with 6,692, 1,404, 1,171, 70, 28, 18, 15,
+12, 12 and 0 violations (01:33 to 02:31), and the next round's judge
+kept it::
+
+   eco: judged only, setup 20.0 ps, hold -0.9 ps, 0 slew and 0 capacitance violations
+   eco_judge: round kept, setup -43.7 to 20.0 ps, hold -10.8 to -0.9 ps, slew violations 123 to 0
+
+Sign-off's ``slack`` check on that database (``--only slack``) agreed:
+setup +20.0 ps at SS, and hold -0.9 ps at FF in both modes on one
+endpoint, ``u_request_hub.bank_lkp_valid[1]`` to the scan input of
+``u_response_hub.g_pair[0].station_q[275]``. That flip-flop's QN is the
+net that missed setup before the round, and the round's buffer took its
+long wire off the flip-flop, so its scan link to the station got faster.
+The round puts its hold buffers in before its slew buffers, and judged
+that endpoint before the slew buffer was there. A sign-off run of the
+same database with ``--only`` ``frozen``, ``placement``, ``grid``,
+``structure``, ``routing``, ``electrical``, ``ir``, ``clocks``, ``macros``
+and ``lock`` passed the first five of them (``frozen``, ``placement``, ``grid``, ``structure``, ``lock``) before this record was written; the rest had not ended.
+
+The second round (02:38) found 2 hold endpoints under 5 ps and 3 nets over
+the slew target, added 8 cells, and routed the level again from its
+guides. It had not ended when the run was stopped.
 
 Not run, and open items
 -----------------------
 
-* The top's 1.1 ECO stage, views and sign-off, the project's scripts on
-  1.1 (check-final, scan shift, flat timing, four-state, SRAM read, spare
-  reach, tile power and their bad cases), ``make handoff`` and ``make
-  handoff-bad`` did not run to an end in this run, so release 1.1 is not
-  signed off. On this machine the top's stage and the steps after it take
-  about 2 h.
+* The top's 1.1 layout is not finished: its repair rounds had not ended
+  when the run was stopped, so the top's hand-off views of 1.1, its full
+  sign-off, the project's scripts on 1.1 (check-final, scan shift, flat
+  timing, SRAM read, spare reach, tile power and their bad cases; the
+  four-state check of the 1.1 RTL passed in the CI run), ``make handoff``,
+  ``make handoff-bad`` and the top's release run did not run. Release 1.1
+  is not signed off. The top's stage, from its release 1.0 database to the
+  end of the second repair round, takes about 4 h 30 min on this machine
+  at 14 threads; its sign-off and the scripts take about 45 min more.
 * ``runs/signoff.csv`` holds the figures that the partitions' 1.1
   sign-off runs recorded, and still release 1.0's for the top.
 * The bank's hand-off abstract with every obstruction was written only on
   copies of release 1.0's databases, not from the 1.1 bank.
-* The bank's ECO stage ran with 4 threads, not the 2 that ``make
-  signoff`` gives it.
+* The repair round buffers hold misses before it buffers slew misses, and
+  judges hold only before the slew buffers are in, so a slew buffer can
+  leave a new hold miss for the next round (the first round's -0.9 ps).
+* The cause of DRT-1231 at the top is still not known. A round that
+  keeps the other wires does not end there, so each top round routes the
+  whole level again from its guides (about 1 h at 14 threads).
 * The scan shift check judges a final database's age by its file date
   only, and at the top it does not check that the partitions' final
   databases are those that the top's views were written from.

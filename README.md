@@ -28,9 +28,15 @@ Its bench, coverage and mutants pass on the 1.1 RTL. In its release run
 (`runs/release_1_1.rst`), the release 1.0 base was rebuilt with the
 recorded MD5 sums, and `make signoff` at commit `e5bab44` gave SIGNOFF
 PASS at `pf_bank` and `pf_builder` (29 checks each, `frozen`, `equiv` and
-`rtl` among them; bank setup +17.1 ps and hold +3.3 ps). The top's 1.1
-ECO stage, its sign-off, the project's scripts on 1.1 and the hand-off
-did not run to an end in that run.
+`rtl` among them; bank setup +17.1 ps and hold +3.3 ps), and so did the
+sign-off command's release runs of both partitions at commit `7566b85`.
+The top's 1.1 layout is not finished. Its ECO stage routes the whole level
+again, which left setup at -43.7 ps and hold at -10.8 ps; the first of
+the timing repair rounds that follow, which add cells only, brought it to
+setup +20.0 ps and hold -0.9 ps on one endpoint by sign-off's `slack`
+check, and the second round had not ended when the run was stopped. The
+top's sign-off, the project's scripts on 1.1 and the hand-off have not
+run on 1.1.
 
 Open items: the top's mutant survivor 102 changes no pin and stays with its
 written reason (`runs/bench_and_mutants.rst`); the partitions' timing views
@@ -100,7 +106,7 @@ sign-off: only its SIGNOFF PASS at every level counts as signed off. The ASAP7 k
 | `make -f flow/top.mk top-routed-picture` | a picture of the routed top, in `build/samfya_pf/samfya_pf_routed.png` |
 | `make signoff NUM_CORES=7 TOP_CORES=11` | release 1.1 from a clean checkout: every level of release 1.0 to GDS and its views (the two partitions side by side with NUM_CORES threads each, the top with TOP_CORES), the check that this base is release 1.0 (`make base-check`), each level's ECO stage (the top's alone with ECO_TOP_CORES threads, 14 by default), the 1.1 hand-off views, sign-off of each 1.1 level, then the project's own scripts on the 1.1 databases in `build/eco` (outside CI; release 1.0's run took 4 h 40 min) |
 | `make eco-sources`, `make eco-top-synth`, `make eco-bank-synth` | the 1.1 RTL and bench (`eco/release_1_1.patch` on a copy in `build/eco/src`), and the 1.1 top and bank synthesized alone, which equivalence takes as their references |
-| `make eco-bank`, `make eco-builder`, `make eco-top` | one level's ECO stage on its release 1.0 database (`flow/lib/eco_release.tcl`): spare cells, and in the bank and at the top the functional change (`flow/LEVEL/eco_change.tcl`), placed in free space and routed |
+| `make eco-bank`, `make eco-builder`, `make eco-top` | one level's ECO stage on its release 1.0 database (`flow/lib/eco_release.tcl`): spare cells, and in the bank and at the top the functional change (`flow/LEVEL/eco_change.tcl`), placed in free space and routed; at the top, then up to `ECO_TOP_ROUNDS` (2) timing repair rounds that add hold and slew buffers only and route the level again from its guides (`ECO_KEEP_PLACED` in `flow/lib/eco.tcl`) |
 | `make base-check` | the release 1.0 netlists that the base build wrote, against the MD5 sums of the build that release 1.0 was signed off on (`eco/release_1_0.md5`) |
 | `make flat-timing-spare-bad` | flat timing on bank netlists whose spare flip-flop has a clock other than its TIELO, which must fail |
 | `make sink-table` | clock sinks per level at SS and FF, from the flat timing run's arrivals |
