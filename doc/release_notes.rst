@@ -47,8 +47,9 @@ level again, since the router stopped on DRT-1231 when it kept the
 released wires, and timing repair rounds that add cells only follow it.
 The top's layout of 1.1 was not finished in the release run: after the
 first round, sign-off's ``slack`` check read setup +20.0 ps and hold
--0.9 ps on one endpoint, and ``frozen`` passed; the second round had not
-ended. The top's sign-off, the flat timing of 1.1, tile power on 1.1 and
+-0.9 ps on one endpoint, ``frozen`` passed, and ``clocks`` failed on the
+clock slew at TT at 7 pins (61.1 ps against 60 ps); the second round had
+not ended. The top's sign-off, the flat timing of 1.1, tile power on 1.1 and
 ``make handoff`` are open.
 
 Release 1.0

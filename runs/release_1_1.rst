@@ -250,7 +250,21 @@ The round puts its hold buffers in before its slew buffers, and judged
 that endpoint before the slew buffer was there. A sign-off run of the
 same database with ``--only`` ``frozen``, ``placement``, ``grid``,
 ``structure``, ``routing``, ``electrical``, ``ir``, ``clocks``, ``macros``
-and ``lock`` passed the first five of them (``frozen``, ``placement``, ``grid``, ``structure``, ``lock``) before this record was written; the rest had not ended.
+and ``lock`` (``-j 2``, 02:38 to 02:51) passed 9 of them and failed
+``clocks``::
+
+   PASS  frozen       4 of 4 items passed, 50 s
+   PASS  electrical   13 of 13 items passed, 461 s
+   FAIL  clocks       8 of 10 items passed, 593 s
+           fail slew/func/TT: 61.098 ps (at most 60), u_regs.stage_word[5]$_DFF_P_/CLK; 7 of 2925 pins over
+   PASS  routing      6 of 6 items passed, 629 s
+   PASS  ir           2 of 2 items passed, 774 s
+
+The clock slew at TT is over its limit at 7 clock pins of the register
+rows. No repair round changes a clock net, so the slew comes from the new
+route of the clock wires: the stage destroys every routed net's wires,
+the clock nets' too, and the released clock wires of release 1.0 passed
+this check.
 
 The second round (02:38) found 2 hold endpoints under 5 ps and 3 nets over
 the slew target, added 8 cells, and routed the level again from its
@@ -275,6 +289,11 @@ Not run, and open items
 * The repair round buffers hold misses before it buffers slew misses, and
   judges hold only before the slew buffers are in, so a slew buffer can
   leave a new hold miss for the next round (the first round's -0.9 ps).
+* The 1.1 top after the first repair round misses the clock slew limit at
+  TT (61.1 ps against 60 ps at ``u_regs.stage_word[5]$_DFF_P_/CLK``, 7
+  pins). The whole-level routes of the top's stage route the clock nets
+  again too; keeping the released clock wires, or a clock repair that the
+  frozen placement allows, was not tried.
 * The cause of DRT-1231 at the top is still not known. A round that
   keeps the other wires does not end there, so each top round routes the
   whole level again from its guides (about 1 h at 14 threads).

@@ -34,7 +34,9 @@ The top's 1.1 layout is not finished. Its ECO stage routes the whole level
 again, which left setup at -43.7 ps and hold at -10.8 ps; the first of
 the timing repair rounds that follow, which add cells only, brought it to
 setup +20.0 ps and hold -0.9 ps on one endpoint by sign-off's `slack`
-check, and the second round had not ended when the run was stopped. The
+check, with `frozen` passed and the clock slew at TT over its limit at 7
+pins (61.1 ps against 60 ps, `clocks`), and the second round had not
+ended when the run was stopped. The
 top's sign-off, the project's scripts on 1.1 and the hand-off have not
 run on 1.1.
 
