@@ -45,11 +45,10 @@ PASS at ``pf_bank`` and ``pf_builder``, with ``frozen``, ``equiv`` and
 commit ``7566b85`` passed as well. The top's ECO stage routes the whole
 level again, since the router stopped on DRT-1231 when it kept the
 released wires, and timing repair rounds that add cells only follow it.
-The top's layout of 1.1 was not finished in the release run: after the
-first round, sign-off's ``slack`` check read setup +20.0 ps and hold
--0.9 ps on one endpoint, ``frozen`` passed, and ``clocks`` failed on the
-clock slew at TT at 7 pins (61.1 ps against 60 ps); the second round had
-not ended. The top's sign-off, the flat timing of 1.1, tile power on 1.1 and
+After the two rounds of the release run, sign-off's ``slack`` check read
+setup +23.5 ps and hold +1.7 ps on the top of 1.1, and ``clocks`` failed
+on the clock slew at TT at 5 pins (60.7 ps against 60 ps); ``frozen``
+passed after the first round. The top's sign-off, the flat timing of 1.1, tile power on 1.1 and
 ``make handoff`` are open.
 
 Release 1.0

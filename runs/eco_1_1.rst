@@ -379,8 +379,9 @@ Not run
 The top's finished 1.1 database, its hand-off views and sign-off, the
 flat timing of the whole 1.1 design (only the 1.1 partitions under the
 release 1.0 top were timed flat), tile power on 1.1 and ``make handoff``.
-The release run (``release_1_1.rst``) has the partitions signed off and
-the top's second repair round unfinished.
+The release run (``release_1_1.rst``) has the partitions signed off, and
+the top after two repair rounds at setup +23.5 ps and hold +1.7 ps but
+0.7 ps over the clock slew limit at TT, at 5 pins.
 
 The sign-off command's advice for DRT-1231 in an ECO (destroy the wires of
 the nets at the failing pin as well, and route again) was tried once on

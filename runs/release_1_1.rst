@@ -268,20 +268,38 @@ this check.
 
 The second round (02:38) found 2 hold endpoints under 5 ps and 3 nets over
 the slew target, added 8 cells, and routed the level again from its
-guides. It had not ended when the run was stopped.
+guides. It routed in 7 passes with 6,822, 1,342, 1,094, 40, 6, 6 and 0
+violations (to 03:11), and the third round's judge found nothing left::
+
+   eco: no violation (setup 23.5 ps, hold 1.7 ps), routed database kept
+   eco_judge: round kept, setup 20.0 to 23.5 ps, hold -0.9 to 1.7 ps, slew violations 0 to 0
+
+Sign-off's ``slack`` and ``clocks`` checks on that database (``--only``,
+``-j 4``)::
+
+   PASS  slack        30 of 30 items passed, 75 s
+   FAIL  clocks       8 of 10 items passed, 122 s
+           fail slew/func/TT: 60.742 ps (at most 60), u_regs.stage_word[5]$_DFF_P_/CLK; 5 of 2925 pins over
+   figures: period_ns=1.111 setup_slack_ns=0.023519 hold_slack_ns=0.001737
+
+So the 1.1 top meets setup (+23.5 ps) and hold (+1.7 ps) at every corner
+and mode, and still misses the clock slew at TT by 0.7 ps at 5 pins. The
+stage's hand-off views and the rest of ``make signoff``'s recipe (the
+top's full sign-off beside the project's scripts) had started when the
+run was stopped, and none of them had ended.
 
 Not run, and open items
 -----------------------
 
-* The top's 1.1 layout is not finished: its repair rounds had not ended
-  when the run was stopped, so the top's hand-off views of 1.1, its full
-  sign-off, the project's scripts on 1.1 (check-final, scan shift, flat
+* The top's 1.1 layout misses the clock slew limit at TT (below), so it
+  is not signed off. Its full sign-off, its hand-off views of 1.1, the project's scripts on 1.1 (check-final, scan shift, flat
   timing, SRAM read, spare reach, tile power and their bad cases; the
   four-state check of the 1.1 RTL passed in the CI run), ``make handoff``,
-  ``make handoff-bad`` and the top's release run did not run. Release 1.1
-  is not signed off. The top's stage, from its release 1.0 database to the
-  end of the second repair round, takes about 4 h 30 min on this machine
-  at 14 threads; its sign-off and the scripts take about 45 min more.
+  ``make handoff-bad`` and the top's release run had not ended when the
+  run was stopped. Release 1.1 is not signed off. The top's stage, from
+  its release 1.0 database to the end of its repair rounds, takes about
+  4 h 30 min on this machine at 14 threads (the stopped round left out);
+  its sign-off and the scripts take about 45 min more.
 * ``runs/signoff.csv`` holds the figures that the partitions' 1.1
   sign-off runs recorded, and still release 1.0's for the top.
 * The bank's hand-off abstract with every obstruction was written only on
@@ -289,9 +307,9 @@ Not run, and open items
 * The repair round buffers hold misses before it buffers slew misses, and
   judges hold only before the slew buffers are in, so a slew buffer can
   leave a new hold miss for the next round (the first round's -0.9 ps).
-* The 1.1 top after the first repair round misses the clock slew limit at
-  TT (61.1 ps against 60 ps at ``u_regs.stage_word[5]$_DFF_P_/CLK``, 7
-  pins). The whole-level routes of the top's stage route the clock nets
+* The 1.1 top misses the clock slew limit at TT: 61.1 ps at 7 pins after
+  the first repair round, 60.7 ps at 5 after the second (against 60 ps,
+  worst at ``u_regs.stage_word[5]$_DFF_P_/CLK``). The whole-level routes of the top's stage route the clock nets
   again too; keeping the released clock wires, or a clock repair that the
   frozen placement allows, was not tried.
 * The cause of DRT-1231 at the top is still not known. A round that

@@ -32,13 +32,12 @@ PASS at `pf_bank` and `pf_builder` (29 checks each, `frozen`, `equiv` and
 sign-off command's release runs of both partitions at commit `7566b85`.
 The top's 1.1 layout is not finished. Its ECO stage routes the whole level
 again, which left setup at -43.7 ps and hold at -10.8 ps; the first of
-the timing repair rounds that follow, which add cells only, brought it to
-setup +20.0 ps and hold -0.9 ps on one endpoint by sign-off's `slack`
-check, with `frozen` passed and the clock slew at TT over its limit at 7
-pins (61.1 ps against 60 ps, `clocks`), and the second round had not
-ended when the run was stopped. The
-top's sign-off, the project's scripts on 1.1 and the hand-off have not
-run on 1.1.
+the two timing repair rounds that follow, which add cells only, brought
+it to setup +23.5 ps and hold +1.7 ps by sign-off's `slack` check. It
+still misses the clock slew limit at TT by 0.7 ps at 5 pins (`clocks`),
+since the stage routes the clock nets again; `frozen` passed after the
+first round. The top's full sign-off, the project's scripts on 1.1 and
+the hand-off had not ended when the run was stopped.
 
 Open items: the top's mutant survivor 102 changes no pin and stays with its
 written reason (`runs/bench_and_mutants.rst`); the partitions' timing views
