@@ -283,10 +283,33 @@ Sign-off's ``slack`` and ``clocks`` checks on that database (``--only``,
    figures: period_ns=1.111 setup_slack_ns=0.023519 hold_slack_ns=0.001737
 
 So the 1.1 top meets setup (+23.5 ps) and hold (+1.7 ps) at every corner
-and mode, and still misses the clock slew at TT by 0.7 ps at 5 pins. The
-stage's hand-off views and the rest of ``make signoff``'s recipe (the
-top's full sign-off beside the project's scripts) had started when the
-run was stopped, and none of them had ended.
+and mode as sign-off times it, with the partitions' views, and still
+misses the clock slew at TT by 0.7 ps at 5 pins.
+
+The rest of ``make signoff``'s recipe then ran from 03:16 (``make
+base-check``, the partitions' verdicts, the top's sign-off with ``-j 11``
+beside the project's scripts) and had not ended when the run was stopped.
+What had ended by 03:35:
+
+* The top's sign-off: ``lock``, ``placement``, ``size``, ``structure``,
+  ``electrical``, ``parasitics``, ``slack``, ``grid``, ``crossings``,
+  ``corners``, ``equiv``, ``design``, ``frozen``, ``exceptions``,
+  ``constrained``, ``sdc``, ``coverage``, ``bench``, ``macros``,
+  ``power``, ``gatesim``, ``rtl``, ``routing``, ``ir``, ``mutants`` and
+  ``lvs`` passed, and ``clocks`` failed as above; ``drc`` and the checks
+  after it were running.
+* ``make check-final``: every check passed at the partitions, and the
+  top's was running on.
+* ``make scan-shift``: PASS, 4, 5 and 24 chains flushed; ``make
+  scan-shift-bad``: every bad case failed as it must.
+* ``make flat-timing``: PASS in ``func`` at SS (setup +22.6 ps, hold
+  +1.6 ps, skew 98.8 ps, insertion 575.7 ps) and in ``shift`` at SS, and
+  FAIL in ``func`` at FF: hold -6.5 ps at 56 endpoints, the worst from
+  ``u_builder/u_filter.upd_tag[9]`` to
+  ``u_request_hub.g_pair[1].upd_tag_q[9]``. Timed flat, that crossing
+  from the builder has 8.2 ps less hold slack than sign-off reads with the
+  builder's view, more than the rounds' hold margin of 5 ps.
+* ``make spare-reach`` and ``make spare-reach-bad``: PASS.
 
 Not run, and open items
 -----------------------
@@ -307,6 +330,10 @@ Not run, and open items
 * The repair round buffers hold misses before it buffers slew misses, and
   judges hold only before the slew buffers are in, so a slew buffer can
   leave a new hold miss for the next round (the first round's -0.9 ps).
+* Flat timing of 1.1 fails hold at FF in ``func`` (-6.5 ps, 56
+  endpoints), on the crossing from the builder to the request hub. The
+  repair rounds judge hold with the partitions' views and a margin of
+  5 ps, which is too small for that crossing timed flat.
 * The 1.1 top misses the clock slew limit at TT: 61.1 ps at 7 pins after
   the first repair round, 60.7 ps at 5 after the second (against 60 ps,
   worst at ``u_regs.stage_word[5]$_DFF_P_/CLK``). The whole-level routes of the top's stage route the clock nets

@@ -35,9 +35,11 @@ again, which left setup at -43.7 ps and hold at -10.8 ps; the first of
 the two timing repair rounds that follow, which add cells only, brought
 it to setup +23.5 ps and hold +1.7 ps by sign-off's `slack` check. It
 still misses the clock slew limit at TT by 0.7 ps at 5 pins (`clocks`),
-since the stage routes the clock nets again; `frozen` passed after the
-first round. The top's full sign-off, the project's scripts on 1.1 and
-the hand-off had not ended when the run was stopped.
+since the stage routes the clock nets again, and flat timing of 1.1
+misses hold at FF by 6.5 ps on the crossing from the builder to the
+request hub. Every other check of the top's sign-off that had ended when
+the run was stopped passed (`frozen`, `equiv`, `rtl`, `lvs` among them);
+its `drc`, tile power and the hand-off had not ended.
 
 Open items: the top's mutant survivor 102 changes no pin and stays with its
 written reason (`runs/bench_and_mutants.rst`); the partitions' timing views
