@@ -308,19 +308,23 @@ What had ended by 03:35:
   ``u_builder/u_filter.upd_tag[9]`` to
   ``u_request_hub.g_pair[1].upd_tag_q[9]``. Timed flat, that crossing
   from the builder has 8.2 ps less hold slack than sign-off reads with the
-  builder's view, more than the rounds' hold margin of 5 ps.
+  builder's view, more than the rounds' hold margin of 5 ps. In ``shift``
+  at FF it fails the same way (hold -6.5 ps, 56 endpoints).
+* ``make four-state``: PASS, 3,020 checks, none unknown.
+* ``make sram-read``: PASS at both partitions (the bank's worst 261.0 and
+  516.1 ps after the read, against 650 ps).
 * ``make spare-reach`` and ``make spare-reach-bad``: PASS.
 
 Not run, and open items
 -----------------------
 
-* The top's 1.1 layout misses the clock slew limit at TT (below), so it
-  is not signed off. Its full sign-off, its hand-off views of 1.1, the project's scripts on 1.1 (check-final, scan shift, flat
-  timing, SRAM read, spare reach, tile power and their bad cases; the
-  four-state check of the 1.1 RTL passed in the CI run), ``make handoff``,
-  ``make handoff-bad`` and the top's release run had not ended when the
-  run was stopped. Release 1.1 is not signed off. The top's stage, from
-  its release 1.0 database to the end of its repair rounds, takes about
+* The top's 1.1 layout misses the clock slew limit at TT and flat timing
+  misses hold at FF (both below), so release 1.1 is not signed off. The
+  top's ``drc`` and the checks after it, tile power and its bad case, the
+  top's hand-off views of
+  1.1, ``make handoff``, ``make handoff-bad`` and the top's release run
+  had not ended when the run was stopped. The top's stage, from its
+  release 1.0 database to the end of its repair rounds, takes about
   4 h 30 min on this machine at 14 threads (the stopped round left out);
   its sign-off and the scripts take about 45 min more.
 * ``runs/signoff.csv`` holds the figures that the partitions' 1.1
