@@ -49,8 +49,9 @@ After the two rounds of the release run, sign-off's ``slack`` check read
 setup +23.5 ps and hold +1.7 ps on the top of 1.1, and ``clocks`` failed
 on the clock slew at TT at 5 pins (60.7 ps against 60 ps); flat timing
 of 1.1 missed hold at FF by 6.5 ps on the crossing from the builder to the
-request hub. Both are open, and so are the top's ``drc``, tile power on
-1.1 and ``make handoff``, which had not ended when the run was stopped.
+request hub. The top's sign-off failed on ``clocks`` alone (29 checks
+passed). Both misses are open, and so are tile power on 1.1 and ``make
+handoff``, which had not ended when the run was stopped.
 
 Release 1.0
 ===========

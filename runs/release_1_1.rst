@@ -296,8 +296,12 @@ What had ended by 03:35:
   ``corners``, ``equiv``, ``design``, ``frozen``, ``exceptions``,
   ``constrained``, ``sdc``, ``coverage``, ``bench``, ``macros``,
   ``power``, ``gatesim``, ``rtl``, ``routing``, ``ir``, ``mutants`` and
-  ``lvs`` passed, and ``clocks`` failed as above; ``drc`` and the checks
-  after it were running.
+  ``lvs`` passed, and ``clocks`` failed as above; by 03:44 ``drc``,
+  ``levels`` and ``goals`` had passed too::
+
+     SIGNOFF FAIL samfya_pf (not signed off): 29 passed; failed: clocks; not applicable: antenna, rebuilt, faults, record
+
+  (power 154.43 mW, cell area 2,636.3 um2, setup +23.5 ps, hold +1.7 ps).
 * ``make check-final``: every check passed at the partitions, and the
   top's was running on.
 * ``make scan-shift``: PASS, 4, 5 and 24 chains flushed; ``make
@@ -320,8 +324,7 @@ Not run, and open items
 
 * The top's 1.1 layout misses the clock slew limit at TT and flat timing
   misses hold at FF (both below), so release 1.1 is not signed off. The
-  top's ``drc`` and the checks after it, tile power and its bad case, the
-  top's hand-off views of
+  top's tile power and its bad case, the top's hand-off views of
   1.1, ``make handoff``, ``make handoff-bad`` and the top's release run
   had not ended when the run was stopped. The top's stage, from its
   release 1.0 database to the end of its repair rounds, takes about

@@ -37,9 +37,9 @@ it to setup +23.5 ps and hold +1.7 ps by sign-off's `slack` check. It
 still misses the clock slew limit at TT by 0.7 ps at 5 pins (`clocks`),
 since the stage routes the clock nets again, and flat timing of 1.1
 misses hold at FF by 6.5 ps on the crossing from the builder to the
-request hub. Every other check of the top's sign-off that had ended when
-the run was stopped passed (`frozen`, `equiv`, `rtl`, `lvs` among them);
-its `drc`, tile power and the hand-off had not ended.
+request hub. The top's sign-off failed on `clocks` alone, with 29 checks
+passed (`frozen`, `equiv`, `rtl`, `lvs` and `drc` among them); tile power
+and the hand-off had not ended when the run was stopped.
 
 Open items: the top's mutant survivor 102 changes no pin and stays with its
 written reason (`runs/bench_and_mutants.rst`); the partitions' timing views
