@@ -109,10 +109,57 @@ $(ECO_BUILD)/samfya_pf/reports/eco_repair.txt: $(ECO_BUILD)/samfya_pf/reports/ec
 		$(ECO_BUILD)/samfya_pf/reports/eco.txt
 	cp $(ECO_BUILD)/samfya_pf/reports/eco.txt $@
 
+# A last round on the repaired top takes two more figures into account
+# (flow/lib/eco.tcl): hold as flat timing reads it, at FF and TT in both
+# modes, and the slew at the register clock pins. After the two rounds
+# above, the 1.1 top met setup and hold by the partition views, but flat
+# timing missed hold at FF by 6.5 ps at 56 endpoints, on the crossings
+# from the builder to the request hub and from the banks to the response
+# hub, and sign-off's clock slew at TT was 60.7 ps against its limit of
+# 60 at five stage registers of u_regs, 52 to 59 um from their clock
+# buffer. Every endpoint of the top under ECO_FLAT_HOLD_MARGIN of flat
+# hold slack gets a hold buffer, and each register clock net over
+# ECO_CLOCK_SLEW_TARGET at SS a clone of its driver; the SS slew at those
+# pins read 1.8 ps over the TT slew, so 58 ps at SS keeps 60 at TT. The
+# round is kept if routing is clean and setup stays above
+# ECO_FLAT_SETUP_FLOOR. The two rounds before are made here only where
+# their report is missing, so that changing the scripts that they share
+# with this round does not repeat them.
+ECO_FLAT_HOLD_MARGIN ?= 4
+ECO_CLOCK_SLEW_TARGET ?= 58
+ECO_FLAT_SETUP_FLOOR ?= 10
+ECO_FLAT_RUNS = func_fast func_typical shift_fast shift_typical
+$(ECO_BUILD)/samfya_pf/reports/eco_flat.txt: $(CURDIR)/flow/lib/eco.tcl $(CURDIR)/flow/lib/hold_buffers.tcl \
+		$(CURDIR)/flow/lib/clock_clone.tcl $(CURDIR)/flow/lib/slew_buffers.tcl $(CURDIR)/scripts/eco_judge.py \
+		$(CURDIR)/scripts/flat_timing.sh $(CURDIR)/scripts/flat_timing.tcl
+	test -f $(ECO_BUILD)/samfya_pf/reports/eco_repair.txt || \
+	  $(MAKE) --no-print-directory $(ECO_BUILD)/samfya_pf/reports/eco_repair.txt
+	for run in $(ECO_FLAT_RUNS); do \
+	  BUILD=$(ECO_BUILD) NUM_CORES=2 bash scripts/flat_timing.sh $${run%_*} $${run#*_} > /dev/null & \
+	done; wait
+	for run in $(ECO_FLAT_RUNS); do \
+	  test -s $(ECO_BUILD)/flat_timing/$$run/summary.txt -a -f $(ECO_BUILD)/flat_timing/$$run/hold_endpoints.txt || exit 1; \
+	  cat $(ECO_BUILD)/flat_timing/$$run/summary.txt; \
+	  mkdir -p $(ECO_BUILD)/samfya_pf/reports/flat_before_round; \
+	  cp $(ECO_BUILD)/flat_timing/$$run/hold_endpoints.txt $(ECO_BUILD)/samfya_pf/reports/flat_before_round/$$run.txt; \
+	done
+	mkdir -p $(ECO_BUILD)/samfya_pf/logs/repair_rounds
+	cp -p $(ECO_BUILD)/samfya_pf/logs/7_eco_*.log $(ECO_BUILD)/samfya_pf/logs/repair_rounds/
+	rm -f $(ECO_BUILD)/samfya_pf/reports/eco.txt
+	$(MAKE) --no-print-directory -f $(CURDIR)/flow/top.mk BUILD=$(ECO_BUILD) NUM_CORES=$(NUM_CORES) \
+		TOP_ECO_ROUNDS=1 ECO_KEEP_PLACED=1 ECO_ROUTE_ALL=$(ECO_TOP_ROUTE_ALL) \
+		ECO_FLAT_HOLD="$(foreach run,$(ECO_FLAT_RUNS),$(ECO_BUILD)/samfya_pf/reports/flat_before_round/$(run).txt)" \
+		ECO_FLAT_HOLD_MARGIN=$(ECO_FLAT_HOLD_MARGIN) ECO_CLOCK_SLEW_TARGET=$(ECO_CLOCK_SLEW_TARGET) \
+		ECO_JUDGE_ARGS="--setup-floor $(ECO_FLAT_SETUP_FLOOR)" \
+		$(ECO_BUILD)/samfya_pf/reports/eco.txt
+	grep -q "^eco: no violation" $(ECO_BUILD)/samfya_pf/logs/7_eco_1.log || \
+	  grep -q "^eco_judge: round kept" $(ECO_BUILD)/samfya_pf/logs/7_eco_2_judge.log
+	cp $(ECO_BUILD)/samfya_pf/reports/eco.txt $@
+
 .PHONY: eco-bank eco-builder eco-top
 eco-bank: $(ECO_BUILD)/pf_bank/reports/eco_release.txt
 eco-builder: $(ECO_BUILD)/pf_builder/reports/eco_release.txt
-eco-top: $(ECO_BUILD)/samfya_pf/reports/eco_repair.txt
+eco-top: $(ECO_BUILD)/samfya_pf/reports/eco_flat.txt
 
 # The base that make builds must be release 1.0 exactly: its netlists are
 # compared with those of the build that release 1.0 was signed off on.

@@ -160,7 +160,7 @@ $(TOP_WORK)/reports/eco.txt: $(TOP_RESULTS)/6_final.odb $(CURDIR)/scripts/eco_ju
 	  if [ $$round -gt 1 ]; then \
 	    judged=$(TOP_WORK)/logs/7_eco_$${round}_judge.log; \
 	    $(call top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=7_eco_$${round}_judge ECO_JUDGE_ONLY=1; \
-	    if ! python3 $(CURDIR)/scripts/eco_judge.py $(TOP_WORK)/logs/7_eco_$$((round - 1)).log $$judged >> $$judged; then \
+	    if ! python3 $(CURDIR)/scripts/eco_judge.py $(ECO_JUDGE_ARGS) $(TOP_WORK)/logs/7_eco_$$((round - 1)).log $$judged >> $$judged; then \
 	      (cd $(TOP_ECO_KEPT) && cp -p $(TOP_ECO_FILES) $(TOP_RESULTS)/) || exit 1; \
 	      echo "eco: round $$((round - 1)) undone, the database before it restored" >> $$judged; \
 	      break; \

@@ -29,20 +29,34 @@ def read(path):
 
 
 def main():
-    if len(sys.argv) != 3:
-        print("usage: eco_judge.py ROUND_LOG NEXT_ROUND_LOG")
+    # --setup-floor PS: a round that loses setup is kept while its setup
+    # stays at or above the floor. A round made for another figure (flat
+    # hold, clock slew) moves setup a little either way when it routes the
+    # whole level again; without the option any loss undoes the round.
+    args = sys.argv[1:]
+    floor = None
+    if len(args) == 4 and args[0] == "--setup-floor":
+        try:
+            floor = float(args[1])
+        except ValueError:
+            print(f"eco_judge: setup floor {args[1]} is no number")
+            return 2
+        args = args[2:]
+    if len(args) != 2:
+        print("usage: eco_judge.py [--setup-floor PS] ROUND_LOG NEXT_ROUND_LOG")
         return 2
-    before, left = read(sys.argv[1])
-    after, _ = read(sys.argv[2])
+    before, left = read(args[0])
+    after, _ = read(args[1])
     if before is None or after is None:
-        print(f"eco_judge: no figures in {sys.argv[1] if before is None else sys.argv[2]}, round not kept")
+        print(f"eco_judge: no figures in {args[0] if before is None else args[1]}, round not kept")
         return 1
     if left is None:
-        print(f"eco_judge: no routing count in {sys.argv[1]}, round not kept")
+        print(f"eco_judge: no routing count in {args[0]}, round not kept")
         return 1
     reasons = []
-    if after[0] < before[0]:
-        reasons.append(f"setup {before[0]:.1f} to {after[0]:.1f} ps")
+    if after[0] < before[0] and (floor is None or after[0] < floor):
+        reasons.append(f"setup {before[0]:.1f} to {after[0]:.1f} ps"
+                       + ("" if floor is None else f", under the floor of {floor:.1f} ps"))
     if after[1] < min(before[1], 0.0):
         reasons.append(f"hold {before[1]:.1f} to {after[1]:.1f} ps")
     if after[2] > before[2]:

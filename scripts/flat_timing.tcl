@@ -236,6 +236,14 @@ set hold_tns [picoseconds [sta::total_negative_slack_cmd min]]
 set hold_failing [sta::endpoint_violation_count min]
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > [file join $reports setup_paths.rpt]
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > [file join $reports hold_paths.rpt]
+# every endpoint under 10 ps of hold slack, with its slack in ps, for the
+# top's repair round that takes hold from flat timing (flow/eco.mk)
+set stream [open [file join $reports hold_endpoints.txt] w]
+foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+                -slack_max 10 -sort_by_slack] {
+  puts $stream [format "%.1f %s" [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]]]
+}
+close $stream
 puts "flat_timing: setup WNS $setup_wns ps, TNS $setup_tns ps, $setup_failing failing endpoints"
 puts "flat_timing: hold WNS $hold_wns ps, TNS $hold_tns ps, $hold_failing failing endpoints"
 if {![string is double -strict $setup_wns] || $setup_wns < 0} {

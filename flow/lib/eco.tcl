@@ -38,7 +38,32 @@ set hold [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene s
   [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]])}]
 set slews [sta::max_slew_violation_count]
 set loads [sta::max_capacitance_violation_count]
-if {$setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0} {
+
+# Two more inputs of a round, which the judgement of a round leaves out:
+# - ECO_FLAT_HOLD, the hold_endpoints.txt files of flat timing: each
+#   endpoint of this level that they list under ECO_FLAT_HOLD_MARGIN (ps)
+#   gets a hold buffer. On the 1.1 top, flat timing read the crossing from
+#   the builder to the request hub 8.2 ps worse at FF than the partition
+#   views did, more than the 5 ps hold margin of the rounds.
+# - ECO_CLOCK_SLEW_TARGET (ps, the worst over the loaded corners): the
+#   driver of each register clock net over it is cloned for its far loads
+#   (clock_clone.tcl).
+source $::env(FLOW_LIB)/hold_buffers.tcl
+source $::env(FLOW_LIB)/clock_clone.tcl
+set flat_misses {}
+set clock_nets [dict create]
+if {![env_var_exists_and_non_empty ECO_JUDGE_ONLY]} {
+  if {[env_var_exists_and_non_empty ECO_FLAT_HOLD]} {
+    set flat_misses [flat_hold_misses $::env(ECO_FLAT_HOLD) $::env(ECO_FLAT_HOLD_MARGIN)]
+  }
+  if {[env_var_exists_and_non_empty ECO_CLOCK_SLEW_TARGET]} {
+    set clock_nets [clock_slew_nets $::env(ECO_CLOCK_SLEW_TARGET)]
+    dict for {name slew} $clock_nets {
+      puts [format "eco: clock net %s at %.1f ps, over the target of %s ps" $name $slew $::env(ECO_CLOCK_SLEW_TARGET)]
+    }
+  }
+}
+if {$setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0 && ![llength $flat_misses] && ![dict size $clock_nets]} {
   if {$renamed} {
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
     puts [format "eco: no violation (setup %.1f ps, hold %.1f ps), renamed database written" $setup $hold]
@@ -242,9 +267,12 @@ if {![env_var_exists_and_non_empty ECO_SIZING_ONLY]} {
 # the fifth bank build (-6.8 ps at the fast corner both), and each buffer
 # costs its endpoint about 20 ps of setup at the slow corner, which the
 # guard of 25 ps keeps.
-source $::env(FLOW_LIB)/hold_buffers.tcl
+# The clock clones come first, so that hold is judged with their clock.
+dict for {name slew} $clock_nets {
+  clone_clock_driver $name eco_clock
+}
 set hold_buffers [buffer_hold_misses BUFx2_ASAP7_75t_R eco_hold $::env(ECO_HOLD_MARGIN) \
-  $::env(SETUP_SLACK_MARGIN) 25 3]
+  $::env(SETUP_SLACK_MARGIN) 25 3 $flat_misses]
 puts "eco: $hold_buffers hold buffers inserted on the extracted wires"
 
 # Buffer the nets that still miss the slew limit. A net with many loads
