@@ -159,7 +159,11 @@ def check_level(build, out, level):
     problems = []
     work = build / level
     database = work / "results" / "6_final.odb"
-    record = work / "reports" / "eco.txt"
+    # The last stage's record: eco.txt of the timing rounds, or
+    # eco_release.txt of a release's ECO stage, whichever is newer.
+    records = [path for path in (work / "reports" / "eco.txt", work / "reports" / "eco_release.txt")
+               if path.is_file()]
+    record = max(records, key=lambda path: path.stat().st_mtime) if records else work / "reports" / "eco.txt"
     files = views_of(build, out, level)
 
     # the final database and its ECO record

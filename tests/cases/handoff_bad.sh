@@ -126,9 +126,12 @@ replace "$work/no_obstruction/pf_bank/views/pf_bank_handoff.lef" "$work/no_obstr
 run no_obstruction
 expect no_obstruction 'FAIL pf_bank: abstract .* has no obstruction on M6,'
 
-# the builder's final database written again after its ECO record
+# the builder's final database written again after its ECO record (the
+# newer of eco.txt and eco_release.txt, as the collection takes it)
 mirror after_eco
-replace "$work/after_eco/pf_builder/reports/eco.txt" "$build/pf_builder/reports/eco.txt" \
+record=$(ls -t "$build/pf_builder/reports/eco.txt" "$build/pf_builder/reports/eco_release.txt" 2> /dev/null | head -n 1)
+record=${record:-$build/pf_builder/reports/eco.txt}
+replace "$work/after_eco/pf_builder/reports/$(basename "$record")" "$record" \
   "@$(($(stat -c %Y "$build/pf_builder/results/6_final.odb") - 60))"
 run after_eco
 expect after_eco 'FAIL pf_builder: final database .* is newer than its ECO record'
