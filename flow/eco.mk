@@ -109,7 +109,7 @@ $(ECO_BUILD)/samfya_pf/reports/eco_repair.txt: $(ECO_BUILD)/samfya_pf/reports/ec
 		$(ECO_BUILD)/samfya_pf/reports/eco.txt
 	cp $(ECO_BUILD)/samfya_pf/reports/eco.txt $@
 
-# A last round on the repaired top takes two more figures into account
+# Last rounds on the repaired top take two more figures into account
 # (flow/lib/eco.tcl): hold as flat timing reads it, at FF and TT in both
 # modes, and the slew at the register clock pins. After the two rounds
 # above, the 1.1 top met setup and hold by the partition views, but flat
@@ -117,49 +117,62 @@ $(ECO_BUILD)/samfya_pf/reports/eco_repair.txt: $(ECO_BUILD)/samfya_pf/reports/ec
 # from the builder to the request hub and from the banks to the response
 # hub, and sign-off's clock slew at TT was 60.7 ps against its limit of
 # 60 at five stage registers of u_regs, 52 to 59 um from their clock
-# buffer. Every endpoint of the top under ECO_FLAT_HOLD_MARGIN of flat
-# hold slack gets a hold buffer, and each register clock net over
-# ECO_CLOCK_SLEW_TARGET at SS a clone of its driver; the SS slew at those
-# pins read 1.8 ps over the TT slew, so 58 ps at SS keeps 60 at TT. The
-# round is kept if routing is clean and setup stays above
+# buffer. In each of these rounds every endpoint of the top under its
+# margin of flat hold slack gets a hold buffer, and each register clock
+# net over ECO_CLOCK_SLEW_TARGET at SS a clone of its driver; the SS slew
+# at those pins read 1.8 ps over the TT slew, so 58 ps at SS keeps 60 at
+# TT. ECO_FLAT_HOLD_MARGINS gives one round for each margin (ps). The
+# first round, at 4 ps, left one endpoint at -0.1 ps that had been over
+# 4 ps before it, since the round routes the whole level again; the second
+# takes 8 ps. A round is kept if routing is clean and setup stays above
 # ECO_FLAT_SETUP_FLOOR. The two rounds before are made here only where
 # their report is missing, so that changing the scripts that they share
-# with this round does not repeat them.
-ECO_FLAT_HOLD_MARGIN ?= 4
+# with these rounds does not repeat them.
+ECO_FLAT_HOLD_MARGINS ?= 4 8
 ECO_CLOCK_SLEW_TARGET ?= 58
 ECO_FLAT_SETUP_FLOOR ?= 10
 ECO_FLAT_RUNS = func_fast func_typical shift_fast shift_typical
-$(ECO_BUILD)/samfya_pf/reports/eco_flat.txt: $(CURDIR)/flow/lib/eco.tcl $(CURDIR)/flow/lib/hold_buffers.tcl \
-		$(CURDIR)/flow/lib/clock_clone.tcl $(CURDIR)/flow/lib/slew_buffers.tcl $(CURDIR)/scripts/eco_judge.py \
-		$(CURDIR)/scripts/flat_timing.sh $(CURDIR)/scripts/flat_timing.tcl
+ECO_FLAT_SCRIPTS = $(CURDIR)/flow/lib/eco.tcl $(CURDIR)/flow/lib/hold_buffers.tcl \
+	$(CURDIR)/flow/lib/clock_clone.tcl $(CURDIR)/flow/lib/slew_buffers.tcl $(CURDIR)/scripts/eco_judge.py \
+	$(CURDIR)/scripts/flat_timing.sh $(CURDIR)/scripts/flat_timing.tcl
+ECO_FLAT_ROUNDS = $(words $(ECO_FLAT_HOLD_MARGINS))
+
+# one such round: $(call eco_flat_round,ROUND,MARGIN)
+define eco_flat_round
+$(ECO_BUILD)/samfya_pf/reports/eco_flat_$(1).txt: $(ECO_FLAT_SCRIPTS) \
+		$(if $(filter 1,$(1)),,$(ECO_BUILD)/samfya_pf/reports/eco_flat_$(shell expr $(1) - 1).txt)
 	test -f $(ECO_BUILD)/samfya_pf/reports/eco_repair.txt || \
 	  $(MAKE) --no-print-directory $(ECO_BUILD)/samfya_pf/reports/eco_repair.txt
 	for run in $(ECO_FLAT_RUNS); do \
-	  BUILD=$(ECO_BUILD) NUM_CORES=2 bash scripts/flat_timing.sh $${run%_*} $${run#*_} > /dev/null & \
+	  BUILD=$(ECO_BUILD) NUM_CORES=2 bash scripts/flat_timing.sh $$$${run%_*} $$$${run#*_} > /dev/null & \
 	done; wait
+	rm -rf $(ECO_BUILD)/samfya_pf/reports/flat_before_$(1)
+	mkdir -p $(ECO_BUILD)/samfya_pf/reports/flat_before_$(1)
 	for run in $(ECO_FLAT_RUNS); do \
-	  test -s $(ECO_BUILD)/flat_timing/$$run/summary.txt -a -f $(ECO_BUILD)/flat_timing/$$run/hold_endpoints.txt || exit 1; \
-	  cat $(ECO_BUILD)/flat_timing/$$run/summary.txt; \
-	  mkdir -p $(ECO_BUILD)/samfya_pf/reports/flat_before_round; \
-	  cp $(ECO_BUILD)/flat_timing/$$run/hold_endpoints.txt $(ECO_BUILD)/samfya_pf/reports/flat_before_round/$$run.txt; \
+	  test -s $(ECO_BUILD)/flat_timing/$$$$run/summary.txt -a -f $(ECO_BUILD)/flat_timing/$$$$run/hold_endpoints.txt || exit 1; \
+	  cat $(ECO_BUILD)/flat_timing/$$$$run/summary.txt; \
+	  cp $(ECO_BUILD)/flat_timing/$$$$run/hold_endpoints.txt $(ECO_BUILD)/samfya_pf/reports/flat_before_$(1)/$$$$run.txt; \
 	done
-	mkdir -p $(ECO_BUILD)/samfya_pf/logs/repair_rounds
-	cp -p $(ECO_BUILD)/samfya_pf/logs/7_eco_*.log $(ECO_BUILD)/samfya_pf/logs/repair_rounds/
+	rm -rf $(ECO_BUILD)/samfya_pf/logs/before_flat_$(1)
+	mkdir -p $(ECO_BUILD)/samfya_pf/logs/before_flat_$(1)
+	cp -p $(ECO_BUILD)/samfya_pf/logs/7_eco_*.log $(ECO_BUILD)/samfya_pf/logs/before_flat_$(1)/
 	rm -f $(ECO_BUILD)/samfya_pf/reports/eco.txt
 	$(MAKE) --no-print-directory -f $(CURDIR)/flow/top.mk BUILD=$(ECO_BUILD) NUM_CORES=$(NUM_CORES) \
 		TOP_ECO_ROUNDS=1 ECO_KEEP_PLACED=1 ECO_ROUTE_ALL=$(ECO_TOP_ROUTE_ALL) \
-		ECO_FLAT_HOLD="$(foreach run,$(ECO_FLAT_RUNS),$(ECO_BUILD)/samfya_pf/reports/flat_before_round/$(run).txt)" \
-		ECO_FLAT_HOLD_MARGIN=$(ECO_FLAT_HOLD_MARGIN) ECO_CLOCK_SLEW_TARGET=$(ECO_CLOCK_SLEW_TARGET) \
+		ECO_FLAT_HOLD="$(foreach run,$(ECO_FLAT_RUNS),$(ECO_BUILD)/samfya_pf/reports/flat_before_$(1)/$(run).txt)" \
+		ECO_FLAT_HOLD_MARGIN=$(2) ECO_CLOCK_SLEW_TARGET=$(ECO_CLOCK_SLEW_TARGET) \
 		ECO_JUDGE_ARGS="--setup-floor $(ECO_FLAT_SETUP_FLOOR)" \
 		$(ECO_BUILD)/samfya_pf/reports/eco.txt
 	grep -q "^eco: no violation" $(ECO_BUILD)/samfya_pf/logs/7_eco_1.log || \
 	  grep -q "^eco_judge: round kept" $(ECO_BUILD)/samfya_pf/logs/7_eco_2_judge.log
-	cp $(ECO_BUILD)/samfya_pf/reports/eco.txt $@
+	cp $(ECO_BUILD)/samfya_pf/reports/eco.txt $$@
+endef
+$(foreach round,$(shell seq 1 $(ECO_FLAT_ROUNDS)),$(eval $(call eco_flat_round,$(round),$(word $(round),$(ECO_FLAT_HOLD_MARGINS)))))
 
 .PHONY: eco-bank eco-builder eco-top
 eco-bank: $(ECO_BUILD)/pf_bank/reports/eco_release.txt
 eco-builder: $(ECO_BUILD)/pf_builder/reports/eco_release.txt
-eco-top: $(ECO_BUILD)/samfya_pf/reports/eco_flat.txt
+eco-top: $(ECO_BUILD)/samfya_pf/reports/eco_flat_$(ECO_FLAT_ROUNDS).txt
 
 # The base that make builds must be release 1.0 exactly: its netlists are
 # compared with those of the build that release 1.0 was signed off on.
