@@ -32,15 +32,15 @@ pf_builder,wire_length_um,170215
 samfya_pf,bench_burst_rate_pct,100
 samfya_pf,bench_event_rate_pct,100
 samfya_pf,bench_trigger_latency_cycles,9
-samfya_pf,cell_area_um2,2583.5
+samfya_pf,cell_area_um2,2649.3
 samfya_pf,core_area_um2,74972.6
 samfya_pf,die_area_um2,77505.4
 samfya_pf,excepted_endpoints,0
 samfya_pf,exceptions,1
-samfya_pf,hold_slack_ns,0.018007
+samfya_pf,hold_slack_ns,0.00606
 samfya_pf,period_ns,1.111
-samfya_pf,power_mw,154.369
-samfya_pf,setup_slack_ns,0.037663
-samfya_pf,synth_cells,10883
-samfya_pf,timed_endpoints,16062
-samfya_pf,wire_length_um,252613
+samfya_pf,power_mw,154.448
+samfya_pf,setup_slack_ns,0.025745
+samfya_pf,synth_cells,10871
+samfya_pf,timed_endpoints,16066
+samfya_pf,wire_length_um,253637

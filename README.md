@@ -109,7 +109,7 @@ sign-off: only its SIGNOFF PASS at every level counts as signed off. The ASAP7 k
 | `make -f flow/top.mk top-routed-picture` | a picture of the routed top, in `build/samfya_pf/samfya_pf_routed.png` |
 | `make signoff NUM_CORES=7 TOP_CORES=11` | release 1.1 from a clean checkout: every level of release 1.0 to GDS and its views (the two partitions side by side with NUM_CORES threads each, the top with TOP_CORES), the check that this base is release 1.0 (`make base-check`), each level's ECO stage (the top's alone with ECO_TOP_CORES threads, 14 by default), the 1.1 hand-off views, sign-off of each 1.1 level, then the project's own scripts on the 1.1 databases in `build/eco` (outside CI; release 1.0's run took 4 h 40 min) |
 | `make eco-sources`, `make eco-top-synth`, `make eco-bank-synth` | the 1.1 RTL and bench (`eco/release_1_1.patch` on a copy in `build/eco/src`), and the 1.1 top and bank synthesized alone, which equivalence takes as their references |
-| `make eco-bank`, `make eco-builder`, `make eco-top` | one level's ECO stage on its release 1.0 database (`flow/lib/eco_release.tcl`): spare cells, and in the bank and at the top the functional change (`flow/LEVEL/eco_change.tcl`), placed in free space and routed; at the top, then up to `ECO_TOP_ROUNDS` (2) timing repair rounds that add hold and slew buffers only and route the level again from its guides (`ECO_KEEP_PLACED` in `flow/lib/eco.tcl`) |
+| `make eco-bank`, `make eco-builder`, `make eco-top` | one level's ECO stage on its release 1.0 database (`flow/lib/eco_release.tcl`): spare cells, and in the bank and at the top the functional change (`flow/LEVEL/eco_change.tcl`), placed in free space and routed; at the top, then up to `ECO_TOP_ROUNDS` (2) timing repair rounds that add hold and slew buffers only and route the level again from its guides (`ECO_KEEP_PLACED` in `flow/lib/eco.tcl`), and one more round for each margin of `ECO_FLAT_HOLD_MARGINS` (4 and 8 ps), each after flat timing at FF and TT, which buffers the top's endpoints under that margin of flat hold slack and clones the driver of each register clock net over 58 ps at SS for its far loads (`flow/lib/clock_clone.tcl`) |
 | `make base-check` | the release 1.0 netlists that the base build wrote, against the MD5 sums of the build that release 1.0 was signed off on (`eco/release_1_0.md5`) |
 | `make flat-timing-spare-bad` | flat timing on bank netlists whose spare flip-flop has a clock other than its TIELO, which must fail |
 | `make sink-table` | clock sinks per level at SS and FF, from the flat timing run's arrivals |
