@@ -248,8 +248,26 @@ named ``spare_NN_KIND_INDEX``, with their inputs tied low and their outputs
 open (the Samfya-PF specification, section Spare cells). They add about
 8 um2 to the bank, 6 um2 to the builder, and no load to the clock tree.
 
-The figures on this page are those of release 1.0. Release 1.1 is not
-signed off yet (release notes).
+The top's clock tree of release 1.1 has one buffer more: ``eco_clock_0``,
+a BUFx24 beside the stage registers of ``u_regs``, drives 12 of them from
+the same net as the buffer that drove them in release 1.0. The top of
+1.1 was routed again as a whole, so its clock figures moved:
+
+================================================ ============ ============ ============
+Figure, release 1.1                              SS           TT           FF
+================================================ ============ ============ ============
+mean clock arrival at the top's registers        480.7 ps     367.3 ps     302.4 ps
+insertion delay, latest register, all levels     575.0 ps     444.1 ps     372.5 ps
+skew across all levels                           91.1 ps      77.4 ps      73.0 ps
+skew at the top's port registers                 46.0 ps      38.5 ps      33.9 ps
+================================================ ============ ============ ============
+
+As for release 1.0, the mean arrival and port skew come from the top's
+sign-off and the rest from flat timing of the same databases
+(``runs/release_1_1.rst``); all are within the specification's limits
+(port skew 55.55 ps). The other figures on this page, those of the pins,
+budgets, reset, scan and power grid, hold for both releases; the views'
+clock tree paths and the power figures are release 1.0's.
 
 Status
 ------
@@ -262,3 +280,10 @@ SS, hold +2.5 ps at FF), ``pf_builder`` (+18.8 ps, +5.2 ps) and
 timing across the levels passes in both modes at SS, FF and TT (setup
 +23.0 ps at SS, hold +3.3 ps at FF), with skew 97.2 ps and insertion
 delay 569.6 ps at SS. The release notes list the known limits.
+
+Release 1.1 reaches SIGNOFF PASS at every level too, in sign-off and in
+the release runs: ``pf_bank`` (setup +17.1 ps at SS, hold +3.3 ps at FF),
+``pf_builder`` (+17.0 ps, +5.2 ps) and ``samfya_pf`` (+25.7 ps, +6.1 ps,
+clock slew at TT 35.3 ps). Flat timing passes in both modes at SS, FF and
+TT (setup +22.6 ps at SS, hold +3.3 ps at FF), with skew 91.1 ps and
+insertion delay 575.0 ps at SS.

@@ -3,8 +3,8 @@ Release 1.1
 
 Release 1.1 changes the top and the bank's tag update engine and adds
 spare cells at every level, as an ECO on the signed-off databases of
-release 1.0. It is not signed off yet: its release run has not reached the
-top's sign-off.
+release 1.0. It is signed off: sign-off gave SIGNOFF PASS at every level,
+and so did the sign-off command's release runs.
 
 What changed
 ------------
@@ -39,19 +39,30 @@ State
 The 1.1 bench passes on the 1.1 RTL, with coverage at 100% of lines and
 branches at every level and the locked mutant shares met. In the release
 run (``runs/release_1_1.rst``) the release 1.0 base was rebuilt with the
-recorded MD5 sums, and ``make signoff`` at commit ``e5bab44`` gave SIGNOFF
-PASS at ``pf_bank`` and ``pf_builder``, with ``frozen``, ``equiv`` and
-``rtl`` passed; the sign-off command's release runs of both partitions at
-commit ``7566b85`` passed as well. The top's ECO stage routes the whole
-level again, since the router stopped on DRT-1231 when it kept the
-released wires, and timing repair rounds that add cells only follow it.
-After the two rounds of the release run, sign-off's ``slack`` check read
-setup +23.5 ps and hold +1.7 ps on the top of 1.1, and ``clocks`` failed
-on the clock slew at TT at 5 pins (60.7 ps against 60 ps); flat timing
-of 1.1 missed hold at FF by 6.5 ps on the crossing from the builder to the
-request hub. The top's sign-off failed on ``clocks`` alone (29 checks
-passed). Both misses are open, and so are tile power on 1.1 and ``make
-handoff``, which had not ended when the run was stopped.
+recorded MD5 sums. Sign-off gave SIGNOFF PASS at ``pf_bank`` and
+``pf_builder`` at commit ``e5bab44`` and at ``samfya_pf`` at commit
+``6f8989a``, with ``frozen``, ``equiv`` and ``rtl`` passed at every level,
+and the sign-off command's release runs passed (the partitions at
+``7566b85``, the top at ``5154c7f``). The project's scripts passed on the
+1.1 databases: flat timing in both modes at SS, FF and TT, scan shift,
+four-state, SRAM read, spare reach and tile power, each with its bad
+cases, and ``make handoff`` collected every level's views.
+
+The top's ECO stage routes the whole level again, since the router
+stopped on DRT-1231 when it kept the released wires, and it therefore
+ends with repair rounds that add cells only: two judged by the partition
+views, and two more judged on flat hold at FF and TT and on the slew at
+the register clock pins. The first of those cloned the clock buffer of
+the stage registers of ``u_regs`` for its far loads (the clock slew at TT
+had been 60.7 ps against 60) and buffered the crossings into the request
+and response hubs, which flat timing read up to 8.2 ps worse than the
+partition views. Setup at the top is +25.7 ps and hold +6.1 ps, against
++37.7 and +18.0 ps in release 1.0.
+
+The release run was given as ``make signoff``'s commands one by one,
+while the top's stage grew these rounds; no single ``make signoff`` from
+an empty folder has run at the last commit. It would take about
+10 h 20 min on the machine that built this release.
 
 Release 1.0
 ===========

@@ -72,7 +72,9 @@ Record                       Level                 Stage        WNS (ps)   TNS (
 ``release_1_1.rst``          samfya_pf, 1.1 route  GDS, ECO     -43.7 (12) not read  -10.8 (12)   not run      0 (15)     not read
 ``release_1_1.rst``          samfya_pf, 1.1 kept   detail route not run    not run   not run      not run      500 (15)   not read
 ``release_1_1.rst``          samfya_pf, 1.1 round  GDS, ECO     +20.0 (12) not read  -0.9 (12)    not run      0 (15)     not read
-``release_1_1.rst``          samfya_pf, round 2    GDS, ECO     +23.5 (12) not read  +1.7 (12)    not run      0 (15)     not read
+``release_1_1.rst``          samfya_pf, round 2    GDS, ECO     +23.5 (12) not read  +1.7 (12)    not run      0 (15)     2,636.3
+``release_1_1.rst``          samfya_pf, flat 1     GDS, ECO     +26.3 (12) 0         +5.6 (12)    not run      0          2,646.0
+``release_1_1.rst``          samfya_pf, flat 2     GDS, ECO     +25.7 (12) 0         +6.1 (12)    not run      0          2,649.3
 ``bench_and_mutants.rst``    samfya_pf             RTL          n/a        n/a       n/a          n/a          n/a        n/a
 ``target_check_fails.rst``   pf_bank, spoiled      placement    n/a        n/a       n/a          n/a          n/a        n/a
 ============================ ===================== ============ ========== ========= ============ ============ ========== ===============

@@ -246,7 +246,7 @@ placement, as the release 1.0 top's ECO rounds did
 wires of every signal net are destroyed, the level is routed globally
 from the kept placement, and the detailed router routes every net.
 
-That whole route was tried once in this record's session, on the same
+That whole route was tried once before the release run, on the same
 placement with 6 threads. It routed in 1 h 38 min with 9,968, 1,034, 878,
 28, 7, 7 and then 0 violations over its passes, like the release 1.0
 top's whole-level route, whose passes went from 10,060 to 0. The run then
@@ -279,6 +279,21 @@ timing and undone if it made anything worse, as in release 1.0. A round
 that kept the other wires stopped on DRT-1231 and stayed at about 500
 violations after ``eco.tcl`` had routed the nets around the pin again
 (``release_1_1.rst``).
+
+After two such rounds the top met setup and hold by the partition views,
+but two misses were left that the rounds did not look at: flat timing
+read the crossings from the partitions into the request and response
+hubs up to 8.2 ps worse at FF than the views did (hold -6.5 ps at 56
+endpoints), and sign-off's clock slew at TT was 60.7 ps against 60 at
+the stage registers of ``u_regs``, whose clock buffer lies 52 to 59 um
+from most of its loads. The stage therefore ends with rounds that also
+take the flat timing's hold lists and a slew target for register clock
+pins (``ECO_FLAT_HOLD_MARGINS`` in ``flow/eco.mk``, 4 and 8 ps): each
+buffers the top's endpoints under its margin of flat hold slack and
+clones the driver of each register clock net over 58 ps at SS for its far
+loads (``flow/lib/clock_clone.tcl``), with every released cell locked as
+before. The first added one clone and 122 buffers, the second 45 buffers;
+the top then passed sign-off and flat timing (``release_1_1.rst``).
 
 The top's trial without detailed routing
 ----------------------------------------
@@ -337,15 +352,13 @@ unknown).
 .. figure:: pictures/samfya_pf_eco_cells.png
    :width: 100%
 
-   The top along its upper edge, over the builder, on the trial's
-   database: the cells of the functional change in yellow, the spare
-   clusters 06 and 09 in green, wires and fill hidden. The gate on the
-   update valid, ``eco_station_upd_valid``, lies at (176.2, 71.7) um by the
-   request station, outside the picture. Made by ``flow/lib/spare_picture.tcl``
-   as ``make eco-pictures`` runs it, with ``SPARE_DB`` and
-   ``SPARE_ECO_REPORT`` naming the trial's database and report. The
-   routed stage places the same cells in the same places, since the route
-   moves no cell.
+   The top along its upper edge, over the builder, on the release run's
+   final database: the cells of the functional change in yellow, the
+   spare clusters 06 and 09 in green, wires and fill hidden. The gate on
+   the update valid, ``eco_station_upd_valid``, lies at (176.2, 71.7) um
+   by the request station, outside the picture. Made by ``make
+   eco-pictures`` (``flow/lib/spare_picture.tcl``). The trial placed the
+   same cells in the same places, since the route moves no cell.
 
 The project's scripts on the 1.1 partitions
 -------------------------------------------
@@ -376,12 +389,9 @@ escape both checks.
 Not run
 -------
 
-The top's finished 1.1 database, its hand-off views and sign-off, the
-flat timing of the whole 1.1 design (only the 1.1 partitions under the
-release 1.0 top were timed flat), tile power on 1.1 and ``make handoff``.
-The release run (``release_1_1.rst``) has the partitions signed off, and
-the top after two repair rounds at setup +23.5 ps and hold +1.7 ps but
-0.7 ps over the clock slew limit at TT, at 5 pins.
+Everything that ``make signoff`` runs on 1.1 has run and passed in the
+release run (``release_1_1.rst``), but as its commands one by one and not
+as one ``make signoff`` from an empty folder.
 
 The sign-off command's advice for DRT-1231 in an ECO (destroy the wires of
 the nets at the failing pin as well, and route again) was tried once on

@@ -11,7 +11,11 @@ and ran the rest, until the run was stopped in the top's ECO stage. The
 run went on in the same clone and folder at commit ``7566b85`` and later,
 with the commands of ``make signoff``'s recipe given one by one (below),
 so that the partitions' sign-off and release runs could go side by side
-with the top's stage. An earlier release run, at commit ``a5ba68a``, was
+with the top's stage. Two last repair rounds of the top, judged on flat
+hold and on the clock slew, were added to the top's stage at ``25ea0c0``
+and ``6f8989a`` and ran in the same folder; the rest of ``make
+signoff``'s recipe then ran once more on their database, and gave SIGNOFF
+PASS at the top. An earlier release run, at commit ``a5ba68a``, was
 stopped in the top's ECO stage, and its build folder did not survive.
 
 Commits and commands
@@ -35,6 +39,14 @@ top final report and GDS     ``7762f6f`` the rest of the stage's recipe: ``do-6_
                                          scripts, then its ``eco_release.txt``
 top timing repair rounds     ``1e4507a`` ``make eco-top-synth eco-top eco-top-handoff NUM_CORES=14``
 the rest of ``make signoff`` ``1e4507a`` its recipe's commands from ``make base-check`` on, in its order
+top flat round 1             ``25ea0c0`` ``make eco-top NUM_CORES=14``
+top flat round 2             ``6f8989a`` ``make eco-top NUM_CORES=14``
+the rest of ``make signoff`` ``6f8989a`` its recipe's commands from the top's sign-off (``--record``) on,
+                                         with ``make -f flow/top.mk flat-timing-typical``, then
+                                         ``make eco-top-handoff NUM_CORES=8``, ``make handoff``,
+                                         ``make handoff-bad``
+top release run              ``5154c7f`` ``signoff run signoff/samfya_pf.toml --release -j 6
+                                         -D build=build/eco -D base=build`` with its own ``--out``
 ============================ =========== ======================================================================
 
 No file that a base stage reads changed between ``414d1e8`` and
@@ -56,7 +68,20 @@ Commits ``7566b85`` and later change no input of the base or of the
 partitions' stages. The top's stage reads ``flow/samfya_pf/clock_balance.tcl``
 (changed at ``7762f6f``) only in its final report, and the repair rounds
 (``flow/eco.mk``, ``flow/lib/eco.tcl``) are new at ``7762f6f`` and
-``1e4507a``.
+``1e4507a``. The flat rounds (``25ea0c0``, ``6f8989a``) changed
+``flow/lib/eco.tcl`` and ``flow/lib/hold_buffers.tcl`` after the first
+two repair rounds had run, and the first two rounds were not run again
+with them. Read from the code, they would take the same steps: the new
+code acts only where its variables are set, and only the flat rounds set
+them. The flat round 1 was made with the
+rule of ``25ea0c0`` (one round at 4 ps, report ``eco_flat.txt``); at
+``6f8989a`` the rule makes one round for each of 4 and 8 ps, and its first
+round's report, flat lists and log copies were renamed in the build
+folder to the names that rule gives (``eco_flat_1.txt``,
+``flat_before_1``, ``before_flat_1``), so that ``make eco-top`` ran only
+the second. Commit ``b7a122b`` changed the hand-off collection
+(``scripts/handoff.py``), which had failed on the 1.1 partitions
+(below).
 
 Release 1.0 base
 ----------------
@@ -319,41 +344,221 @@ What had ended by 03:35:
   516.1 ps after the read, against 650 ps).
 * ``make spare-reach`` and ``make spare-reach-bad``: PASS.
 
+The top's flat rounds
+---------------------
+
+Two faults were left after the second repair round, and each has a cause
+that the rounds could not see:
+
+* Flat timing at FF read the crossings from the partitions 8.2 ps worse
+  than the partition views did, and the rounds judged hold with the views
+  and a margin of 5 ps. Both misses at FF lay on such crossings: from the
+  builder to the request hub (worst ``u_builder/u_filter.upd_tag[9]`` to
+  ``u_request_hub.g_pair[1].upd_tag_q[9]``, -6.5 ps) and from the banks
+  to the response hub (-6.4 ps). At TT, flat timing missed hold by 2.7 ps
+  on the latter (``flat-timing-typical``).
+* The clock slew at TT was over its limit at the stage registers of
+  ``u_regs`` (``stage_word[0..9]``, ``stage_we``), clocked by one BUFx24,
+  ``clkbuf_1_1_0_u_regs.stage_clk``, at (239.2, 192.0) um, while eleven of
+  its fifteen loads lie 52 to 59 um east of it. Timed with the round's own
+  corners, those pins read 62.5 ps at SS where sign-off read 60.7 ps at
+  TT (1.8 ps apart); no round looked at clock pins.
+
+``eco.tcl`` therefore takes two more inputs (``25ea0c0``): the lists of
+endpoints under 10 ps of hold slack that flat timing now writes
+(``hold_endpoints.txt`` of each mode and corner run), of which it buffers
+every endpoint of the top under the round's margin, and a slew target for
+register clock pins (58 ps at SS, so 56.2 at TT by that offset), over
+which it clones the net's driver for its far loads
+(``flow/lib/clock_clone.tcl``): a second cell of the driver's master,
+fed from the driver's input net and placed among the loads further than
+half the furthest, so that those loads keep the same number of buffers
+in their clock path. ``flow/eco.mk`` runs flat timing at FF and TT in
+both modes, then one such round, before ``eco-top`` ends. The judge
+takes a setup floor (10 ps) for these rounds, since a round made for
+hold and clock slew moves setup a little either way when it routes the
+whole level again.
+
+The first flat round (margin 4 ps, 04:08 to 05:03, 14 threads)::
+
+   eco: 114 endpoints of this level under 4 ps of flat hold slack, 8 elsewhere
+   eco: clock net clknet_1_1_0_u_regs.stage_clk at 62.5 ps, over the target of 58 ps
+   eco: repairing setup 23.5 ps, hold 1.7 ps, 0 slew and 0 capacitance violations
+   eco: clock net clknet_1_1_0_u_regs.stage_clk: 12 of 15 loads moved to clone eco_clock_0 of BUFx24_ASAP7_75t_L at (293.6, 192.6) um
+   eco: 119 hold buffers inserted on the extracted wires
+   eco: 2 nets still over the slew limit, 3 buffers inserted
+   eco: detailed routing left 0 violations
+   eco: no violation (setup 26.3 ps, hold 5.6 ps), routed database kept
+   eco_judge: round kept, setup 23.5 to 26.3 ps, hold 1.7 to 5.6 ps, slew violations 0 to 0
+
+The 8 endpoints "elsewhere" are SRAM data inputs inside the banks
+(``u_tag.u_macro/wd_in[3]`` and ``[7]``, 3.3 and 3.6 ps flat), which the
+top cannot buffer; they are over 0 and are the banks' own. The route took
+8 passes (10,422, 1,426, 1,161, 48, 8, 7, 7 and 0 violations). The
+top's sign-off on this database (``--record``, ``-j 11``) gave SIGNOFF
+PASS with 30 checks: ``clocks`` passed with a worst clock slew at TT of
+37.0 ps (``u_regs.cfg_victim_age[2]``), setup +26.3 ps, hold +5.6 ps.
+Flat timing passed at SS, and failed at FF in both modes on one endpoint
+that no list had named::
+
+   flat_timing: FAIL func fast: setup 273.5 ps (0 failing), hold -0.1 ps (1 failing), insertion 373.7 ps, skew 74.1 ps, unconstrained 0: hold slack -0.1 ps
+
+The endpoint, ``u_response_hub.g_pair[0].station_q[219]`` (from
+``u_bank1/u_lookup.rsp_slots[219]``), had been over 4 ps before the round;
+the round's whole-level route moved it by at least 4.1 ps. A round's
+route moves hold by that much on endpoints that it never touched, so the
+second flat round takes a margin of 8 ps, and ``flow/eco.mk`` gives one
+round for each margin of ``ECO_FLAT_HOLD_MARGINS`` (4 8, ``6f8989a``).
+The rest of ``make signoff``'s recipe that ran on the first flat round's
+database (check-final, scan shift and its bad cases, flat timing and the
+sign-off) was stopped when the second round began; its figures above are
+not the release's.
+
+The second flat round (margin 8 ps, 05:15 to 05:59)::
+
+   eco: 45 endpoints of this level under 8 ps of flat hold slack, 256 elsewhere
+   eco: repairing setup 26.3 ps, hold 5.6 ps, 0 slew and 0 capacitance violations
+   eco: hold pass 1, 45 endpoints under 5.0 ps, 45 buffered
+   eco: 45 hold buffers inserted on the extracted wires
+   eco: 0 nets still over the slew limit, 0 buffers inserted
+   eco: detailed routing left 0 violations
+   eco: no violation (setup 25.7 ps, hold 6.1 ps), routed database kept
+   eco_judge: round kept, setup 26.3 to 25.7 ps, hold 5.6 to 6.1 ps, slew violations 0 to 0
+
+No clock net was over the target, so no clone was made. The 45 endpoints
+of the hold pass are the flat ones; the line names the view margin of
+5 ps, under which none of them was. Setup fell by 0.6 ps, which the
+setup floor allows. The route took 8 passes (10,716, 1,574, 1,194, 102,
+8, 1, 1 and 0 violations; detailed route 36 min 46 s).
+
+Sign-off and the project's scripts on 1.1
+-----------------------------------------
+
+On the second flat round's database, from 05:59, with ``make signoff``'s
+recipe commands:
+
+* The top's sign-off (``-j 11``, ``--record``)::
+
+     SIGNOFF PASS samfya_pf: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+  with ``frozen`` (placement, pins, pin order and outline unchanged),
+  ``equiv``, ``rtl``, ``clocks``, ``drc``, ``lvs`` and ``levels`` among
+  the passed checks. ``--record`` wrote the top's figures into
+  ``runs/signoff.csv`` (commit ``5154c7f``).
+* ``make check-final``: every check passed at every level.
+* ``make scan-shift``: PASS, 4, 5 and 24 chains flushed; ``make
+  scan-shift-bad``: every bad case failed as it must.
+* ``make flat-timing``: PASS in both modes at SS and FF, and ``make -f
+  flow/top.mk flat-timing-typical`` PASS in both modes at TT (below).
+* ``make flat-timing-spare-bad``: both bad bank netlists failed.
+* ``make four-state``: PASS, 3,020 checks, none unknown.
+* ``make sram-read``: PASS at both partitions (600.9 ps the worst, after
+  the builder's ``fakeregfile_64x64``, against 650 ps).
+* ``make spare-reach`` and ``make spare-reach-bad``: PASS.
+* ``make tile-power``: PASS, 154.448 mW in the tiles, the most in one
+  tile 20.546 mW (tile 2,3); ``make tile-power-bad``: every bad input
+  failed.
+
+============================= ================= ================= ================= =================
+Figure                        top 1.0           top 1.1, round 2  top 1.1, flat 1   top 1.1, flat 2
+============================= ================= ================= ================= =================
+sign-off                      PASS              FAIL (clocks)     PASS              PASS
+setup, SS                     +37.7 ps          +23.5 ps          +26.3 ps          +25.7 ps
+hold, FF                      +18.0 ps          +1.7 ps           +5.6 ps           +6.1 ps
+clock slew, TT (limit 60)     not read          60.7 ps           37.0 ps           35.3 ps
+flat hold, FF                 +3.3 ps           -6.5 ps           -0.1 ps           +3.3 ps
+flat hold, TT                 +12.5 ps          -2.7 ps           +8.9 ps           +12.6 ps
+flat setup, SS                +23.0 ps          +22.6 ps          +22.6 ps          +22.6 ps
+flat skew and insertion, SS   97.2, 569.6 ps    98.8, 575.7 ps    91.3, 575.1 ps    91.1, 575.0 ps
+power                         154.37 mW         154.43 mW         154.45 mW         154.45 mW
+cell area                     2,583.5 um2       2,636.3 um2       2,646.0 um2       2,649.3 um2
+============================= ================= ================= ================= =================
+
+The 1.0 figures are the tenth build's (``tenth_build.rst``), and its
+flat figures those of ``flat_timing.rst``, which the tenth build
+reproduced. Flat hold at FF is +3.3 ps in 1.0 and in the last
+1.1 run alike: that endpoint lies inside the banks (the tag array's write
+data), where the top changes nothing; the worst endpoint of the top's own
+is +6.1 ps (``u_response_hub.g_pair[0].station_q[22]``, scan input).
+
+The top's release run
+---------------------
+
+Once ``runs/signoff.csv`` held the top's recorded figures (``5154c7f``),
+the sign-off command's release run of the top ran in a second clone at
+that commit, on the same build folder (``-j 6``, 06:21 to 06:50, beside
+the top's hand-off views)::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS samfya_pf: 31 passed; not applicable: antenna, rebuilt, faults
+
+with the same figures as the sign-off run above (setup +25.7 ps, hold
++6.1 ps, power 154.45 mW, cell area 2,649.3 um2). With the partitions'
+release runs at ``7566b85``, every level of release 1.1 has passed its
+release run.
+
+The hand-off
+------------
+
+``make eco-top-handoff NUM_CORES=8`` wrote the top's views of 1.1 (LEF,
+netlist, SDC, and Liberty and SPEF for each corner in a session of its
+own, 06:19 to 06:22). ``make handoff`` then wrote the partitions'
+hand-off abstracts from their 1.1 final databases, with every
+obstruction, and the constraints of each mode, and collected every
+level's views::
+
+   handoff: manifest .../build/eco/handoff/manifest.txt, 33 files
+   handoff: PASS every view present and written from its level's final database
+
+Its first try, at ``1e4507a``, had failed on both partitions with ``ECO
+record .../reports/eco.txt missing``: the 1.1 partitions' stage writes
+``eco_release.txt``, and the collection took only the timing rounds'
+``eco.txt``. It now takes the newer of the two (``b7a122b``). The
+manifest names commit ``6f8989a`` "with local changes": the clone's
+working tree held the pictures and ``runs/signoff.csv`` that the run had
+written, none of them an input of the views. ``make handoff-bad`` passed:
+the good set passes, and a missing view, a stale one, parasitics of
+another run, a top built on another partition view, an abstract without
+its M6 obstruction and a builder database newer than its ECO record each
+fail.
+
+.. figure:: pictures/samfya_pf_routed_1_1.png
+   :width: 100%
+
+   The top of release 1.1, routed, from its final database (``make -f
+   flow/top.mk top-routed-picture BUILD=build/eco``).
+
 Not run, and open items
 -----------------------
 
-* The top's 1.1 layout misses the clock slew limit at TT and flat timing
-  misses hold at FF (both below), so release 1.1 is not signed off. The
-  top's tile power and its bad case, the top's hand-off views of
-  1.1, ``make handoff``, ``make handoff-bad`` and the top's release run
-  had not ended when the run was stopped. The top's stage, from its
-  release 1.0 database to the end of its repair rounds, takes about
-  4 h 30 min on this machine at 14 threads (the stopped round left out);
-  its sign-off and the scripts take about 45 min more.
-* ``runs/signoff.csv`` holds the figures that the partitions' 1.1
-  sign-off runs recorded, and still release 1.0's for the top.
-* The bank's hand-off abstract with every obstruction was written only on
-  copies of release 1.0's databases, not from the 1.1 bank.
-* The repair round buffers hold misses before it buffers slew misses, and
-  judges hold only before the slew buffers are in, so a slew buffer can
-  leave a new hold miss for the next round (the first round's -0.9 ps).
-* Flat timing of 1.1 fails hold at FF in ``func`` (-6.5 ps, 56
-  endpoints), on the crossing from the builder to the request hub. The
-  repair rounds judge hold with the partitions' views and a margin of
-  5 ps, which is too small for that crossing timed flat.
-* The 1.1 top misses the clock slew limit at TT: 61.1 ps at 7 pins after
-  the first repair round, 60.7 ps at 5 after the second (against 60 ps,
-  worst at ``u_regs.stage_word[5]$_DFF_P_/CLK``). The whole-level routes of the top's stage route the clock nets
-  again too; keeping the released clock wires, or a clock repair that the
-  frozen placement allows, was not tried.
+* The run was not one ``make signoff``: the top's stage grew its repair
+  rounds and flat rounds while it ran, and ``make signoff``'s recipe was
+  given command by command (table above). No ``make signoff`` from an
+  empty folder has run at the last commit; the base and the partitions'
+  stages have not changed since they ran. The top's stage took about
+  5 h 40 min at 14 threads (the ECO stage with its final report, two
+  repair rounds and two flat rounds, the stopped round left out), on top
+  of the base's 4 h 40 min: about 10 h 20 min in all, besides the
+  partitions' stages, which run beside the top's.
+* The first two repair rounds ran before ``eco.tcl`` gained the flat and
+  clock inputs and were not run again (section Commits and commands).
+* A round buffers hold misses before slew misses, and judges hold only
+  before the slew buffers are in, so a slew buffer can leave a new hold
+  miss for the next round (the first repair round's -0.9 ps).
+* Each top round routes the whole level again, which moves hold by 4 ps
+  and more on endpoints that it never touched (the first flat round), and
+  the flat margin of 8 ps rests on that one observation.
+* The hold pass's line names the view margin (5 ps) also for the
+  endpoints that flat timing gave it.
+* The clock clone was judged by sign-off at TT only through the SS target
+  and the 1.8 ps offset read on the one net that it cured; the worst clock
+  slew at TT is now 35.3 ps, at another register.
 * The cause of DRT-1231 at the top is still not known. A round that
   keeps the other wires does not end there, so each top round routes the
-  whole level again from its guides (about 1 h at 14 threads).
+  whole level again from its guides (about 45 min to 1 h at 14 threads).
 * The scan shift check judges a final database's age by its file date
   only, and at the top it does not check that the partitions' final
   databases are those that the top's views were written from.
-* The hand-off's check of obstruction layers has not run on the top's
-  own abstract, since no 1.1 top database was finished.
 * The interface's column of the cycle in which each counter counts, and
   the read and CTRL.CLEAR boundaries that rest on it, were checked with
   short simulations of the 1.1 RTL outside the repository; no project test

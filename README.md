@@ -20,33 +20,62 @@ at commit `b346213` gave SIGNOFF PASS at `pf_bank`, `pf_builder` and
 `713a90d` on its databases (`runs/release_1_0.rst`). `signoff/pending` is
 empty.
 
-**Release 1.1 is not signed off yet.** It adds CTRL.UPDATES_OFF (bit 2),
-the ID 0x53460002, spare cells at every level, and the bank's mended tag
-update rule (a record write to the place from the update's read step on
-drops it), as an ECO on the release 1.0 databases (`runs/eco_1_1.rst`).
-Its bench, coverage and mutants pass on the 1.1 RTL. In its release run
-(`runs/release_1_1.rst`), the release 1.0 base was rebuilt with the
-recorded MD5 sums, and `make signoff` at commit `e5bab44` gave SIGNOFF
-PASS at `pf_bank` and `pf_builder` (29 checks each, `frozen`, `equiv` and
-`rtl` among them; bank setup +17.1 ps and hold +3.3 ps), and so did the
-sign-off command's release runs of both partitions at commit `7566b85`.
-The top's 1.1 layout is not finished. Its ECO stage routes the whole level
-again, which left setup at -43.7 ps and hold at -10.8 ps; the first of
-the two timing repair rounds that follow, which add cells only, brought
-it to setup +23.5 ps and hold +1.7 ps by sign-off's `slack` check. It
-still misses the clock slew limit at TT by 0.7 ps at 5 pins (`clocks`),
-since the stage routes the clock nets again, and flat timing of 1.1
-misses hold at FF by 6.5 ps on the crossing from the builder to the
-request hub. The top's sign-off failed on `clocks` alone, with 29 checks
-passed (`frozen`, `equiv`, `rtl`, `lvs` and `drc` among them); tile power
-and the hand-off had not ended when the run was stopped.
+**Release 1.1 is signed off.** It adds CTRL.UPDATES_OFF (bit 2), the ID
+0x53460002, spare cells at every level, and the bank's mended tag update
+rule (a record write to the place from the update's read step on drops
+it), as an ECO on the release 1.0 databases (`runs/eco_1_1.rst`). In its
+release run (`runs/release_1_1.rst`), the release 1.0 base was rebuilt
+with the recorded MD5 sums; `make signoff`'s steps gave SIGNOFF PASS at
+`pf_bank` and `pf_builder` at commit `e5bab44` and at `samfya_pf` at
+commit `6f8989a`, with `frozen`, `equiv` and `rtl` passed at every level,
+and so did the sign-off command's release runs (the partitions at
+`7566b85`, the top at `5154c7f`). The project's own scripts passed on the
+1.1 databases, flat timing among them, and `make handoff` collected every
+level's views. The top's ECO stage routes the whole level again, so it
+ends with timing repair rounds that add cells only: two judged by the
+partition views, then two judged on flat hold and the clock slew. The run
+was given as `make signoff`'s commands one by one while the top's stage
+grew those rounds; no single `make signoff` from an empty folder has run
+at the last commit.
 
 Open items: the top's mutant survivor 102 changes no pin and stays with its
 written reason (`runs/bench_and_mutants.rst`); the partitions' timing views
 of 1.1 are not release 1.0's byte for byte, since the bank's logic changed
 and the router moved some released wires near the spares (the builder's
 arcs by up to 2.2 ps, `runs/eco_1_1.rst`); the cause of the router's DRT-1231 on the top's
-counter rows was not found, so the top's ECO routes the whole level again.
+counter rows was not found, so the top's ECO routes the whole level again,
+and each such route moves hold by some picoseconds on endpoints that it
+never touched (`runs/release_1_1.rst`).
+
+## Targets and results, release 1.1
+
+Figures come from the release 1.1 run (`runs/release_1_1.rst`): sign-off
+of the partitions at commit `e5bab44` and of the top at `6f8989a`, the
+release runs at `7566b85` (partitions) and `5154c7f` (top), and the
+project's scripts on the 1.1 databases at `6f8989a`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS at every level | PASS at `pf_bank`, `pf_builder` and `samfya_pf`, release runs too | `release_1_1.rst` |
+| change as an ECO | release 1.0's placement kept | `frozen`: placement, pins, pin order and outline unchanged at every level; `equiv` and `rtl` pass | signoff frozen, equiv, rtl |
+| sustained event and burst rate | 100 per 100 cycles | 100 and 100 | bench `test=workload`, 1.1 RTL |
+| event to burst latency, uncontended | at most 11 cycles | 9 | bench `test=latency` |
+| bench runs | all pass | 12 of 12 at the top, `test=updates_off` among them | signoff bench, top |
+| coverage, lines and branches | 90% | 100% and 100% at every level (top 646 lines, 218 branches) | signoff coverage |
+| mutants caught | the locked shares (85% of all) | top 96.7% and 90%, bank 90% and 95%, builder 86.7% and 85% | signoff mutants |
+| setup and hold at SS and FF, routed | no negative slack | bank +17.1 and +3.3 ps, builder +17.0 and +5.2 ps, top +25.7 and +6.1 ps | signoff slack |
+| clock slew at TT | at most 60 ps | bank 47.7 ps, builder 44.2 ps, top 35.3 ps | signoff clocks |
+| flat timing | sign-off | passes in both modes at SS, FF and TT; setup +22.6 ps at SS, hold +3.3 ps at FF (inside a bank), +6.1 ps at the top's own endpoints | `make flat-timing` |
+| clock skew, insertion delay | 100 ps, 595 ps across both levels | 91.1 ps and 575.0 ps at SS, 73.0 ps and 372.5 ps at FF | `make flat-timing` |
+| logic after an SRAM read | at most 650 ps | `fakeram_256x64` 261.0 ps, `fakeram7_256x34` 516.1 ps, `fakeregfile_64x64` 600.9 ps, `fakeregfile_128x64` 480.6 ps | `make sram-read` |
+| spare cells | every cell within about 50 um of a cluster | worst 44.1 um bank, 44.5 um builder, 44.5 um top | `make spare-reach` |
+| control outputs after reset, four-state | never unknown | 0 of 3,020 checks unknown | `make four-state` |
+| scan chains shifted | every chain, every level | 4, 5 and 24 chains flush, from each level's final database | `make scan-shift` |
+| routing, DRC and LVS | clean | 0 router violations, DRC 0 and LVS pass at every level | signoff |
+| static IR drop | 2.5% top, 0.5% partitions | bank 0.466%, builder 0.316%, top 2.24% VDD | signoff ir |
+| power | reported, no limit | 154.45 mW at TT on the sustained workload, the partitions included | signoff power |
+| bump tile placement rules | at most two `fakeram_256x64` a tile, register files over two tiles or more | both hold; most power in one tile 20.5 mW | `make tile-power` |
+| hand-off | every level's views from its final database | 33 files with a manifest; `make handoff-bad` fails every bad set | `make handoff` |
 
 ## Targets and results, release 1.0
 
