@@ -281,8 +281,11 @@ timing across the levels passes in both modes at SS, FF and TT (setup
 +23.0 ps at SS, hold +3.3 ps at FF), with skew 97.2 ps and insertion
 delay 569.6 ps at SS. The release notes list the known limits.
 
-Release 1.1 reaches SIGNOFF PASS at every level too, in sign-off and in
-the release runs: ``pf_bank`` (setup +17.1 ps at SS, hold +3.3 ps at FF),
+Release 1.1 is not signed off: no ``make signoff`` from an empty build
+folder has finished at one commit. Its views come from ``make
+signoff``'s stages given one by one (``runs/release_1_1.rst``), in which
+every level gave SIGNOFF PASS, in sign-off and in the release runs:
+``pf_bank`` (setup +17.1 ps at SS, hold +3.3 ps at FF),
 ``pf_builder`` (+17.0 ps, +5.2 ps) and ``samfya_pf`` (+25.7 ps, +6.1 ps,
 clock slew at TT 35.3 ps). Flat timing passes in both modes at SS, FF and
 TT (setup +22.6 ps at SS, hold +3.3 ps at FF), with skew 91.1 ps and

@@ -3,8 +3,8 @@ Release 1.1
 
 Release 1.1 changes the top and the bank's tag update engine and adds
 spare cells at every level, as an ECO on the signed-off databases of
-release 1.0. It is signed off: sign-off gave SIGNOFF PASS at every level,
-and so did the sign-off command's release runs.
+release 1.0. It is not signed off: no ``make signoff`` from an empty
+build folder has finished at one commit (``signoff/pending``).
 
 What changed
 ------------
@@ -36,10 +36,15 @@ builds release 1.0 first and then each level's ECO stage
 State
 -----
 
+Release 1.1 is not signed off. It is signed off when one ``make
+signoff`` from an empty build folder gives SIGNOFF PASS at every level
+and the project's scripts pass; no such run has finished. The databases
+and hand-off views of 1.1 come from ``make signoff``'s stages given one
+by one at six commits (``runs/release_1_1.rst``, Commits and commands).
+
 The 1.1 bench passes on the 1.1 RTL, with coverage at 100% of lines and
-branches at every level and the locked mutant shares met. In the release
-run (``runs/release_1_1.rst``) the release 1.0 base was rebuilt with the
-recorded MD5 sums. Sign-off gave SIGNOFF PASS at ``pf_bank`` and
+branches at every level and the locked mutant shares met. In those stages
+the release 1.0 base was rebuilt with the recorded MD5 sums. Sign-off gave SIGNOFF PASS at ``pf_bank`` and
 ``pf_builder`` at commit ``e5bab44`` and at ``samfya_pf`` at commit
 ``6f8989a``, with ``frozen``, ``equiv`` and ``rtl`` passed at every level,
 and the sign-off command's release runs passed (the partitions at
@@ -57,12 +62,9 @@ the stage registers of ``u_regs`` for its far loads (the clock slew at TT
 had been 60.7 ps against 60) and buffered the crossings into the request
 and response hubs, which flat timing read up to 8.2 ps worse than the
 partition views. Setup at the top is +25.7 ps and hold +6.1 ps, against
-+37.7 and +18.0 ps in release 1.0.
-
-The release run was given as ``make signoff``'s commands one by one,
-while the top's stage grew these rounds; no single ``make signoff`` from
-an empty folder has run at the last commit. It would take about
-10 h 20 min on the machine that built this release.
++37.7 and +18.0 ps in release 1.0. Each whole-level route moves hold by
+4 ps and more on endpoints that no round touched, so a ``make signoff``
+need not build the same top or give the same hold figures.
 
 Release 1.0
 ===========

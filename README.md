@@ -17,26 +17,19 @@ times), with 26 SRAM macros in all.
 **Release 1.0 is signed off**: `make signoff` from an empty build folder
 at commit `b346213` gave SIGNOFF PASS at `pf_bank`, `pf_builder` and
 `samfya_pf`, and so did the sign-off command's release runs at commit
-`713a90d` on its databases (`runs/release_1_0.rst`). `signoff/pending` is
-empty.
+`713a90d` on its databases (`runs/release_1_0.rst`).
 
-**Release 1.1 is signed off.** It adds CTRL.UPDATES_OFF (bit 2), the ID
-0x53460002, spare cells at every level, and the bank's mended tag update
-rule (a record write to the place from the update's read step on drops
-it), as an ECO on the release 1.0 databases (`runs/eco_1_1.rst`). In its
-release run (`runs/release_1_1.rst`), the release 1.0 base was rebuilt
-with the recorded MD5 sums; `make signoff`'s steps gave SIGNOFF PASS at
-`pf_bank` and `pf_builder` at commit `e5bab44` and at `samfya_pf` at
-commit `6f8989a`, with `frozen`, `equiv` and `rtl` passed at every level,
-and so did the sign-off command's release runs (the partitions at
-`7566b85`, the top at `5154c7f`). The project's own scripts passed on the
-1.1 databases, flat timing among them, and `make handoff` collected every
-level's views. The top's ECO stage routes the whole level again, so it
-ends with timing repair rounds that add cells only: two judged by the
-partition views, then two judged on flat hold and the clock slew. The run
-was given as `make signoff`'s commands one by one while the top's stage
-grew those rounds; no single `make signoff` from an empty folder has run
-at the last commit.
+**Release 1.1 is not signed off.** It adds CTRL.UPDATES_OFF (bit 2), the
+ID 0x53460002, spare cells at every level, and the bank's mended tag
+update rule (a record write to the place from the update's read step on
+drops it), as an ECO on the release 1.0 databases (`runs/eco_1_1.rst`).
+It is signed off when one `make signoff` from an empty build folder gives
+SIGNOFF PASS at every level and the project's scripts pass. No such run
+has finished; `signoff/pending` holds that item. The 1.1 databases, the
+hand-off views and the figures below come from `make signoff`'s stages
+given one by one at six commits (`runs/release_1_1.rst`), in which every
+level gave SIGNOFF PASS, the release runs too, and every script passed.
+A `make signoff` need not build the same top (Open items).
 
 Open items: the top's mutant survivor 102 changes no pin and stays with its
 written reason (`runs/bench_and_mutants.rst`); the partitions' timing views
@@ -49,14 +42,15 @@ never touched (`runs/release_1_1.rst`).
 
 ## Targets and results, release 1.1
 
-Figures come from the release 1.1 run (`runs/release_1_1.rst`): sign-off
-of the partitions at commit `e5bab44` and of the top at `6f8989a`, the
-release runs at `7566b85` (partitions) and `5154c7f` (top), and the
-project's scripts on the 1.1 databases at `6f8989a`.
+Release 1.1 is not signed off (Status). Figures come from the stages
+given one by one (`runs/release_1_1.rst`): sign-off of the partitions at
+commit `e5bab44` and of the top at `6f8989a`, the release runs at
+`7566b85` (partitions) and `5154c7f` (top), and the project's scripts on
+the 1.1 databases at `6f8989a`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | PASS at `pf_bank`, `pf_builder` and `samfya_pf`, release runs too | `release_1_1.rst` |
+| sign-off | one `make signoff` giving SIGNOFF PASS at every level | not met: no such run has finished; each level's stage gave PASS, release runs too | `release_1_1.rst`, `signoff/pending` |
 | change as an ECO | release 1.0's placement kept | `frozen`: placement, pins, pin order and outline unchanged at every level; `equiv` and `rtl` pass | signoff frozen, equiv, rtl |
 | sustained event and burst rate | 100 per 100 cycles | 100 and 100 | bench `test=workload`, 1.1 RTL |
 | event to burst latency, uncontended | at most 11 cycles | 9 | bench `test=latency` |
