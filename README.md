@@ -25,7 +25,10 @@ update rule (a record write to the place from the update's read step on
 drops it), as an ECO on the release 1.0 databases (`runs/eco_1_1.rst`).
 It is signed off when one `make signoff` from an empty build folder gives
 SIGNOFF PASS at every level and the project's scripts pass. No such run
-has finished; `signoff/pending` holds that item. The 1.1 databases, the
+has finished; `signoff/pending` holds that item. One, at commit
+`ed7cbbd`, has built the base and the partitions' 1.1 stages, which gave
+SIGNOFF PASS at `pf_bank` and `pf_builder`, and goes on in the top's
+stage (`runs/release_1_1_signoff.rst`). The 1.1 databases, the
 hand-off views and the figures below come from `make signoff`'s stages
 given one by one at six commits (`runs/release_1_1.rst`), in which every
 level gave SIGNOFF PASS, the release runs too, and every script passed.
